@@ -1,0 +1,33 @@
+# Delta bank partition: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# twice the planned 20,000 cells
+cells = 40000
+
+# 1% of the 3% per rail, the top grid takes the rest
+[limits]
+ir_drop_pct = 1.0
+
+# partitions route and strap on M1-M6
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# delta SRAM power assumed by the specification
+[power]
+macro_mw.fakeregfile_128x64 = 2.5
+
+# core clock, 1.2 GHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
+
+# scan shift, 250 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.025]
