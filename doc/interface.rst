@@ -94,16 +94,16 @@ count is zero in reset. The receiver returns its whole queue depth after its
 reset, as one pulse per cycle. A transfer without a credit is a protocol
 error of the sender, and the engine's behaviour after it is undefined.
 
-==========  ===============================  =====
-Link        Receiver                         Depth
-==========  ===============================  =====
-``cmd_``    engine, command queue            4
-``dat_new`` engine, new-data queue           6
-``dat_old`` engine, old-data queue           6
-``par_``    engine, parity queue             4
-``pqo_``    stripe cache                     any
-``cpl_``    sequencer                        any
-==========  ===============================  =====
+============  ===============================  =====
+Link          Receiver                         Depth
+============  ===============================  =====
+``cmd_``      engine, command queue            4
+``dat_new_``  engine, new-data queue           6
+``dat_old_``  engine, old-data queue           6
+``par_``      engine, parity queue             4
+``pqo_``      stripe cache                     any
+``cpl_``      sequencer                        any
+============  ===============================  =====
 
 The engine counts up to 15 credits on each of ``pqo_`` and ``cpl_``. A
 receiver that returns more than 15 without receiving items in between loses
@@ -293,5 +293,5 @@ data at 1.2 GHz) when both data ports send one beat per cycle and the stripe
 cache answers a FETCH within about 800 ns. An entry stays in use from its
 ALLOC to its DONE, which is the parity fetch time plus about 45 cycles for
 the data phase, the parity beats and the completion path, so 64 entries hide
-a fetch of about 810 ns at the full rate. With an 850 ns fetch the rate falls
+a fetch of about 815 ns at the full rate. With an 850 ns fetch the rate falls
 to about 16.6 cycles per sector.

@@ -1,0 +1,237 @@
+Modra-RPU design review
+=======================
+
+Before design work the plan was reviewed by readers who had no part in it and
+had only the requirements and the plan. They worked concrete cases through
+it, recomputed its budgets and reported only faults that they could show. A
+second reading of the plan found six more cases, R11 to R16. Every case below
+held for the plan as it then stood, and the fix now stands in Modra-RPU plan
+and Modra-RPU interface.
+
+No run has been made yet, because the RTL and the testbench
+are still being written. Each run in the last column must pass before its
+case is closed.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Updates W (stripe X), V (stripe Y) and U (stripe X) arrive in
+       consecutive cycles. U reads the table before W's row is written and
+       compares only with V, so U either fetches the same old parity as W,
+       which loses a delta, or links behind a stale tail and W never
+       completes.
+     - S1 also compares with the updates in S2 and S3. The youngest match
+       wins, in the order S2, S3, then the table's tail.
+     - Pipeline model (``make model``). ``+test=chains`` with X, Y, X and
+       X, idle, X and X, X, X at one command per cycle.
+   * - R2
+     - serious
+     - New data leads old data by two beats. The two queue heads are for one
+       bank but never form a pair, so with strict turns each port runs at
+       half rate, about 30 cycles per sector. A lead of four entries does the
+       same.
+     - Each port sends an entry's beats in order and its entries in ALLOC
+       order. When the heads differ, the stream that has forwarded fewer
+       beats advances (see R15).
+     - ``+test=skew`` with the old stream two beats and four sectors behind,
+       each printing sector_cycles.
+   * - R3
+     - serious
+     - The coefficient lived only in the single-port attribute SRAM, which
+       S3 writes every cycle during a burst. Read at acceptance, it reached
+       the bank one edge after the GF input register had loaded.
+     - S3 sends slot and coefficient on the allocation link to a 16 x 8
+       coefficient register file in the bank.
+     - ``+test=config`` with mixed strip indices and CONFIG between updates,
+       Q' checked against the reference model.
+   * - R4
+     - serious
+     - With both ports in lock step a merged beat looks like one
+       contribution, so a count of 32 stops at 16 and the slot never becomes
+       ready. A repeated beat completes the count early and corrupts P' and
+       Q' without a report.
+     - The data link carries a kind (new, old or both). Each half-row has a
+       new-seen and an old-seen bit, a slot is ready when all are set, and a
+       beat whose bit is set is dropped and reported.
+     - ``+test=workload`` (lock step). ``+test=errors`` with a repeated and a
+       missing beat.
+   * - R5
+     - serious
+     - FETCH went out with ALLOC. On a stripe cache hit the parity arrives
+       before the data phase ends, waits at the head of the parity queue past
+       8 cycles and blocks every other bank.
+     - FETCH is sent only when the delta is ready and no earlier update to
+       the stripe is in flight.
+     - ``+test=latency`` with a zero-latency stripe cache, checking the
+       bound and the order.
+   * - R6
+     - serious
+     - The eight parity beats of one sector go back to back to one bank. The
+       bank takes one beat every two cycles, so the latency grows from 7 to
+       14 cycles and differs from beat to beat.
+     - The stripe cache sends beats of one bank at least two cycles apart.
+       Paced beats have one latency for every bank, and the one-cycle wait of
+       an unpaced beat is stated.
+     - ``+test=latency``, each bank alone and interleaved, failing above 8
+       cycles or on any difference between banks. An unpaced case reports
+       the wait.
+   * - R7
+     - serious
+     - With two banks in the south-east arm, the quarters of the L leave gaps
+       of 20 to 70 um elsewhere, and the egress spine needs 64 to 88 um for
+       two banks' links and the ``pqo_`` bits.
+     - ``u_bank1``, ``u_bank2`` and ``u_bank3`` form a row along the south
+       arm, the junction sits at the notch corner above ``u_bank2``, and
+       ``u_bank0`` and the scoreboard take the north-west arm. The ``par_``
+       and ``pqo_`` pins sit beside the junction, and the band widths come
+       from track demand.
+     - Top trial placement and global route without overflow. The
+       channel-width script.
+   * - R8
+     - serious
+     - Egress credits returned in the first cycle after reset arrive while
+       the pipelined reset still holds the counters, and are lost. With every
+       ``cpl_`` credit lost, no command is ever accepted.
+     - The ``pqo_`` and ``cpl_`` counters count from the first cycle after
+       ``rst_n`` rises, and a credit pulse entering a partition passes as
+       many registers as the reset. Ingress credits are returned only after
+       the engine's reset ends.
+     - ``+test=reset`` at the minimum length with a credit pulse in the
+       first cycle after reset, alone and in mid-traffic.
+   * - R9
+     - moderate
+     - 64 entries of 16 cycles hide 853 ns only if an entry lives no longer
+       than its fetch. It lives about 45 cycles longer, so an 850 ns fetch
+       gives about 16.6 cycles per sector, which a workload at a shorter
+       fetch would not show.
+     - The plan derives the hidden fetch from the lifetime. The workload
+       runs with an 800 ns fetch, and a second run reports the rate at
+       850 ns.
+     - ``+test=workload`` (goal) and ``+test=workload +fetch_ns=850``, both
+       printing sector_cycles.
+   * - R10
+     - moderate
+     - A bank stalls its data link when a parity read takes the SRAM, but its
+       registered ports delay the stall by one or two cycles, so a beat in
+       flight is lost.
+     - The data link is credit based.
+     - ``+test=workload`` and ``+test=random``, with parity reads and folds
+       meeting in one bank.
+   * - R11
+     - serious
+     - Entry E is the only update in flight to stripe X. Update B to X
+       matches E in S1, E completes and is freed while B is in S2, and B then
+       links behind E in S3. Nothing releases B, so B and every later update
+       to X hang. If S3 stalls on a full table, E may already belong to
+       another stripe, and B links behind that update instead.
+     - Every completion clears its entry from the matches held in S1, S2 and
+       S3, in stalled cycles too. A completion in the cycle of the link also
+       clears the match, so B starts with no predecessor.
+     - Pipeline model with S3 stalls (``make model``). ``+test=chains`` with
+       a completion in each stage, and ``+test=full`` with S3 stalled.
+   * - R12
+     - serious
+     - All 64 entries are in use and commands wait. Entries F and E, in
+       different banks, complete in consecutive cycles. S3 gives F to a new
+       update and its attribute write delays E's DONE read. In the next
+       cycle S3 gives E away and overwrites row E before that read, so DONE
+       carries the new update's tag and the old requester never gets one.
+     - At the fixed count the stripe match ends and the successor is
+       released, but the entry returns to the allocator only after its DONE
+       has been sent.
+     - ``+test=full`` with the last parity beats of two entries accepted in
+       consecutive cycles. Pipeline model.
+   * - R13
+     - serious
+     - The plan gave ``par_`` only a spacing rule. A cache that sends beats
+       4, 5, 6, 7, 0, 1, 2, 3 makes beat 7 look like the last after four
+       beats. DONE then releases the next update to the stripe, which fetches
+       old P and Q for beats 0 to 3 before they are written, so one update is
+       lost from the parity.
+     - The beats of an entry arrive in order 0 to 7, and beat 7 is the last.
+       A beat out of order is dropped with the parity order error, and one
+       before FETCH with the parity entry error. Entries may still be
+       interleaved.
+     - ``+test=errors`` with beats out of order and before FETCH. Message
+       model (``make model``).
+   * - R14
+     - serious
+     - ``rst_n`` is pulsed in mid-traffic while the DMA and the stripe cache
+       keep running. Commands sent on held credits are lost, held credits
+       add to the depth returned after reset and overflow a queue, the cache
+       never returns its ``pqo_`` credits again, and parity fetched before
+       the reset can arrive for a reused entry.
+     - ``rst_n`` resets the engine and both ends of every link together. The
+       neighbours drop their held credits, and the stripe cache discards
+       fetches issued before the reset.
+     - ``+test=reset`` in mid-traffic with credits held and parity
+       outstanding, the link models reset in the same cycles.
+   * - R15
+     - serious
+     - The old-data port runs one sector ahead, and entries are reused in an
+       order such as 0, 4, 8. The heads are then old data of entry 4 and new
+       data of entry 0, both in bank 0. The old-data beat wins, the new data
+       waits 16 cycles and the lead grows. Heads in different banks both
+       advance and the skew stays.
+     - Both ports send entries in ALLOC order. When the heads differ, only
+       the stream that has forwarded fewer beats advances, whatever the
+       banks, until the two merge.
+     - ``+test=skew`` with the old port one sector ahead and entries freed
+       out of order, printing sector_cycles.
+   * - R16
+     - serious
+     - New beat 3 of entry 5 is written alone. A repeat of it reaches the
+       queue head with the valid old beat 3, the two merge into one beat of
+       kind both, and the bank finds new seen already set. Dropping the beat
+       loses the old data and hangs the entry. Accepting it puts the repeat
+       into the delta.
+     - Each port checks a beat against the next expected beat of its entry
+       before the merge and drops a repeat with the data order error. Only
+       beats that pass are merged, and the bank's duplicate check stays as a
+       second guard.
+     - ``+test=errors`` with a repeated new beat meeting a valid old beat at
+       the queue heads.
+
+The error codes are listed in Modra-RPU interface, section Errors.
+
+Checked and found sound
+-----------------------
+
+The review also worked through the SRAM capacity and row map, the shared
+hold and join registers, the SRAM read and group select stage, the scoreboard
+compare, the far bank's result link and egress join, the pin density of the
+bank port edge and of the ``par_`` edge, the top port budgets against
+registers beside the pins, and the split of the IR-drop limit, and found
+each of them sound.
+
+Runs
+----
+
+=======================================  ==================================================================
+Run                                      What it exercises
+=======================================  ==================================================================
+``+test=workload``                       sustained rate with an 800 ns fetch, lock-step ports
+``+test=workload +fetch_ns=850``         the same with an 850 ns fetch
+``+test=skew``                           data streams skewed by beats and by sectors
+``+test=latency``                        parity latency of every bank, paced and unpaced
+``+test=chains``                         updates to one stripe, back to back and with gaps
+``+test=full``                           every entry in use, S3 stalled, entries reused at once
+``+test=config``                         CONFIG between updates, mixed strip indices
+``+test=errors``                         repeated, missing and out-of-order beats, unknown opcodes
+``+test=reset``                          resets of minimum length, in mid-traffic and with credits held
+``+test=random``                         random traffic against the reference model
+``make model``                           message model and scoreboard pipeline model in Murphi
+top trial placement and global route     routing overflow of the top
+channel-width script                     plain channels between partitions
+=======================================  ==================================================================
