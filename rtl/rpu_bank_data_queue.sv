@@ -47,7 +47,7 @@ module rpu_bank_data_queue
   logic [1:0] fifo_seen [FIFO_DEPTH];
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
-  logic [1:0] count;
+  logic [2:0] count;
   logic [2:0] initial_credits;
 
   // register the link
@@ -76,7 +76,7 @@ module rpu_bank_data_queue
   // A beat accepted this cycle sets seen bits that the lookup does not show yet, so queued beats of the same half-row take them from the head.
   assign entry_marked = (accept && head_index == entry_index) ? head_kind : 2'b00;
 
-  assign push = entry_valid & ((count != 2'(FIFO_DEPTH)) | pop);
+  assign push = entry_valid & ((count != 3'(FIFO_DEPTH)) | pop);
 
   // store the beats
   for (genvar position = 0; position < FIFO_DEPTH; position++) begin : g_fifo
@@ -121,7 +121,7 @@ module rpu_bank_data_queue
     if (!rst_n) begin
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
-      count <= 2'd0;
+      count <= 3'd0;
     end else begin
       if (push) begin
         write_pointer <= (write_pointer == LAST_POINTER) ? 2'd0 : write_pointer + 2'd1;
@@ -129,19 +129,19 @@ module rpu_bank_data_queue
       if (pop) begin
         read_pointer <= (read_pointer == LAST_POINTER) ? 2'd0 : read_pointer + 2'd1;
       end
-      count <= count + 2'(push) - 2'(pop);
+      count <= count + 3'(push) - 3'(pop);
     end
   end
 
   // read the head
-  assign head_valid = count != 2'd0;
+  assign head_valid = count != 3'd0;
   assign head_kind = fifo_kind[read_pointer];
   assign head_index = fifo_index[read_pointer];
   assign head_data = fifo_data[read_pointer];
   assign head_seen = fifo_seen[read_pointer];
 
   // find the beat behind the head
-  assign behind_index = (count == 2'd1) ? entry_index : fifo_index[(read_pointer == LAST_POINTER) ? 2'd0 : read_pointer + 2'd1];
+  assign behind_index = (count == 3'd1) ? entry_index : fifo_index[(read_pointer == LAST_POINTER) ? 2'd0 : read_pointer + 2'd1];
 
   // return credits
   // The first beat can arrive only after the last initial credit has been returned, so the two never share a cycle.

@@ -23,10 +23,10 @@ package rpu_pkg;
 
   // queue depths, which are also the credits returned after reset
   localparam int CMD_DEPTH = 4;
-  localparam int DAT_DEPTH = 6;
-  localparam int PAR_DEPTH = 4;
+  localparam int DAT_DEPTH = 5;
+  localparam int PAR_DEPTH = 3;
   localparam int UPD_DEPTH = 4;
-  localparam int BANK_DAT_DEPTH = 4;
+  localparam int BANK_DAT_DEPTH = 5;
   localparam int ERR_DEPTH = 2;
 
   // egress credit counters saturate here

@@ -1,0 +1,249 @@
+// Parity port and acceptance
+
+module rpu_parity_port
+  import rpu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // old parity port
+  input  logic par_valid,
+  input  logic [ENTRY_W-1:0] par_entry,
+  input  logic [2:0] par_beat,
+  input  logic [PAR_W-1:0] par_p,
+  input  logic [PAR_W-1:0] par_q,
+  output logic par_credit,
+
+  // egress credit from the port
+  input  logic pqo_credit,
+
+  // parity enable from the scoreboard
+  input  logic fe_valid,
+  input  logic [ENTRY_W-1:0] fe_entry,
+
+  // parity links, lower half then upper half
+  output logic [BANKS-1:0] pl_valid,
+  output logic [BANKS-1:0] pl_half,
+  output logic [BANKS-1:0][SLOT_W-1:0] pl_slot,
+  output logic [BANKS-1:0][2:0] pl_beat,
+  output logic [BANKS-1:0][HALF_W-1:0] pl_p,
+  output logic [BANKS-1:0][HALF_W-1:0] pl_q,
+
+  // accepted beat toward the egress
+  output logic accept,
+  output logic [ENTRY_W-1:0] accept_entry,
+  output logic [2:0] accept_beat,
+
+  // last beat of an entry
+  output logic lb_valid,
+  output logic [ENTRY_W-1:0] lb_entry,
+
+  // dropped beat
+  output logic error_valid,
+  output logic [3:0] error_code,
+  output logic [ENTRY_W-1:0] error_entry,
+  output logic [2:0] error_beat
+);
+
+  localparam int ENTRIES = 2 ** ENTRY_W;
+  localparam int BANK_W = $clog2(BANKS);
+  localparam int WORD_W = ENTRY_W + 3 + 2 * PAR_W;
+  localparam int EGRESS_W = $clog2(EGRESS_CREDIT_MAX + 1);
+
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // parity queue, whose head is the port register
+  logic head_valid;
+  logic [WORD_W-1:0] head;
+  logic pop;
+  logic head_load;
+  logic [ENTRY_W+2:0] next_key;
+
+  rpu_credit_queue #(
+    .WIDTH(WORD_W),
+    .DEPTH(PAR_DEPTH),
+    .KEY_W(ENTRY_W + 3)
+  ) u_queue (
+    .clk(clk),
+    .rst_n(local_rst_n),
+    .scan_en(scan_en),
+    .in_valid(par_valid),
+    .in_data({par_entry, par_beat, par_p, par_q}),
+    .head_valid(head_valid),
+    .head_data(head),
+    .pop(pop),
+    .head_load(head_load),
+    .next_key(next_key)
+  );
+
+  rpu_credit_return #(
+    .DEPTH(PAR_DEPTH)
+  ) u_credit (
+    .clk(clk),
+    .rst_n(local_rst_n),
+    .release_item(pop),
+    .credit(par_credit)
+  );
+
+  logic [ENTRY_W-1:0] head_entry;
+  logic [2:0] head_beat;
+  logic [BANK_W-1:0] head_bank;
+  logic [PAR_W-1:0] head_p;
+  logic [PAR_W-1:0] head_q;
+
+  assign head_entry = head[WORD_W-1 -: ENTRY_W];
+  assign head_beat = head[2 * PAR_W +: 3];
+  assign head_bank = head_entry[BANK_W-1:0];
+  assign head_p = head[PAR_W +: PAR_W];
+  assign head_q = head[PAR_W-1:0];
+
+  // parity enable and next expected beat of every entry
+  logic enabled [ENTRIES];
+  logic [2:0] expected [ENTRIES];
+
+  // check the next head against the state it will meet
+  logic [ENTRY_W-1:0] next_entry;
+  logic [2:0] next_beat;
+  logic follows;
+  logic next_enabled;
+  logic [2:0] next_expected;
+  logic head_ok;
+  logic head_enabled;
+
+  assign next_entry = next_key[ENTRY_W+2:3];
+  assign next_beat = next_key[2:0];
+
+  // Compute the status as the beat enters the port register, so that acceptance
+  // needs only registered inputs. A beat that enters while the previous beat of
+  // its entry is accepted must see that acceptance here.
+  assign follows = accept && head_entry == next_entry;
+  assign next_enabled = follows ? head_beat != 3'd7 : enabled[next_entry];
+  assign next_expected = follows ? head_beat + 3'd1 : expected[next_entry];
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_ok <= next_enabled && next_expected == next_beat;
+      head_enabled <= next_enabled;
+    end
+  end
+
+  // accept the head, or drop it
+  logic [BANKS-1:0] upper;
+  logic [EGRESS_W-1:0] egress_credits;
+
+  assign accept = head_valid && head_ok && !upper[head_bank] && egress_credits != '0;
+  assign pop = accept || error_valid;
+  assign accept_entry = head_entry;
+  assign accept_beat = head_beat;
+
+  assign error_valid = head_valid && !head_ok;
+  assign error_code = head_enabled ? ERR_PAR_ORDER : ERR_PAR_ENTRY;
+  assign error_entry = head_entry;
+  assign error_beat = head_beat;
+
+  // advance the entry, or enable it on FETCH
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (!local_rst_n) begin
+        enabled[index] <= 1'b0;
+      end else if (fe_valid && fe_entry == ENTRY_W'(index)) begin
+        enabled[index] <= 1'b1;
+      end else if (accept && head_entry == ENTRY_W'(index) && head_beat == 3'd7) begin
+        enabled[index] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (fe_valid && fe_entry == ENTRY_W'(index)) begin
+        expected[index] <= 3'd0;
+      end else if (accept && head_entry == ENTRY_W'(index)) begin
+        expected[index] <= head_beat + 3'd1;
+      end
+    end
+  end
+
+  // hold the upper half for the next cycle
+  logic hold_clk;
+  logic [HALF_W-1:0] hold_p;
+  logic [HALF_W-1:0] hold_q;
+  logic [SLOT_W-1:0] hold_slot;
+  logic [2:0] hold_beat;
+
+  rpu_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_p <= head_p[PAR_W-1:HALF_W];
+    hold_q <= head_q[PAR_W-1:HALF_W];
+    hold_slot <= head_entry[ENTRY_W-1:BANK_W];
+    hold_beat <= head_beat;
+  end
+
+  // drive each bank's parity link
+  for (genvar index = 0; index < BANKS; index++) begin : gen_bank
+    logic take;
+
+    assign take = accept && head_bank == BANK_W'(index);
+
+    always_ff @(posedge clk) begin
+      if (!local_rst_n) begin
+        upper[index] <= 1'b0;
+      end else begin
+        upper[index] <= take;
+      end
+    end
+
+    assign pl_valid[index] = take || upper[index];
+    assign pl_half[index] = upper[index];
+    assign pl_slot[index] = upper[index] ? hold_slot : head_entry[ENTRY_W-1:BANK_W];
+    assign pl_beat[index] = upper[index] ? hold_beat : head_beat;
+    assign pl_p[index] = (hold_p & {HALF_W{upper[index]}}) | (head_p[HALF_W-1:0] & {HALF_W{!upper[index]}});
+    assign pl_q[index] = (hold_q & {HALF_W{upper[index]}}) | (head_q[HALF_W-1:0] & {HALF_W{!upper[index]}});
+  end
+
+  // Delay the egress credit by as many registers as the reset takes to reach this
+  // unit, so that a pulse in the first cycle after rst_n rises is counted.
+  logic [2:0] credit_pipe;
+
+  always_ff @(posedge clk) begin
+    credit_pipe <= {credit_pipe[1:0], pqo_credit};
+  end
+
+  // reserve an egress credit at acceptance
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      egress_credits <= '0;
+    end else if (credit_pipe[2] && !accept && egress_credits != EGRESS_W'(EGRESS_CREDIT_MAX)) begin
+      egress_credits <= egress_credits + 1'b1;
+    end else if (accept && !credit_pipe[2]) begin
+      egress_credits <= egress_credits - 1'b1;
+    end
+  end
+
+  // report the last beat
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      lb_valid <= 1'b0;
+    end else begin
+      lb_valid <= accept && head_beat == 3'd7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      lb_entry <= head_entry;
+    end
+  end
+
+endmodule
