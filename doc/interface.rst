@@ -98,17 +98,24 @@ error of the sender, and the engine's behaviour after it is undefined.
 Link          Receiver                         Depth
 ============  ===============================  =====
 ``cmd_``      engine, command queue            4
-``dat_new_``  engine, new-data queue           6
-``dat_old_``  engine, old-data queue           6
-``par_``      engine, parity queue             4
+``dat_new_``  engine, new-data queue           5
+``dat_old_``  engine, old-data queue           5
+``par_``      engine, parity queue             3
 ``pqo_``      stripe cache                     any
 ``cpl_``      sequencer                        any
 ============  ===============================  =====
 
 The engine counts up to 15 credits on each of ``pqo_`` and ``cpl_``. A
 receiver that returns more than 15 without receiving items in between loses
-the excess. The depths of the engine's queues are enough to run the data
-ports at one beat per cycle.
+the excess. If ``rst_n`` is first high in cycle r, the engine's first
+ingress credit pulse comes in cycle r + 4. A command place is returned two
+cycles after its transfer at the earliest, a data place three cycles after,
+and a parity place in the cycle after the beat was accepted, so the data
+ports run at one beat per cycle. A ``pqo_`` credit pulse in cycle t can pay
+for an acceptance in cycle t + 4 at the earliest, and the engine holds a
+``pqo_`` credit for at least 10 cycles from acceptance, so the stripe cache
+needs 10 credits for one result beat per cycle and 5 for the sustained
+rate.
 
 Commands
 --------
@@ -190,10 +197,23 @@ old-data beats on ``dat_old_``. Beat j carries the sector's bytes 32j to
 32j + 31, with byte 32j + b in bits ``[8b+7:8b]``. Each data port must send
 whole entries in the order of their ALLOC messages, and an entry's 16 beats in
 order 0 to 15 before any beat of the next entry. The two ports are
-independent of each other. The engine merges the two streams beat by beat, so
-it runs at full rate when both ports send the same entry's beats at the same
-time, and a port that runs ahead of the other is held back until the other
-catches up.
+independent of each other, and a sender must never wait for transfers on one
+port before it sends on the other. The engine merges the two streams beat by
+beat, so it runs at full rate when both ports send the same entry's beats at
+the same time.
+
+The engine offers at most one beat from each port in a cycle, the beat at the
+head of the port's queue if it passed the port check. Two offered beats with
+the same entry and beat index go together. Otherwise, let L be the number of
+beats forwarded from ``dat_new_`` minus the number forwarded from
+``dat_old_``, where a merged beat counts for both. The new beat waits if an
+old beat is offered and L is at least 0, and the old beat waits if a new beat
+is offered and L is below 0. A beat whose partner port offers nothing goes
+alone. A beat also waits while its bank's data link has no credit. So a port
+that runs ahead is held back while the other port offers beats, and the two
+streams pair again once the lagging one catches up. After a data error the
+streams can stay offset by a few beats and no longer pair, which costs up to
+half the data rate until the next reset; no beat waits forever.
 
 A beat that breaks these rules is dropped and reported (see Errors).
 
@@ -241,7 +261,7 @@ Code  Name                   Source  Cause
 4     parity entry           3       beat for an entry whose FETCH has not been sent, or that has had all
                                      8 parity beats
 5     parity order           3       beat index is not the next one expected for the entry
-6     bank duplicate         1       a bank found a delta half written twice; entry is reported
+6     bank duplicate         1       a bank found a delta half written twice; information is 0
 ====  =====================  ======  =====================================================================
 
 Sources are 0 for ``cmd_``, 1 for ``dat_new_``, 2 for ``dat_old_`` and 3 for
@@ -250,9 +270,11 @@ beat and the information field holds its beat index. A dropped beat does not
 advance the expected beat index, so after a missing beat every later beat of
 that entry on that port is dropped too, the entry never sends FETCH, and
 updates linked behind it wait until reset. The engine holds one unreported
-error for each source; a further error from that source before the held one
-has been sent is dropped without a report, although its beat is still
-dropped.
+error for each of five sources (``cmd_``, ``dat_new_``, ``dat_old_``,
+``par_`` and the banks together). A further error from a source whose held
+error has not been sent yet is not reported, although its beat is still
+dropped. Held errors are sent in turn. If several banks report a duplicate in
+one cycle, only the lowest-numbered bank's is kept.
 
 Code 6 can only be seen if the engine's own port check fails, because the data
 port check drops a duplicate before it can reach a bank.
