@@ -93,18 +93,18 @@ module rpu_decoder
   end
 
   // g^i for strip i, built one product at a time to keep elaboration short
-  function automatic logic [STRIPS-1:0][7:0] powers_of_two();
-    logic [STRIPS-1:0][7:0] powers;
+  function automatic logic [STRIPS*8-1:0] powers_of_two();
+    logic [STRIPS*8-1:0] powers;
     logic [7:0] value;
     value = 8'h01;
     for (int index = 0; index < STRIPS; index++) begin
-      powers[index] = value;
+      powers[index*8 +: 8] = value;
       value = gf_mul(value, 8'h02);
     end
     return powers;
   endfunction
 
-  localparam logic [STRIPS-1:0][7:0] RESET_COEFFICIENT = powers_of_two();
+  localparam logic [STRIPS*8-1:0] RESET_COEFFICIENT = powers_of_two();
 
   // coefficient table
   logic [7:0] coefficient [STRIPS];
@@ -112,7 +112,7 @@ module rpu_decoder
   always_ff @(posedge clk) begin
     for (int index = 0; index < STRIPS; index++) begin
       if (!local_rst_n) begin
-        coefficient[index] <= RESET_COEFFICIENT[index];
+        coefficient[index] <= RESET_COEFFICIENT[index*8 +: 8];
       end else if (is_config && strip == 6'(index)) begin
         coefficient[index] <= head[7:0];
       end
