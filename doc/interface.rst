@@ -165,7 +165,15 @@ ERROR
   A transfer was dropped. The codes are given under Errors below.
 
 Each update gets exactly one ALLOC, one FETCH and one DONE, in that order.
-The DONE of an entry comes before the next ALLOC of that entry number.
+The DONE of an entry comes before the next ALLOC of that entry number. DONE
+messages are sent in the order in which the entries' last parity beats were
+accepted, so the DONEs of one stripe come in command order. The four kinds
+share ``cpl_`` in round-robin order (ALLOC, FETCH, DONE, ERROR), so a message
+waits for at most three others while credits last.
+
+The DONE of an entry, and the FETCH of the next update to its stripe, are
+sent on ``cpl_`` only after the entry's last result beat has left on
+``pqo_``.
 
 Updates in flight
 -----------------
@@ -288,9 +296,9 @@ Case                            Outcome
 Two updates to one stripe       Linked in command order. The later update's FETCH follows the
                                 earlier update's last P'/Q' beat. Back-to-back updates to one
                                 stripe in consecutive cycles are accepted at one per cycle.
-Update to a stripe whose only   The update sees the completion and starts with no predecessor,
-earlier update completes while  or is linked behind it and released at its completion. It never
-the update is being linked      waits for an update that has already completed.
+Update to a stripe whose only   The update starts with no predecessor. It never waits for an
+earlier update completes while  update that has already completed, in whichever cycle of its
+the update is being linked      linking the completion falls, stalled or not.
 Entry freed and given again     The DONE of the old update is sent before the ALLOC of the new
                                 one, and carries the old update's tag.
 CONFIG and UPDATE of one strip  The UPDATE uses the coefficient of the last CONFIG that arrived
