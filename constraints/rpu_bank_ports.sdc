@@ -1,0 +1,32 @@
+# Delta bank port delays
+
+# Budgets count from the mean clock arrival at the bank's registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# parity link, timed across the boundary in one cycle
+set_input_delay {*}$outside -max $input_budget [get_ports {pl_valid pl_half pl_slot pl_beat pl_p pl_q}]
+
+# result link, timed across the boundary in one cycle
+set_output_delay {*}$outside -max $output_budget [get_ports {rl_valid rl_p rl_q}]
+
+# allocation link
+set_input_delay {*}$outside -max $input_budget [get_ports {al_valid al_slot al_coef}]
+
+# data link
+set_input_delay {*}$outside -max $input_budget [get_ports {dl_valid dl_kind dl_slot dl_beat dl_data}]
+set_output_delay {*}$outside -max $output_budget [get_ports dl_credit]
+
+# delta ready and dropped beats
+set_output_delay {*}$outside -max $output_budget [get_ports {rd_valid rd_slot er_valid er_slot}]
+
+# reset
+set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
+
+# scan
+set_input_delay {*}$outside -max $input_budget [get_ports {scan_en scan_in}]
+set_output_delay {*}$outside -max $output_budget [get_ports scan_out]
+
+# hold at every port
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -min 0 [all_outputs]

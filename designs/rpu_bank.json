@@ -1,0 +1,84 @@
+{
+  "top": "rpu_bank",
+  "files": [
+    "rtl/rpu_pkg.sv",
+    "rtl/rpu_bank_data_queue.sv",
+    "rtl/rpu_bank_delta_former.sv",
+    "rtl/rpu_clock_gate.sv",
+    "rtl/rpu_delta_ram.sv",
+    "rtl/rpu_bank_coef_file.sv",
+    "rtl/rpu_bank_gf_unit.sv",
+    "rtl/rpu_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rpu_tb",
+    "files": [
+      "rtl/rpu_reset_pipe.sv",
+      "rtl/rpu_decoder.sv",
+      "rtl/rpu_scoreboard.sv",
+      "rtl/rpu_completion_port.sv",
+      "rtl/rpu_data_port.sv",
+      "rtl/rpu_data_arbiter.sv",
+      "rtl/rpu_parity_port.sv",
+      "rtl/rpu_egress.sv",
+      "rtl/rpu_error_collector.sv",
+      "rtl/rpu_credit_queue.sv",
+      "rtl/rpu_credit_return.sv",
+      "rtl/rpu_sb_pick.sv",
+      "rtl/rpu_sb_queue.sv",
+      "rtl/rpu_attr_ram.sv",
+      "rtl/rpu_top.sv",
+      "tb/rpu_ref_pkg.sv",
+      "tb/rpu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=workload +fetch_ns=850",
+      "+test=skew",
+      "+test=latency",
+      "+test=chains",
+      "+test=full",
+      "+test=config",
+      "+test=errors",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/rpu_ref_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rpu_bank/setup.tcl",
+    "sdc": [
+      "constraints/rpu_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,52 @@
+include = "signoff/rpu_top.limits.toml"
+design = "designs/rpu_top.json"
+
+[files]
+synth = "build/rpu_top/1_synth.v"
+odb = "build/rpu_top/6_final.odb"
+gds = "build/rpu_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rpu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rpu_top_shift.sdc"]
+
+# hardened partitions
+[[macro]]
+name = "rpu_bank"
+lef = "build/views/rpu_bank/rpu_bank.lef"
+gds = "build/rpu_bank/6_final.gds"
+lib = { slow = "build/views/rpu_bank/rpu_bank_slow.lib", typical = "build/views/rpu_bank/rpu_bank_typical.lib", fast = "build/views/rpu_bank/rpu_bank_fast.lib" }
+
+[[macro]]
+name = "rpu_scoreboard"
+lef = "build/views/rpu_scoreboard/rpu_scoreboard.lef"
+gds = "build/rpu_scoreboard/6_final.gds"
+lib = { slow = "build/views/rpu_scoreboard/rpu_scoreboard_slow.lib", typical = "build/views/rpu_scoreboard/rpu_scoreboard_typical.lib", fast = "build/views/rpu_scoreboard/rpu_scoreboard_fast.lib" }
+
+# memories inside the partitions
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib" }
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and are stitched into chains during layout"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock branches of a scan chain, which hold the shifted bit for half a cycle"
