@@ -1,0 +1,1914 @@
+// Modra-RPU top-level testbench
+
+module rpu_tb;
+  import rpu_ref_pkg::*;
+
+  // clock and reset
+  logic clk;
+  logic rst_n;
+
+  // command port
+  logic cmd_valid;
+  logic [63:0] cmd_data;
+  logic cmd_credit;
+
+  // data ports
+  logic dat_new_valid;
+  logic [5:0] dat_new_entry;
+  logic [3:0] dat_new_beat;
+  logic [255:0] dat_new_data;
+  logic dat_new_credit;
+  logic dat_old_valid;
+  logic [5:0] dat_old_entry;
+  logic [3:0] dat_old_beat;
+  logic [255:0] dat_old_data;
+  logic dat_old_credit;
+
+  // parity port
+  logic par_valid;
+  logic [5:0] par_entry;
+  logic [2:0] par_beat;
+  logic [511:0] par_p;
+  logic [511:0] par_q;
+  logic par_credit;
+
+  // result port
+  logic pqo_valid;
+  logic [5:0] pqo_entry;
+  logic [2:0] pqo_beat;
+  logic [511:0] pqo_p;
+  logic [511:0] pqo_q;
+  logic pqo_credit;
+
+  // completion port
+  logic cpl_valid;
+  logic [31:0] cpl_data;
+  logic cpl_credit;
+
+  // scan, idle in function mode
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  rpu_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cmd_valid(cmd_valid),
+    .cmd_data(cmd_data),
+    .cmd_credit(cmd_credit),
+    .dat_new_valid(dat_new_valid),
+    .dat_new_entry(dat_new_entry),
+    .dat_new_beat(dat_new_beat),
+    .dat_new_data(dat_new_data),
+    .dat_new_credit(dat_new_credit),
+    .dat_old_valid(dat_old_valid),
+    .dat_old_entry(dat_old_entry),
+    .dat_old_beat(dat_old_beat),
+    .dat_old_data(dat_old_data),
+    .dat_old_credit(dat_old_credit),
+    .par_valid(par_valid),
+    .par_entry(par_entry),
+    .par_beat(par_beat),
+    .par_p(par_p),
+    .par_q(par_q),
+    .par_credit(par_credit),
+    .pqo_valid(pqo_valid),
+    .pqo_entry(pqo_entry),
+    .pqo_beat(pqo_beat),
+    .pqo_p(pqo_p),
+    .pqo_q(pqo_q),
+    .pqo_credit(pqo_credit),
+    .cpl_valid(cpl_valid),
+    .cpl_data(cpl_data),
+    .cpl_credit(cpl_credit),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  real period_ns;
+  real fetch_ns;
+  int seed;
+  int update_count;
+  longint watchdog_cycles;
+  bit trace;
+
+  // bench state
+  longint cycle;
+  int failures;
+  reference_model model;
+  random_source rng;
+  update_record records [int];
+  int next_update_id;
+
+  // reset control
+  int reset_cycles_left;
+  longint rise_cycle;
+  int ingress_received [4];
+  bit reset_deadline_checked;
+  longint transfer_cycles [4][$];
+
+  // sequencer: command sender
+  typedef struct {
+    logic [63:0] word;
+    int update_id;
+    bit is_config;
+    bit is_bad;
+    bit required;
+  } command_t;
+  command_t command_queue [$];
+  int command_credits;
+
+  // host DMA: data senders, 0 new and 1 old
+  typedef struct {
+    int entry;
+    int beat;
+    int update_id;
+    logic [3:0] error_code;
+    bit required;
+    longint ready;
+  } data_item_t;
+  data_item_t data_queue [2][$];
+  int data_credits [2];
+  longint data_base [2];
+  int data_lag [2];
+  int data_jitter;
+  int dma_delay;
+  longint bank_data_cycle [BANKS];
+  int contention;
+  longint data_credit_waits [2];
+
+  // stripe cache: parity sender and result receiver
+  typedef struct {
+    int update_id;
+    int entry;
+    longint ready;
+    int count;
+    int position;
+    int beat [12];
+    logic [3:0] error_code [12];
+    bit required [12];
+  } parity_job_t;
+  parity_job_t parity_jobs [$];
+  sector_t cache_p [logic [39:0]];
+  sector_t cache_q [logic [39:0]];
+  int parity_credits;
+  longint bank_last_send [BANKS];
+  int parity_gap;
+  bit parity_hold;
+  int parity_only_entry;
+  int fetch_cycles;
+  int fetch_jitter;
+  longint parity_beats_sent;
+
+  // parity queue model
+  longint head_free;
+  longint bank_accept [BANKS];
+  longint send_cycle [512];
+  longint predicted_cycle [512];
+  int result_order [$];
+  bit strict_latency;
+  int latency_min [BANKS];
+  int latency_max [BANKS];
+  int latency_count [BANKS];
+
+  // egress receivers
+  int pqo_depth;
+  int pqo_returns;
+  bit pqo_starve;
+  int pqo_engine_credits;
+  int cpl_depth;
+  int cpl_returns;
+  bit cpl_starve;
+  int cpl_engine_credits;
+  int egress_delay;
+  int pqo_overruns;
+  int cpl_overruns;
+  bit accepted_at [longint];
+  bit pqo_pulse_at [longint];
+  int parity_credit_due [longint];
+
+  // background traffic
+  bit stream_stop;
+  bit stream_running;
+
+  // observations
+  longint done_cycles [$];
+  longint fetch_cycles_seen [$];
+  longint alloc_cycles [$];
+  int alloc_entries [$];
+  int results_seen;
+  int completions_seen [4];
+
+  // report a failure and stop after a few
+  function automatic void fail(input string message);
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    failures++;
+    if (failures >= 10) begin
+      $display("BENCH FAIL stopping after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void check(input string message);
+    if (message != "") begin
+      fail(message);
+    end
+  endfunction
+
+  function automatic int ns_to_cycles(input real ns);
+    return int'($floor(ns / period_ns + 0.5));
+  endfunction
+
+  // clock
+  initial begin : clock
+    real half_period;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.833;
+    end
+    half_period = period_ns / 2.0;
+    forever begin
+      #(half_period) clk = ~clk;
+    end
+  end
+
+  // clear every link model, as the neighbours do in reset
+  function automatic void reset_links();
+    model.reset();
+    foreach (cache_p[stripe]) begin
+      model.set_stripe(stripe, cache_p[stripe], cache_q[stripe]);
+    end
+    command_queue.delete();
+    command_credits = 0;
+    for (int port = 0; port < 4; port++) begin
+      transfer_cycles[port].delete();
+      ingress_received[port] = 0;
+    end
+    for (int port = 0; port < 2; port++) begin
+      data_queue[port].delete();
+      data_credits[port] = 0;
+      data_base[port] = 0;
+    end
+    parity_jobs.delete();
+    parity_credits = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_last_send[b] = -10;
+      bank_accept[b] = -10;
+    end
+    head_free = 0;
+    result_order.delete();
+    accepted_at.delete();
+    pqo_pulse_at.delete();
+    parity_credit_due.delete();
+    pqo_engine_credits = 0;
+    pqo_returns = pqo_depth;
+    cpl_engine_credits = 0;
+    cpl_returns = cpl_depth;
+  endfunction
+
+  function automatic void drive_idle();
+    cmd_valid <= 1'b0;
+    dat_new_valid <= 1'b0;
+    dat_old_valid <= 1'b0;
+    par_valid <= 1'b0;
+    pqo_credit <= 1'b0;
+    cpl_credit <= 1'b0;
+  endfunction
+
+  // ingress credits, each no sooner than its queue can free the place
+  function automatic void sample_ingress_credits(input longint now);
+    int depth [4];
+    int earliest [4];
+    string name [4];
+    logic pulse [4];
+    longint sent;
+    depth[0] = CMD_DEPTH;
+    depth[1] = DAT_DEPTH;
+    depth[2] = DAT_DEPTH;
+    depth[3] = PAR_DEPTH;
+    earliest[0] = CMD_RETURN_CYCLES;
+    earliest[1] = DAT_RETURN_CYCLES;
+    earliest[2] = DAT_RETURN_CYCLES;
+    earliest[3] = PAR_RETURN_CYCLES;
+    name[0] = "cmd_";
+    name[1] = "dat_new_";
+    name[2] = "dat_old_";
+    name[3] = "par_";
+    pulse[0] = cmd_credit;
+    pulse[1] = dat_new_credit;
+    pulse[2] = dat_old_credit;
+    pulse[3] = par_credit;
+    for (int port = 0; port < 4; port++) begin
+      if (!pulse[port]) begin
+        continue;
+      end
+      ingress_received[port]++;
+      if (port == 0) begin
+        command_credits++;
+      end else if (port == 3) begin
+        parity_credits++;
+      end else begin
+        data_credits[port - 1]++;
+      end
+      if (ingress_received[port] <= depth[port]) begin
+        continue;
+      end
+      if (transfer_cycles[port].size() == 0) begin
+        fail($sformatf("%s credit with every place of its queue already returned (depth %0d)", name[port],
+                       depth[port]));
+        continue;
+      end
+      sent = transfer_cycles[port].pop_front();
+      if (now < sent + earliest[port]) begin
+        fail($sformatf("%s credit %0d cycles after its transfer, %0d at the earliest", name[port], now - sent,
+                       earliest[port]));
+      end
+    end
+  endfunction
+
+  // every ingress queue returns its depth from a fixed cycle after reset
+  function automatic void check_reset_credits(input longint now);
+    int depth [4];
+    string name [4];
+    logic pulse [4];
+    depth[0] = CMD_DEPTH;
+    depth[1] = DAT_DEPTH;
+    depth[2] = DAT_DEPTH;
+    depth[3] = PAR_DEPTH;
+    name[0] = "cmd_";
+    name[1] = "dat_new_";
+    name[2] = "dat_old_";
+    name[3] = "par_";
+    pulse[0] = cmd_credit;
+    pulse[1] = dat_new_credit;
+    pulse[2] = dat_old_credit;
+    pulse[3] = par_credit;
+    if (reset_deadline_checked) begin
+      return;
+    end
+    for (int port = 0; port < 4; port++) begin
+      if (now < rise_cycle + RESET_CREDIT_CYCLES && pulse[port]) begin
+        fail($sformatf("%s credit %0d cycles after rst_n rose, before the first one is due", name[port],
+                       now - rise_cycle));
+      end
+      if (now == rise_cycle + RESET_CREDIT_CYCLES && !pulse[port]) begin
+        fail($sformatf("%s has no credit %0d cycles after rst_n rose", name[port], RESET_CREDIT_CYCLES));
+      end
+      if (now == rise_cycle + RESET_CREDIT_CYCLES + depth[port] - 1 && ingress_received[port] + int'(pulse[port]) < depth[port]) begin
+        fail($sformatf("%s returned %0d of its %0d credits in consecutive cycles after reset", name[port],
+                       ingress_received[port] + int'(pulse[port]), depth[port]));
+      end
+    end
+    if (now >= rise_cycle + RESET_CREDIT_CYCLES + DAT_DEPTH) begin
+      reset_deadline_checked = 1'b1;
+    end
+  endfunction
+
+  // a parity place comes back in the cycle after its beat is accepted
+  function automatic void check_parity_credit(input longint now);
+    int due;
+    due = parity_credit_due.exists(now) ? parity_credit_due[now] : 0;
+    if (now >= rise_cycle + RESET_CREDIT_CYCLES && now < rise_cycle + RESET_CREDIT_CYCLES + PAR_DEPTH) begin
+      due++;
+    end
+    if (parity_credit_due.exists(now)) begin
+      parity_credit_due.delete(now);
+    end
+    if (!strict_latency || due > 1) begin
+      return;
+    end
+    if (par_credit && due == 0) begin
+      fail("par_ credit in a cycle that follows no parity acceptance");
+    end
+    if (!par_credit && due == 1) begin
+      fail("no par_ credit in the cycle after a parity beat was accepted");
+    end
+  endfunction
+
+  // the engine accepts a parity beat only on a pqo_ credit pulsed four cycles earlier
+  function automatic void check_result_credit(input longint now);
+    longint accepted;
+    accepted = now - (PQ_LATENCY - 1);
+    if (pqo_valid) begin
+      accepted_at[accepted] = 1'b1;
+    end
+    if (pqo_credit) begin
+      pqo_pulse_at[now] = 1'b1;
+    end
+    if (pqo_pulse_at.exists(accepted - PQO_CREDIT_CYCLES)) begin
+      pqo_pulse_at.delete(accepted - PQO_CREDIT_CYCLES);
+      if (pqo_engine_credits < EGRESS_CREDIT_MAX) begin
+        pqo_engine_credits++;
+      end
+    end
+    if (accepted_at.exists(accepted)) begin
+      accepted_at.delete(accepted);
+      if (pqo_engine_credits == 0) begin
+        if (pqo_overruns == 0) begin
+          fail($sformatf("result beat %0d of entry %0d was accepted in cycle %0d with no pqo_ credit pulsed %0d cycles before",
+                         pqo_beat, pqo_entry, accepted, PQO_CREDIT_CYCLES));
+        end
+        pqo_overruns++;
+      end else begin
+        pqo_engine_credits--;
+      end
+    end
+  endfunction
+
+  // stripe cache: result beats
+  function automatic void sample_results(input longint now);
+    update_record owner;
+    int key;
+    int bank;
+    int latency;
+    if (!pqo_valid) begin
+      return;
+    end
+    results_seen++;
+    key = 8 * int'(pqo_entry) + int'(pqo_beat);
+    bank = int'(pqo_entry[1:0]);
+    pqo_returns++;
+
+    // check order and latency
+    if (result_order.size() == 0) begin
+      fail($sformatf("result beat %0d of entry %0d with no parity beat accepted", pqo_beat, pqo_entry));
+    end else begin
+      if (result_order[0] != key) begin
+        fail($sformatf("result beat %0d of entry %0d out of order, expected beat %0d of entry %0d", pqo_beat,
+                       pqo_entry, result_order[0] % 8, result_order[0] / 8));
+      end
+      void'(result_order.pop_front());
+      latency = int'(now - send_cycle[key]);
+      if (latency < PQ_LATENCY) begin
+        fail($sformatf("result beat %0d of entry %0d after %0d cycles, below the fixed %0d", pqo_beat,
+                       pqo_entry, latency, PQ_LATENCY));
+      end
+      if (strict_latency && now != predicted_cycle[key]) begin
+        fail($sformatf("result beat %0d of entry %0d (bank %0d) after %0d cycles, expected %0d", pqo_beat,
+                       pqo_entry, bank, latency, predicted_cycle[key] - send_cycle[key]));
+      end
+      if (latency < latency_min[bank]) begin
+        latency_min[bank] = latency;
+      end
+      if (latency > latency_max[bank]) begin
+        latency_max[bank] = latency;
+      end
+      latency_count[bank]++;
+    end
+
+    // check against the model and write back
+    owner = model.entry_owner[pqo_entry];
+    check(model.on_result(int'(pqo_entry), int'(pqo_beat), pqo_p, pqo_q, now));
+    if (owner != null) begin
+      cache_p[owner.stripe][512 * pqo_beat +: 512] = pqo_p;
+      cache_q[owner.stripe][512 * pqo_beat +: 512] = pqo_q;
+    end
+  endfunction
+
+  // host DMA takes the data beats of a new entry
+  function automatic void queue_data(input update_record update, input longint now);
+    data_item_t item;
+    longint base;
+    for (int port = 0; port < 2; port++) begin
+      int missing;
+      int duplicate;
+      missing = port == 0 ? update.missing_beat[0] : update.missing_beat[1];
+      duplicate = port == 0 ? update.duplicate_beat[0] : update.duplicate_beat[1];
+      for (int beat = 0; beat < DATA_BEATS; beat++) begin
+        base = now + 1 + dma_delay;
+        if (data_base[port] + 1 > base) begin
+          base = data_base[port] + 1;
+        end
+        if (data_jitter > 0 && rng.below(100) < data_jitter) begin
+          base += 1 + rng.below(3);
+        end
+        data_base[port] = base;
+        item.entry = update.entry;
+        item.beat = beat;
+        item.update_id = update.id;
+        item.ready = base + data_lag[port];
+        item.error_code = 4'd0;
+        item.required = 1'b0;
+        if (missing >= 0 && beat == missing) begin
+          update.incomplete = 1'b1;
+          continue;
+        end
+        if (missing >= 0 && beat > missing) begin
+          item.error_code = ERROR_DATA_ORDER;
+          item.required = beat == missing + 1;
+        end
+        data_queue[port].push_back(item);
+        if (beat == duplicate) begin
+          item.error_code = ERROR_DATA_ORDER;
+          item.required = 1'b1;
+          data_queue[port].push_back(item);
+        end
+      end
+      if (update.extra_beat[port] >= 0) begin
+        item.beat = update.extra_beat[port];
+        item.update_id = -1;
+        item.error_code = ERROR_DATA_ENTRY;
+        item.required = 1'b1;
+        data_queue[port].push_back(item);
+      end
+    end
+  endfunction
+
+  // stripe cache answers a FETCH
+  function automatic void queue_parity(input update_record update, input longint now);
+    parity_job_t job;
+    job.update_id = update.id;
+    job.entry = update.entry;
+    job.ready = now + 1 + fetch_cycles;
+    if (fetch_jitter > 0) begin
+      job.ready += rng.below(fetch_jitter + 1);
+    end
+    job.position = 0;
+    job.count = 0;
+    for (int beat = 0; beat < PARITY_BEATS; beat++) begin
+      if (beat == update.parity_early_beat) begin
+        job.beat[job.count] = beat + 1;
+        job.error_code[job.count] = ERROR_PARITY_ORDER;
+        job.required[job.count] = 1'b1;
+        job.count++;
+      end
+      job.beat[job.count] = beat;
+      job.error_code[job.count] = 4'd0;
+      job.required[job.count] = 1'b0;
+      job.count++;
+    end
+    if (update.parity_extra_beat) begin
+      job.beat[job.count] = 0;
+      job.error_code[job.count] = ERROR_PARITY_ENTRY;
+      job.required[job.count] = 1'b1;
+      job.count++;
+    end
+    update.fetched_p = cache_p[update.stripe];
+    update.fetched_q = cache_q[update.stripe];
+    parity_jobs.push_back(job);
+  endfunction
+
+  // sequencer: completions
+  function automatic void sample_completions(input longint now);
+    update_record update;
+    logic [1:0] kind;
+    if (!cpl_valid) begin
+      return;
+    end
+    kind = completion_kind(cpl_data);
+    completions_seen[kind]++;
+    if (cpl_engine_credits == 0) begin
+      if (cpl_overruns == 0) begin
+        fail($sformatf("%s %08x sent without a cpl_ credit", kind_name(kind), cpl_data));
+      end
+      cpl_overruns++;
+    end else begin
+      cpl_engine_credits--;
+    end
+    cpl_returns++;
+    case (kind)
+      KIND_ALLOC: begin
+        check(model.on_alloc(cpl_data, now, update));
+        if (update != null && update.allocated && update.alloc_cycle == now) begin
+          alloc_cycles.push_back(now);
+          alloc_entries.push_back(update.entry);
+          queue_data(update, now);
+        end
+      end
+      KIND_FETCH: begin
+        check(model.on_fetch(cpl_data, now, update));
+        if (update != null && update.fetch_cycle == now) begin
+          fetch_cycles_seen.push_back(now);
+          queue_parity(update, now);
+        end
+      end
+      KIND_DONE: begin
+        check(model.on_done(cpl_data, now, update));
+        if (update != null && update.done) begin
+          done_cycles.push_back(now);
+        end
+      end
+      default: begin
+        check(model.on_error(cpl_data));
+      end
+    endcase
+  endfunction
+
+  // completion credits count from the cycle after they are driven
+  function automatic void count_egress_pulses();
+    if (cpl_credit && cpl_engine_credits < EGRESS_CREDIT_MAX) begin
+      cpl_engine_credits++;
+    end
+  endfunction
+
+  // sequencer: send one command
+  function automatic void drive_command(input longint t);
+    command_t command;
+    update_record update;
+    cmd_valid <= 1'b0;
+    if (command_credits == 0 || command_queue.size() == 0) begin
+      return;
+    end
+    command = command_queue.pop_front();
+    command_credits--;
+    transfer_cycles[0].push_back(t);
+    cmd_valid <= 1'b1;
+    cmd_data <= command.word;
+    if (command.is_config) begin
+      model.configure(command.word[19:14], command.word[7:0]);
+    end else if (command.is_bad) begin
+      model.expect_error(ERROR_OPCODE, SOURCE_COMMAND, -1, command.word[13:0], command.required);
+    end else begin
+      update = records[command.update_id];
+      if (!cache_p.exists(update.stripe)) begin
+        cache_p[update.stripe] = rng.sector();
+        cache_q[update.stripe] = rng.sector();
+        model.set_stripe(update.stripe, cache_p[update.stripe], cache_q[update.stripe]);
+      end
+      model.issue(update, t);
+    end
+  endfunction
+
+  // host DMA: send one beat on a data port
+  function automatic void drive_data(input int port, input longint t);
+    data_item_t item;
+    logic [255:0] data;
+    if (port == 0) begin
+      dat_new_valid <= 1'b0;
+    end else begin
+      dat_old_valid <= 1'b0;
+    end
+    if (data_queue[port].size() == 0 || data_queue[port][0].ready > t) begin
+      return;
+    end
+    if (data_credits[port] == 0) begin
+      data_credit_waits[port]++;
+      return;
+    end
+    item = data_queue[port].pop_front();
+    data_credits[port]--;
+    bank_data_cycle[item.entry % BANKS] = t;
+    transfer_cycles[port + 1].push_back(t);
+    if (item.update_id >= 0) begin
+      data = port == 0 ? records[item.update_id].new_data[256 * item.beat +: 256]
+                       : records[item.update_id].old_data[256 * item.beat +: 256];
+    end else begin
+      data = rng.sector() >> 3840;
+    end
+    if (port == 0) begin
+      dat_new_valid <= 1'b1;
+      dat_new_entry <= 6'(item.entry);
+      dat_new_beat <= 4'(item.beat);
+      dat_new_data <= data;
+    end else begin
+      dat_old_valid <= 1'b1;
+      dat_old_entry <= 6'(item.entry);
+      dat_old_beat <= 4'(item.beat);
+      dat_old_data <= data;
+    end
+    if (item.error_code != 4'd0) begin
+      model.expect_error(item.error_code, port == 0 ? SOURCE_NEW : SOURCE_OLD, item.entry, 14'(item.beat),
+                         item.required);
+    end else if (item.update_id >= 0) begin
+      records[item.update_id].beats_sent[port]++;
+    end
+  endfunction
+
+  // stripe cache: send one parity beat, paced per bank
+  function automatic void drive_parity(input longint t);
+    int pick;
+    int bank;
+    int beat;
+    int key;
+    longint head;
+    longint accept;
+    parity_job_t job;
+    par_valid <= 1'b0;
+    if (parity_credits == 0 || parity_hold) begin
+      return;
+    end
+    pick = -1;
+    foreach (parity_jobs[i]) begin
+      if (pick < 0 && parity_jobs[i].ready <= t
+          && (parity_only_entry < 0 || parity_jobs[i].entry == parity_only_entry)
+          && t - bank_last_send[parity_jobs[i].entry % BANKS] >= parity_gap) begin
+        pick = i;
+      end
+    end
+    if (pick < 0) begin
+      return;
+    end
+    job = parity_jobs[pick];
+    bank = job.entry % BANKS;
+    beat = job.beat[job.position];
+    parity_credits--;
+    parity_beats_sent++;
+    transfer_cycles[3].push_back(t);
+    bank_last_send[bank] = t;
+    if (t - bank_data_cycle[bank] <= 2) begin
+      contention++;
+    end
+    par_valid <= 1'b1;
+    par_entry <= 6'(job.entry);
+    par_beat <= 3'(beat);
+    if (job.update_id >= 0) begin
+      par_p <= records[job.update_id].fetched_p[512 * beat +: 512];
+      par_q <= records[job.update_id].fetched_q[512 * beat +: 512];
+    end else begin
+      par_p <= rng.sector() >> 3584;
+      par_q <= rng.sector() >> 3584;
+    end
+
+    // follow the beat through the parity queue
+    head = t + 1;
+    if (head_free > head) begin
+      head = head_free;
+    end
+    if (job.error_code[job.position] != 4'd0) begin
+      model.expect_error(job.error_code[job.position], SOURCE_PARITY, job.entry, 14'(beat),
+                         job.required[job.position]);
+      head_free = head + 1;
+    end else begin
+      accept = head;
+      if (bank_accept[bank] == head - 1) begin
+        accept = head + 1;
+      end
+      bank_accept[bank] = accept;
+      head_free = accept + 1;
+      if (parity_credit_due.exists(accept + 1)) begin
+        parity_credit_due[accept + 1]++;
+      end else begin
+        parity_credit_due[accept + 1] = 1;
+      end
+      key = 8 * job.entry + beat;
+      send_cycle[key] = t;
+      predicted_cycle[key] = accept + PQ_LATENCY - 1;
+      result_order.push_back(key);
+    end
+
+    job.position++;
+    if (job.position == job.count) begin
+      parity_jobs.delete(pick);
+    end else begin
+      parity_jobs[pick] = job;
+    end
+  endfunction
+
+  // egress receivers return one credit per cycle
+  function automatic void drive_egress_credits(input longint t);
+    pqo_credit <= 1'b0;
+    cpl_credit <= 1'b0;
+    if (t < rise_cycle + egress_delay) begin
+      return;
+    end
+    if (pqo_returns > 0 && !pqo_starve) begin
+      pqo_credit <= 1'b1;
+      pqo_returns--;
+    end
+    if (cpl_returns > 0 && !cpl_starve) begin
+      cpl_credit <= 1'b1;
+      cpl_returns--;
+    end
+  endfunction
+
+  // print every transfer of a cycle
+  function automatic void trace_cycle(input longint now);
+    string line;
+    line = "";
+    if (!rst_n) begin
+      line = {line, " reset"};
+    end
+    if (cmd_valid) begin
+      line = {line, $sformatf(" cmd %016x", cmd_data)};
+    end
+    if (dat_new_valid) begin
+      line = {line, $sformatf(" new %0d.%0d", dat_new_entry, dat_new_beat)};
+    end
+    if (dat_old_valid) begin
+      line = {line, $sformatf(" old %0d.%0d", dat_old_entry, dat_old_beat)};
+    end
+    if (par_valid) begin
+      line = {line, $sformatf(" par %0d.%0d", par_entry, par_beat)};
+    end
+    if (pqo_valid) begin
+      line = {line, $sformatf(" pqo %0d.%0d", pqo_entry, pqo_beat)};
+    end
+    if (cpl_valid) begin
+      line = {line, $sformatf(" cpl %s %08x", kind_name(completion_kind(cpl_data)), cpl_data)};
+    end
+    if (cmd_credit || dat_new_credit || dat_old_credit || par_credit || pqo_credit || cpl_credit) begin
+      line = {line, $sformatf(" credits cmd %0d new %0d old %0d par %0d pqo %0d cpl %0d", cmd_credit,
+                              dat_new_credit, dat_old_credit, par_credit, pqo_credit, cpl_credit)};
+    end
+    if (line != "") begin
+      $display("rpu_tb: cycle %0d:%s", now, line);
+    end
+  endfunction
+
+  // one clock cycle of every link model
+  always @(posedge clk) begin : step
+    longint now;
+    bit reset_now;
+    bit reset_next;
+    now = cycle;
+    reset_now = !rst_n;
+
+    if (trace) begin
+      trace_cycle(now);
+    end
+
+    // sample the cycle that ends here
+    if (!reset_now) begin
+      check_reset_credits(now);
+      check_parity_credit(now);
+      sample_ingress_credits(now);
+      check_result_credit(now);
+      sample_results(now);
+      sample_completions(now);
+      count_egress_pulses();
+    end
+
+    // drive the next cycle
+    reset_next = reset_cycles_left > 0;
+    if (reset_next) begin
+      reset_cycles_left--;
+    end
+    rst_n <= !reset_next;
+    if (reset_next) begin
+      if (!reset_now) begin
+        reset_links();
+      end
+      drive_idle();
+    end else begin
+      if (reset_now) begin
+        rise_cycle = now + 1;
+        reset_deadline_checked = 1'b0;
+        for (int port = 0; port < 4; port++) begin
+          ingress_received[port] = 0;
+        end
+      end
+      drive_command(now + 1);
+      drive_data(0, now + 1);
+      drive_data(1, now + 1);
+      drive_parity(now + 1);
+      drive_egress_credits(now + 1);
+    end
+
+    if (now >= watchdog_cycles) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, now));
+      $finish;
+    end
+    cycle = now + 1;
+  end
+
+  // scenario helpers, run on the falling edge
+  task automatic settle(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  function automatic update_record make_update(input logic [39:0] stripe, input int strip);
+    update_record update;
+    update = new(next_update_id);
+    update.stripe = stripe;
+    update.strip = 6'(strip);
+    update.tag = 14'(next_update_id);
+    update.new_data = rng.sector();
+    update.old_data = rng.sector();
+    records[next_update_id] = update;
+    next_update_id++;
+    return update;
+  endfunction
+
+  function automatic void push_update(input update_record update);
+    command_t command;
+    command.word = update_command(update.stripe, update.strip, update.tag);
+    command.update_id = update.id;
+    command.is_config = 1'b0;
+    command.is_bad = 1'b0;
+    command.required = 1'b0;
+    command_queue.push_back(command);
+  endfunction
+
+  function automatic update_record send_update(input logic [39:0] stripe, input int strip);
+    update_record update;
+    update = make_update(stripe, strip);
+    push_update(update);
+    return update;
+  endfunction
+
+  function automatic void send_config(input int strip, input logic [7:0] coefficient);
+    command_t command;
+    command.word = config_command(6'(strip), coefficient, rng.next());
+    command.update_id = -1;
+    command.is_config = 1'b1;
+    command.is_bad = 1'b0;
+    command.required = 1'b0;
+    command_queue.push_back(command);
+  endfunction
+
+  function automatic void send_bad_command(input logic [3:0] opcode);
+    command_t command;
+    command.word = rng.next();
+    command.word[63:60] = opcode;
+    command.update_id = -1;
+    command.is_config = 1'b0;
+    command.is_bad = 1'b1;
+    command.required = 1'b1;
+    command_queue.push_back(command);
+  endfunction
+
+  function automatic logic [39:0] fresh_stripe();
+    logic [63:0] value;
+    value = rng.next();
+    return value[39:0];
+  endfunction
+
+  // an update that waits for reset never completes
+  function automatic bit stuck(input update_record update);
+    if (update.incomplete) begin
+      return 1'b1;
+    end
+    foreach (update.predecessors[i]) begin
+      if (!update.predecessors[i].done && !update.predecessors[i].abandoned && update.predecessors[i].incomplete) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit bench_idle();
+    if (command_queue.size() != 0 || model.awaiting_alloc.size() != 0) begin
+      return 1'b0;
+    end
+    if (data_queue[0].size() != 0 || data_queue[1].size() != 0 || parity_jobs.size() != 0) begin
+      return 1'b0;
+    end
+    foreach (model.in_flight[i]) begin
+      if (!stuck(model.in_flight[i])) begin
+        return 1'b0;
+      end
+    end
+    return model.required_errors() == 0;
+  endfunction
+
+  task automatic wait_idle(input string phase, input int timeout);
+    int waited;
+    waited = 0;
+    while (!bench_idle()) begin
+      settle(1);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: not idle after %0d cycles (%0d updates in flight, %0d waiting for ALLOC, %0d errors unreported)",
+                       phase, timeout, model.in_flight.size(), model.awaiting_alloc.size(),
+                       model.required_errors()));
+        return;
+      end
+    end
+  endtask
+
+  // an idle engine holds every ingress credit at its sender
+  task automatic check_credits_full(input string phase);
+    settle(24);
+    if (command_credits != CMD_DEPTH || data_credits[0] != DAT_DEPTH || data_credits[1] != DAT_DEPTH
+        || parity_credits != PAR_DEPTH) begin
+      fail($sformatf("%s: idle credits cmd %0d new %0d old %0d par %0d, expected %0d %0d %0d %0d", phase,
+                     command_credits, data_credits[0], data_credits[1], parity_credits, CMD_DEPTH, DAT_DEPTH,
+                     DAT_DEPTH, PAR_DEPTH));
+    end
+  endtask
+
+  task automatic apply_reset(input int cycles);
+    reset_cycles_left = cycles;
+    settle(cycles + 1);
+  endtask
+
+  // an expected error counts from its transfer, so drain the senders first
+  task automatic wait_errors(input string phase);
+    int waited;
+    waited = 0;
+    while (model.required_errors() != 0 || command_queue.size() != 0 || data_queue[0].size() != 0
+           || data_queue[1].size() != 0 || parity_jobs.size() != 0) begin
+      settle(1);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("%s: %0d expected ERROR completions never came", phase, model.required_errors()));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void clear_latency();
+    for (int b = 0; b < BANKS; b++) begin
+      latency_min[b] = 1 << 30;
+      latency_max[b] = 0;
+      latency_count[b] = 0;
+    end
+  endfunction
+
+  // stream updates as fast as the engine takes them
+  task automatic stream_updates(input int count, input int stripe_pool, input int config_percent);
+    logic [39:0] pool [16];
+    update_record update;
+    int pushed;
+    for (int i = 0; i < 16; i++) begin
+      pool[i] = fresh_stripe();
+    end
+    pushed = 0;
+    stream_running = 1'b1;
+    while (pushed < count && !stream_stop) begin
+      if (command_queue.size() < 2) begin
+        if (config_percent > 0 && rng.below(100) < config_percent) begin
+          send_config(rng.below(STRIPS), 8'(rng.below(256)));
+        end else begin
+          update = send_update(stripe_pool > 0 ? pool[rng.below(stripe_pool)] : fresh_stripe(),
+                               rng.below(STRIPS));
+          pushed++;
+        end
+      end
+      settle(1);
+    end
+    stream_running = 1'b0;
+  endtask
+
+  // stop a stream running beside the scenario
+  task automatic stop_stream();
+    stream_stop = 1'b1;
+    while (stream_running) begin
+      settle(1);
+    end
+    stream_stop = 1'b0;
+  endtask
+
+  // cycles per sector after the first few
+  function automatic real sector_rate(input int first);
+    return cycle_rate(done_cycles, first);
+  endfunction
+
+  function automatic real cycle_rate(input longint cycles [$], input int first);
+    int last;
+    last = cycles.size() - 1;
+    if (last <= first) begin
+      return 0.0;
+    end
+    return real'(cycles[last] - cycles[first]) / real'(last - first);
+  endfunction
+
+  task automatic report_progress(input string phase, input int total);
+    int reported;
+    reported = 0;
+    while (done_cycles.size() < total) begin
+      settle(1);
+      if (done_cycles.size() >= reported + 64) begin
+        reported += 64;
+        $display("rpu_tb: %s: %0d of %0d sectors done at cycle %0d", phase, done_cycles.size(), total, cycle);
+      end
+    end
+  endtask
+
+  // sustained rate with a long parity fetch
+  task automatic run_workload();
+    real rate;
+    string figure;
+    if (update_count == 0) begin
+      update_count = 256;
+    end
+    fetch_cycles = ns_to_cycles(fetch_ns);
+    strict_latency = 1'b1;
+    watchdog_cycles = 16 * update_count + 4 * fetch_cycles + 4000;
+    $display("rpu_tb: workload: %0d updates, fetch %0.0f ns (%0d cycles)", update_count, fetch_ns, fetch_cycles);
+    done_cycles.delete();
+    fork
+      stream_updates(update_count, 0, 0);
+      report_progress("workload", update_count);
+    join
+    wait_idle("workload", 4 * fetch_cycles + 2000);
+    check_credits_full("workload");
+    if (done_cycles.size() < 2 * ENTRIES) begin
+      fail($sformatf("workload: %0d sectors are too few to measure the rate", done_cycles.size()));
+      return;
+    end
+    rate = sector_rate(ENTRIES);
+    figure = fetch_ns == 800.0 ? "sector_cycles" : $sformatf("sector_cycles_%0d", int'(fetch_ns));
+    $display("rpu_tb: workload: sectors %0d to %0d done in cycles %0d to %0d", 64, done_cycles.size() - 1,
+             done_cycles[64], done_cycles[done_cycles.size() - 1]);
+    $display("rpu_tb: workload: data beats waited for a credit in %0d (new) and %0d (old) cycles",
+             data_credit_waits[0], data_credit_waits[1]);
+    $display("FIGURE %s %0.2f", figure, rate);
+    if (fetch_ns <= 800.0 && rate > 16.0) begin
+      fail($sformatf("workload: %0.2f cycles per sector, above 16", rate));
+    end
+  endtask
+
+  // old data lagging the new data
+  task automatic run_skew();
+    int lags [3];
+    int skipped;
+    real rate;
+    if (update_count == 0) begin
+      update_count = 96;
+    end
+    lags[0] = 2;
+    lags[1] = 4 * DATA_BEATS;
+    lags[2] = -DATA_BEATS;
+    fetch_cycles = 64;
+    strict_latency = 1'b1;
+    watchdog_cycles = 3 * (16 * update_count + 2000) + 16 * ENTRIES + 1500;
+    foreach (lags[i]) begin
+      data_lag[0] = lags[i] < 0 ? -lags[i] : 0;
+      data_lag[1] = lags[i] > 0 ? lags[i] : 0;
+      data_base[0] = cycle;
+      data_base[1] = cycle;
+      done_cycles.delete();
+      fetch_cycles_seen.delete();
+      if (lags[i] > 0) begin
+        $display("rpu_tb: skew: old data %0d beats behind, %0d updates", lags[i], update_count);
+      end else begin
+        $display("rpu_tb: skew: old data %0d beats ahead, entries freed out of order, %0d updates", -lags[i],
+                 update_count + ENTRIES);
+      end
+
+      // a long and spread fetch keeps some entries past a turn of the allocator, so it skips them
+      fetch_cycles = lags[i] < 0 ? 650 : 64;
+      fetch_jitter = lags[i] < 0 ? 400 : 0;
+      alloc_entries.delete();
+      stream_updates(lags[i] < 0 ? update_count + ENTRIES : update_count, 0, 0);
+      wait_idle("skew", 3000);
+      check_credits_full("skew");
+      if (lags[i] < 0) begin
+        skipped = 0;
+        for (int k = 1; k < alloc_entries.size(); k++) begin
+          if (alloc_entries[k] != (alloc_entries[k - 1] + 1) % ENTRIES) begin
+            skipped++;
+          end
+        end
+        $display("rpu_tb: skew: %0d of %0d ALLOC skipped a busy entry", skipped, alloc_entries.size());
+        if (skipped == 0) begin
+          fail("skew: no entry was reused out of order");
+        end
+      end
+      // count sectors whose delta is complete, because the fetch spread reorders DONE
+      rate = cycle_rate(fetch_cycles_seen, 24);
+      $display("rpu_tb: skew: %0.2f cycles per sector at FETCH, %0.2f at DONE", rate, sector_rate(24));
+      if (lags[i] > 0) begin
+        $display("FIGURE sector_cycles_lag%0d %0.2f", lags[i], rate);
+      end else begin
+        $display("FIGURE sector_cycles_lead%0d %0.2f", -lags[i], rate);
+      end
+      if (rate > 16.0) begin
+        fail($sformatf("skew: %0.2f cycles per sector with the old data %0d beats %s", rate,
+                       lags[i] < 0 ? -lags[i] : lags[i], lags[i] < 0 ? "ahead" : "behind"));
+      end
+    end
+    data_lag[0] = 0;
+    data_lag[1] = 0;
+    fetch_jitter = 0;
+  endtask
+
+  // an update per bank, its parity held until released
+  task automatic fetch_one_per_bank(output update_record per_bank [BANKS]);
+    update_record update;
+    int found;
+    for (int b = 0; b < BANKS; b++) begin
+      per_bank[b] = null;
+    end
+    found = 0;
+    while (found < BANKS) begin
+      update = send_update(fresh_stripe(), rng.below(STRIPS));
+      while (!update.fetched) begin
+        settle(1);
+      end
+      if (per_bank[update.entry % BANKS] == null) begin
+        per_bank[update.entry % BANKS] = update;
+        found++;
+      end else begin
+        parity_only_entry = update.entry;
+        parity_hold = 1'b0;
+        while (update.pqo_count != PARITY_BEATS) begin
+          settle(1);
+        end
+        parity_hold = 1'b1;
+      end
+    end
+  endtask
+
+  // parity latency per bank, paced and unpaced
+  task automatic run_latency();
+    update_record per_bank [BANKS];
+    string line;
+    watchdog_cycles = 6000;
+    fetch_cycles = 0;
+    strict_latency = 1'b1;
+    parity_gap = 2;
+
+    // each bank alone
+    $display("rpu_tb: latency: each bank alone, beats two cycles apart");
+    parity_hold = 1'b1;
+    fetch_one_per_bank(per_bank);
+    clear_latency();
+    for (int b = 0; b < BANKS; b++) begin
+      parity_only_entry = per_bank[b].entry;
+      parity_hold = 1'b0;
+      while (per_bank[b].pqo_count != PARITY_BEATS) begin
+        settle(1);
+      end
+      parity_hold = 1'b1;
+      $display("rpu_tb: latency: bank %0d entry %0d: %0d to %0d cycles", b, per_bank[b].entry,
+               latency_min[b], latency_max[b]);
+      $display("FIGURE pq_latency_bank%0d %0d", b, latency_max[b]);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (latency_max[b] > PQ_BOUND || latency_max[b] != latency_min[0] || latency_min[b] != latency_min[0]) begin
+        fail($sformatf("latency: bank %0d takes %0d to %0d cycles, bank 0 %0d", b, latency_min[b],
+                       latency_max[b], latency_min[0]));
+      end
+    end
+    parity_only_entry = -1;
+    wait_idle("latency alone", 500);
+
+    // banks interleaved, every bank still paced
+    for (int gap = 2; gap <= 3; gap++) begin
+      $display("rpu_tb: latency: four banks interleaved, beats of a bank %0d cycles apart", gap);
+      parity_gap = gap;
+      parity_hold = 1'b1;
+      fetch_one_per_bank(per_bank);
+      clear_latency();
+      parity_hold = 1'b0;
+      wait_idle("latency interleaved", 500);
+      line = "";
+      for (int b = 0; b < BANKS; b++) begin
+        line = {line, $sformatf(" %0d", latency_max[b])};
+        if (latency_max[b] > PQ_BOUND || latency_min[b] != PQ_LATENCY || latency_max[b] != PQ_LATENCY) begin
+          fail($sformatf("latency: bank %0d takes %0d to %0d cycles interleaved", b, latency_min[b],
+                         latency_max[b]));
+        end
+      end
+      $display("rpu_tb: latency: banks 0 to 3 interleaved:%s cycles", line);
+    end
+
+    // one entry's beats back to back
+    $display("rpu_tb: latency: unpaced burst of one entry");
+    parity_gap = 1;
+    parity_hold = 1'b1;
+    fetch_one_per_bank(per_bank);
+    for (int b = 0; b < BANKS; b++) begin
+      clear_latency();
+      parity_only_entry = per_bank[b].entry;
+      parity_hold = 1'b0;
+      while (per_bank[b].pqo_count != PARITY_BEATS) begin
+        settle(1);
+      end
+      parity_hold = 1'b1;
+      $display("rpu_tb: latency: unpaced bank %0d: %0d to %0d cycles, wait up to %0d", b, latency_min[b],
+               latency_max[b], latency_max[b] - PQ_LATENCY);
+      $display("FIGURE pq_unpaced_wait_bank%0d %0d", b, latency_max[b] - PQ_LATENCY);
+    end
+    parity_only_entry = -1;
+    parity_hold = 1'b0;
+    parity_gap = 2;
+    wait_idle("latency unpaced", 500);
+    check_credits_full("latency");
+  endtask
+
+  // same-stripe updates at one command per cycle
+  task automatic run_pattern(input string pattern, input int fetch);
+    logic [39:0] stripes [3];
+    update_record update;
+    int first;
+    int allocs;
+    int idle_cycles;
+    fetch_cycles = fetch;
+    for (int i = 0; i < 3; i++) begin
+      stripes[i] = fresh_stripe();
+    end
+    while (command_credits != CMD_DEPTH) begin
+      settle(1);
+    end
+    first = alloc_cycles.size();
+    allocs = 0;
+    idle_cycles = 0;
+    for (int i = 0; i < pattern.len(); i++) begin
+      if (pattern[i] == "-") begin
+        idle_cycles++;
+      end else begin
+        update = send_update(stripes[pattern[i] - "X"], rng.below(STRIPS));
+        allocs++;
+      end
+      settle(1);
+    end
+    wait_idle({"chains ", pattern}, 3000);
+
+    // accepted at one per cycle
+    if (idle_cycles == 0 && allocs <= CMD_DEPTH && alloc_cycles.size() >= first + allocs
+        && alloc_cycles[first + allocs - 1] - alloc_cycles[first] != allocs - 1) begin
+      fail($sformatf("chains %s: %0d ALLOC spread over %0d cycles, expected one per cycle", pattern, allocs,
+                     alloc_cycles[first + allocs - 1] - alloc_cycles[first] + 1));
+    end
+  endtask
+
+  task automatic run_chains();
+    string patterns [8];
+    update_record first;
+    update_record second;
+    logic [39:0] stripe;
+    watchdog_cycles = 40000;
+    strict_latency = 1'b1;
+    patterns[0] = "XXX";
+    patterns[1] = "XYX";
+    patterns[2] = "X-X";
+    patterns[3] = "XYXY";
+    patterns[4] = "XX-X";
+    patterns[5] = "X-YX";
+    patterns[6] = "XXYY";
+    patterns[7] = "X--X";
+    foreach (patterns[i]) begin
+      for (int fetch = 0; fetch <= 40; fetch += 40) begin
+        $display("rpu_tb: chains: %s, fetch %0d cycles", patterns[i], fetch);
+        run_pattern(patterns[i], fetch);
+      end
+    end
+
+    // a second update meets the first one's completion
+    $display("rpu_tb: chains: second update sent 0 to 19 cycles after the first one's last parity beat");
+    fetch_cycles = 0;
+    for (int offset = 0; offset < 20; offset++) begin
+      stripe = fresh_stripe();
+      first = send_update(stripe, rng.below(STRIPS));
+      while (!(first.fetched && parity_jobs.size() == 0)) begin
+        settle(1);
+      end
+      settle(offset);
+      second = send_update(stripe, rng.below(STRIPS));
+      wait_idle("chains completion race", 2000);
+    end
+
+    // long chain on one stripe mixed with others
+    $display("rpu_tb: chains: 48 updates over 3 stripes");
+    fetch_cycles = 20;
+    stream_updates(48, 3, 0);
+    wait_idle("chains mixed", 20000);
+    check_credits_full("chains");
+  endtask
+
+  // table full, credit starvation, zero-latency cache
+  task automatic run_full();
+    update_record updates [$];
+    int allocated;
+    watchdog_cycles = 12000;
+    strict_latency = 1'b0;
+    fetch_cycles = 0;
+
+    // every entry in use
+    $display("rpu_tb: full: %0d updates with the stripe cache held", ENTRIES + 6);
+    parity_hold = 1'b1;
+    for (int i = 0; i < ENTRIES; i++) begin
+      updates.push_back(send_update(fresh_stripe(), rng.below(STRIPS)));
+    end
+
+    // the updates that wait in S3 match entries that will complete while they wait
+    for (int i = 0; i < 6; i++) begin
+      updates.push_back(send_update(i % 2 == 0 ? updates[i].stripe : fresh_stripe(), rng.below(STRIPS)));
+    end
+    while (alloc_cycles.size() < ENTRIES) begin
+      settle(1);
+    end
+    settle(200);
+    allocated = 0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (model.entry_owner[e] != null) begin
+        allocated++;
+      end
+    end
+    if (allocated != ENTRIES || model.awaiting_alloc.size() != 6) begin
+      fail($sformatf("full: %0d entries in use and %0d updates waiting, expected %0d and 6", allocated,
+                     model.awaiting_alloc.size(), ENTRIES));
+    end
+    $display("rpu_tb: full: %0d entries in use, %0d updates waiting, releasing the cache", allocated,
+             model.awaiting_alloc.size());
+    parity_hold = 1'b0;
+    wait_idle("full table", 4000);
+
+    // result port starved with parity in flight
+    $display("rpu_tb: full: result credits held for 400 cycles");
+    fetch_cycles = 0;
+    pqo_starve = 1'b1;
+    stream_updates(8, 0, 0);
+    settle(400);
+    pqo_starve = 1'b0;
+    wait_idle("full result starvation", 3000);
+
+    // chains with the zero-latency cache
+    $display("rpu_tb: full: zero-latency cache, 32 updates over 4 stripes");
+    stream_updates(32, 4, 0);
+    wait_idle("full zero latency", 8000);
+
+    // completion port starved after surplus credits
+    $display("rpu_tb: full: 20 surplus completion credits, then none for 300 cycles");
+    cpl_returns += 20;
+    settle(30);
+    cpl_starve = 1'b1;
+    stream_updates(12, 0, 0);
+    settle(300);
+    cpl_starve = 1'b0;
+    wait_idle("full completion starvation", 3000);
+
+    // result port starved after surplus credits
+    $display("rpu_tb: full: 20 surplus result credits, then none for 300 cycles");
+    pqo_returns += 20;
+    settle(30);
+    pqo_starve = 1'b1;
+    stream_updates(4, 0, 0);
+    settle(300);
+    pqo_starve = 1'b0;
+    wait_idle("full result surplus", 3000);
+    check_credits_full("full");
+  endtask
+
+  // coefficient writes between updates
+  task automatic run_config();
+    int strips [5];
+    watchdog_cycles = 16000;
+    strict_latency = 1'b1;
+    fetch_cycles = 10;
+    strips[0] = 0;
+    strips[1] = 1;
+    strips[2] = 5;
+    strips[3] = 37;
+    strips[4] = 63;
+
+    // UPDATE right before and after a CONFIG of its strip
+    $display("rpu_tb: config: writes next to updates of the same strip");
+    foreach (strips[i]) begin
+      void'(send_update(fresh_stripe(), strips[i]));
+      send_config(strips[i], 8'(rng.below(256)));
+      void'(send_update(fresh_stripe(), strips[i]));
+      send_config(strips[i], 8'h00);
+      void'(send_update(fresh_stripe(), strips[i]));
+      send_config(strips[i], 8'h01);
+      send_config(strips[i], 8'hff);
+      void'(send_update(fresh_stripe(), strips[i]));
+    end
+    wait_idle("config adjacent", 4000);
+
+    // random mix on a few stripes
+    $display("rpu_tb: config: 64 updates with 30 percent writes");
+    stream_updates(64, 6, 30);
+    wait_idle("config mixed", 6000);
+
+    // every strip written away from g^i and used
+    $display("rpu_tb: config: every strip written and updated");
+    for (int strip = 0; strip < STRIPS; strip++) begin
+      send_config(strip, gf_power(strip) ^ 8'(1 + rng.below(255)));
+      void'(send_update(fresh_stripe(), strip));
+      settle(1);
+    end
+    wait_idle("config every strip", 4000);
+
+    // reset restores g^i in every strip
+    $display("rpu_tb: config: reset restores the coefficient of every strip");
+    apply_reset(RESET_MIN_CYCLES);
+    for (int strip = 0; strip < STRIPS; strip++) begin
+      void'(send_update(fresh_stripe(), strip));
+      settle(1);
+    end
+    wait_idle("config after reset", 4000);
+    check_credits_full("config");
+  endtask
+
+  // dropped transfers and their reports
+  task automatic run_errors();
+    update_record update;
+    update_record blocked;
+    update_record follower;
+    int free_entry;
+    int errors_before;
+    logic [3:0] opcodes [4];
+    watchdog_cycles = 16000;
+    opcodes[0] = 4'h0;
+    opcodes[1] = 4'h3;
+    opcodes[2] = 4'h4;
+    opcodes[3] = 4'hf;
+    strict_latency = 1'b0;
+    fetch_cycles = 4;
+
+    // unknown opcodes
+    $display("rpu_tb: errors: unknown opcodes");
+    foreach (opcodes[i]) begin
+      send_bad_command(opcodes[i]);
+      void'(send_update(fresh_stripe(), rng.below(STRIPS)));
+      wait_errors("errors opcode");
+    end
+    wait_idle("errors opcode", 2000);
+
+    // duplicated data beats, alone and meeting the valid beat of the other port
+    $display("rpu_tb: errors: duplicated data beats");
+    for (int lag = 0; lag <= 3; lag++) begin
+      for (int port = 0; port < 2; port++) begin
+        data_lag[1 - port] = lag;
+        data_base[0] = cycle;
+        data_base[1] = cycle;
+        update = make_update(fresh_stripe(), rng.below(STRIPS));
+        update.duplicate_beat[port] = 3;
+        push_update(update);
+        wait_idle("errors duplicate", 2000);
+        data_lag[1 - port] = 0;
+      end
+    end
+
+    // parity beats out of order and after the last one
+    $display("rpu_tb: errors: parity beats out of order and one too many");
+    update = make_update(fresh_stripe(), rng.below(STRIPS));
+    update.parity_early_beat = 2;
+    push_update(update);
+    wait_idle("errors parity order", 2000);
+    update = make_update(fresh_stripe(), rng.below(STRIPS));
+    update.parity_extra_beat = 1'b1;
+    push_update(update);
+    wait_idle("errors parity extra", 2000);
+
+    // a beat after the sixteenth, while later entries wait for their data
+    $display("rpu_tb: errors: a seventeenth data beat in each of %0d streamed updates", ENTRIES);
+    for (int i = 0; i < ENTRIES; i++) begin
+      while (command_queue.size() >= 2) begin
+        settle(1);
+      end
+      update = make_update(fresh_stripe(), rng.below(STRIPS));
+      update.extra_beat[i % 2] = i % 3 == 0 ? 15 : 0;
+      push_update(update);
+      settle(1);
+    end
+    wait_idle("errors seventeenth beat", 4000);
+
+    // every entry, each used once, outside its data and parity phases
+    $display("rpu_tb: errors: data and parity beats for each free entry");
+    for (int e = 0; e < ENTRIES; e++) begin
+      push_stray_data(0, e, 0);
+      push_stray_data(1, e, 0);
+      push_stray_parity(e, 0);
+      wait_errors("errors every entry");
+    end
+    wait_idle("errors every entry", 1000);
+
+    // errors of four sources in one cycle, each held in its own slot
+    $display("rpu_tb: errors: data and parity for a free entry, with an unknown opcode, in one cycle");
+    free_entry = -1;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (free_entry < 0 && model.entry_owner[e] == null) begin
+        free_entry = e;
+      end
+    end
+    push_stray_data(0, free_entry, 0);
+    push_stray_data(1, free_entry, 7);
+    push_stray_parity(free_entry, 0);
+    send_bad_command(4'h8);
+    wait_errors("errors free entry");
+    wait_idle("errors free entry", 1000);
+
+    // a missing beat stops its entry and the update linked behind it
+    $display("rpu_tb: errors: missing old beat");
+    blocked = make_update(fresh_stripe(), rng.below(STRIPS));
+    blocked.missing_beat[1] = 7;
+    push_update(blocked);
+    follower = send_update(blocked.stripe, rng.below(STRIPS));
+    while (!follower.allocated) begin
+      settle(1);
+    end
+    wait_errors("errors missing beat");
+    push_stray_parity(blocked.entry, 0);
+    wait_errors("errors parity before FETCH");
+    stream_updates(8, 0, 0);
+    wait_idle("errors missing beat", 3000);
+    settle(200);
+    if (blocked.fetched || follower.fetched) begin
+      fail("errors: FETCH for an entry with a missing beat or linked behind one");
+    end
+
+    // reset clears the stopped entries
+    $display("rpu_tb: errors: reset clears the stopped entries");
+    apply_reset(RESET_MIN_CYCLES);
+    stream_updates(8, 0, 0);
+    wait_idle("errors after reset", 3000);
+
+    // every held error survives a completion port blocked since reset
+    $display("rpu_tb: errors: four sources at once, no completion credit since reset");
+    cpl_depth = 0;
+    apply_reset(RESET_MIN_CYCLES);
+    errors_before = completions_seen[KIND_ERROR];
+    settle(RESET_CREDIT_CYCLES + DAT_DEPTH);
+    push_stray_data(0, 5, 0);
+    push_stray_data(1, 9, 3);
+    push_stray_parity(13, 0);
+    send_bad_command(4'h9);
+    settle(80);
+    if (completions_seen[KIND_ERROR] != errors_before) begin
+      fail("errors: ERROR sent with no completion credit");
+    end
+    cpl_depth = 15;
+    cpl_returns += 15;
+    wait_errors("errors with the completion port blocked");
+    stream_updates(8, 0, 0);
+    wait_idle("errors after the blocked port", 3000);
+    check_credits_full("errors");
+  endtask
+
+  function automatic void push_stray_data(input int port, input int entry, input int beat);
+    data_item_t item;
+    item.entry = entry;
+    item.beat = beat;
+    item.update_id = -1;
+    item.error_code = ERROR_DATA_ENTRY;
+    item.required = 1'b1;
+    item.ready = 0;
+    data_queue[port].push_back(item);
+  endfunction
+
+  function automatic void push_stray_parity(input int entry, input int beat);
+    parity_job_t job;
+    job.update_id = -1;
+    job.entry = entry;
+    job.ready = 0;
+    job.count = 1;
+    job.position = 0;
+    job.beat[0] = beat;
+    job.error_code[0] = ERROR_PARITY_ENTRY;
+    job.required[0] = 1'b1;
+    parity_jobs.push_back(job);
+  endfunction
+
+  // resets alone, in traffic and at every step of a parity beat
+  task automatic run_reset();
+    update_record update;
+    update_record stale;
+    longint sent_before;
+    watchdog_cycles = 16000;
+    strict_latency = 1'b0;
+    fetch_cycles = 0;
+
+    // reset alone at the minimum length
+    $display("rpu_tb: reset: alone, %0d cycles", RESET_MIN_CYCLES);
+    apply_reset(RESET_MIN_CYCLES);
+    settle(RESET_CREDIT_CYCLES + DAT_DEPTH + 4);
+    check_credits_full("reset alone");
+    stream_updates(4, 0, 0);
+    wait_idle("reset alone", 1000);
+
+    // one egress credit, returned in the first cycle after reset
+    $display("rpu_tb: reset: a single cpl_ credit returned in the first cycle after reset");
+    cpl_depth = 1;
+    apply_reset(RESET_MIN_CYCLES);
+    stream_updates(4, 2, 0);
+    wait_idle("reset first-cycle cpl_ credit", 2000);
+    cpl_depth = 15;
+    cpl_returns += 14;
+    $display("rpu_tb: reset: a single pqo_ credit returned in the first cycle after reset");
+    pqo_depth = 1;
+    apply_reset(RESET_MIN_CYCLES);
+    stream_updates(4, 2, 0);
+    wait_idle("reset first-cycle pqo_ credit", 2000);
+    pqo_depth = 15;
+    pqo_returns += 14;
+
+    // reset with commands, data and parity in flight
+    $display("rpu_tb: reset: in mid-traffic with credits held and parity outstanding");
+    fetch_cycles = 30;
+    sent_before = parity_beats_sent;
+    fork
+      stream_updates(24, 4, 10);
+    join_none
+    while (parity_beats_sent < sent_before + 12) begin
+      settle(1);
+    end
+    pqo_starve = 1'b1;
+    settle(3);
+    stale = null;
+    foreach (model.in_flight[i]) begin
+      if (stale == null && model.in_flight[i].allocated && model.in_flight[i].beats_sent[0] < DATA_BEATS
+          && model.in_flight[i].beats_sent[1] < DATA_BEATS) begin
+        stale = model.in_flight[i];
+      end
+    end
+    apply_reset(RESET_MIN_CYCLES);
+    pqo_starve = 1'b0;
+    stop_stream();
+
+    // data for an entry that was in its data phase before the reset
+    if (stale != null) begin
+      push_stray_data(0, stale.entry, stale.beats_sent[0]);
+      push_stray_data(1, stale.entry, stale.beats_sent[1]);
+      wait_errors("reset stale data");
+    end else begin
+      fail("reset: no entry was in its data phase at the reset");
+    end
+    stream_updates(16, 4, 10);
+    wait_idle("reset mid-traffic", 4000);
+    check_credits_full("reset mid-traffic");
+
+    // reset in each cycle of a parity beat's path
+    $display("rpu_tb: reset: 0 to 9 cycles after a parity beat");
+    fetch_cycles = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      update = send_update(fresh_stripe(), rng.below(STRIPS));
+      while (!update.fetched) begin
+        settle(1);
+      end
+      sent_before = parity_beats_sent;
+      while (parity_beats_sent == sent_before) begin
+        settle(1);
+      end
+      settle(offset);
+      apply_reset(RESET_MIN_CYCLES);
+
+      // parity for the entry fetched before the reset
+      push_stray_parity(update.entry, 0);
+      wait_errors("reset stale parity");
+      update = send_update(fresh_stripe(), rng.below(STRIPS));
+      wait_idle("reset parity path", 1000);
+    end
+    check_credits_full("reset");
+  endtask
+
+  // random traffic, starvation and one reset
+  task automatic run_random();
+    int total;
+    watchdog_cycles = 30000;
+    total = update_count == 0 ? 120 : update_count;
+
+    // unmerged beats fold in the bank while its parity reads take the memory
+    $display("rpu_tb: random: folds against parity reads, latency checked");
+    strict_latency = 1'b1;
+    data_jitter = 30;
+    fetch_cycles = 56;
+    fetch_jitter = 24;
+    stream_updates(48, 0, 0);
+    wait_idle("random folds", 4000);
+    $display("rpu_tb: random: %0d parity beats met data for their bank within two cycles", contention);
+    if (contention == 0) begin
+      fail("random: no parity beat met data for its bank");
+    end
+
+    strict_latency = 1'b0;
+    data_jitter = rng.below(30);
+    fetch_cycles = rng.below(120);
+    fetch_jitter = 40;
+    dma_delay = rng.below(4);
+    data_lag[0] = rng.below(3);
+    data_lag[1] = rng.below(20);
+    parity_gap = 2 + rng.below(2);
+    cpl_depth = 2 + rng.below(14);
+    pqo_depth = 1 + rng.below(15);
+    egress_delay = rng.below(3);
+    $display("rpu_tb: random: seed %0d, %0d updates, fetch %0d+%0d, lag %0d/%0d, jitter %0d, gap %0d, credits cpl %0d pqo %0d",
+             seed, total, fetch_cycles, fetch_jitter, data_lag[0], data_lag[1], data_jitter, parity_gap, cpl_depth,
+             pqo_depth);
+    apply_reset(RESET_MIN_CYCLES + rng.below(4));
+    fork
+      stream_updates(total, 8, 10);
+      begin
+        repeat (12) begin
+          settle(100 + rng.below(300));
+          if (rng.below(2) == 0) begin
+            cpl_starve = 1'b1;
+          end else begin
+            pqo_starve = 1'b1;
+          end
+          settle(rng.below(60));
+          cpl_starve = 1'b0;
+          pqo_starve = 1'b0;
+        end
+      end
+    join
+    wait_idle("random", 8000);
+    check_credits_full("random before reset");
+
+    $display("rpu_tb: random: reset in traffic");
+    fork
+      stream_updates(total / 2, 8, 10);
+    join_none
+    settle(200 + rng.below(400));
+    apply_reset(RESET_MIN_CYCLES + rng.below(3));
+    stop_stream();
+    stream_updates(16, 8, 10);
+    wait_idle("random after reset", 8000);
+    check_credits_full("random");
+  endtask
+
+  // run start
+  initial begin : scenario
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("fetch_ns=%f", fetch_ns)) begin
+      fetch_ns = 800.0;
+    end
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("updates=%d", update_count)) begin
+      update_count = 0;
+    end
+
+    // bench state before the first edge
+    cycle = 0;
+    failures = 0;
+    watchdog_cycles = 20000;
+    model = new();
+    rng = new(64'(seed));
+    next_update_id = 0;
+    reset_cycles_left = 2 * RESET_MIN_CYCLES;
+    rise_cycle = 0;
+    reset_deadline_checked = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      ingress_received[port] = 0;
+    end
+    for (int port = 0; port < 2; port++) begin
+      data_lag[port] = 0;
+      data_credit_waits[port] = 0;
+    end
+    dma_delay = 0;
+    data_jitter = 0;
+    contention = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_data_cycle[b] = -10;
+    end
+    parity_gap = 2;
+    parity_hold = 1'b0;
+    parity_only_entry = -1;
+    fetch_cycles = 0;
+    fetch_jitter = 0;
+    parity_beats_sent = 0;
+    strict_latency = 1'b0;
+    pqo_depth = 15;
+    pqo_starve = 1'b0;
+    cpl_depth = 15;
+    cpl_starve = 1'b0;
+    egress_delay = 0;
+    pqo_overruns = 0;
+    cpl_overruns = 0;
+    results_seen = 0;
+    stream_stop = 1'b0;
+    stream_running = 1'b0;
+    for (int kind = 0; kind < 4; kind++) begin
+      completions_seen[kind] = 0;
+    end
+    for (int key = 0; key < 512; key++) begin
+      send_cycle[key] = 0;
+      predicted_cycle[key] = 0;
+    end
+    clear_latency();
+    reset_links();
+    rst_n = 1'b0;
+    cmd_valid = 1'b0;
+    dat_new_valid = 1'b0;
+    dat_old_valid = 1'b0;
+    par_valid = 1'b0;
+    pqo_credit = 1'b0;
+    cpl_credit = 1'b0;
+    cmd_data = 64'd0;
+    dat_new_entry = 6'd0;
+    dat_new_beat = 4'd0;
+    dat_new_data = 256'd0;
+    dat_old_entry = 6'd0;
+    dat_old_beat = 4'd0;
+    dat_old_data = 256'd0;
+    par_entry = 6'd0;
+    par_beat = 3'd0;
+    par_p = 512'd0;
+    par_q = 512'd0;
+    scan_en = 1'b0;
+    scan_in = 8'd0;
+
+    check(gf_self_check());
+    $display("rpu_tb: test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    settle(2 * RESET_MIN_CYCLES + 2);
+
+    case (test_name)
+      "workload": run_workload();
+      "skew": run_skew();
+      "latency": run_latency();
+      "chains": run_chains();
+      "full": run_full();
+      "config": run_config();
+      "errors": run_errors();
+      "reset": run_reset();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (pqo_overruns + cpl_overruns > 0) begin
+      $display("rpu_tb: %s: %0d result beats and %0d completions were sent without a credit", test_name,
+               pqo_overruns, cpl_overruns);
+    end
+    $display("rpu_tb: %s: %0d updates, %0d result beats, completions %0d ALLOC %0d FETCH %0d DONE %0d ERROR, %0d cycles",
+             test_name, model.updates_done, results_seen, completions_seen[0], completions_seen[1],
+             completions_seen[2], completions_seen[3], cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures", failures);
+    end
+    $finish;
+  end
+
+endmodule
