@@ -1,0 +1,30 @@
+# Routing stage
+
+source $::env(FLOW_DIR)/lib/flow.tcl
+open_stage $output_dir/4_cts.odb {slow fast}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_dont_use $dont_use
+
+# Global route
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -guide_file $output_dir/route.guide -congestion_iterations 50 \
+  -congestion_report_file $report_dir/5_route_congestion.rpt -verbose
+
+# Repair against global-route parasitics, and route the changes again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# Detailed route, on the layers that open_stage set
+detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+puts "Route: [detailed_route_num_drvs] violations after detailed routing"
+
+# Reports
+estimate_parasitics -global_routing
+report_timing_summary 5_route
+save_stage 5_route
