@@ -165,6 +165,7 @@ ERROR
   A transfer was dropped. The codes are given under Errors below.
 
 Each update gets exactly one ALLOC, one FETCH and one DONE, in that order.
+ALLOC messages are sent in command order.
 The DONE of an entry comes before the next ALLOC of that entry number. DONE
 messages are sent in the order in which the entries' last parity beats were
 accepted, so the DONEs of one stripe come in command order. The four kinds
@@ -218,12 +219,16 @@ beats forwarded from ``dat_new_`` minus the number forwarded from
 old beat is offered and L is at least 0, and the old beat waits if a new beat
 is offered and L is below 0. A beat whose partner port offers nothing goes
 alone. A beat also waits while its bank's data link has no credit. So a port
-that runs ahead is held back while the other port offers beats, and the two
-streams pair again once the lagging one catches up. After a data error the
+that runs ahead is held back while the other port offers beats, the two
+streams pair again once the lagging one catches up, and the sustained rate
+does not change. After a data error the
 streams can stay offset by a few beats and no longer pair, which costs up to
 half the data rate until the next reset; no beat waits forever.
 
-A beat that breaks these rules is dropped and reported (see Errors).
+A beat that breaks these rules is dropped and reported (see Errors). The
+engine does not check the order of entries on a port: a port that
+interleaves the beats of two entries still gives correct results, at a lower
+rate, because its beats no longer pair with the other port's.
 
 Parity and result beats
 -----------------------
@@ -269,18 +274,21 @@ Code  Name                   Source  Cause
 4     parity entry           3       beat for an entry whose FETCH has not been sent, or that has had all
                                      8 parity beats
 5     parity order           3       beat index is not the next one expected for the entry
-6     bank duplicate         1       a bank found a delta half written twice; information is 0
+6     bank duplicate         1       a bank found a delta half written twice; information is 0, and the
+                                     source field does not name a port
 ====  =====================  ======  =====================================================================
 
 Sources are 0 for ``cmd_``, 1 for ``dat_new_``, 2 for ``dat_old_`` and 3 for
-``par_``. For codes 2 to 5, the entry field holds the entry of the dropped
+``par_``, and bits ``[17:14]`` of an ERROR are zero. For code 1 the entry
+field is zero. For codes 2 to 5, the entry field holds the entry of the dropped
 beat and the information field holds its beat index. A dropped beat does not
 advance the expected beat index, so after a missing beat every later beat of
 that entry on that port is dropped too, the entry never sends FETCH, and
 updates linked behind it wait until reset. The engine holds one unreported
 error for each of five sources (``cmd_``, ``dat_new_``, ``dat_old_``,
-``par_`` and the banks together). A further error from a source whose held
-error has not been sent yet is not reported, although its beat is still
+``par_`` and the banks together). The first error from a source whose slot is
+empty is always reported. A further error from a source whose held error has
+not been sent yet is not reported, although its beat is still
 dropped. Held errors are sent in turn. If several banks report a duplicate in
 one cycle, only the lowest-numbered bank's is kept.
 

@@ -985,12 +985,27 @@ module rpu_tb;
     settle(cycles + 1);
   endtask
 
+  function automatic bit stray_pending();
+    foreach (parity_jobs[i]) begin
+      if (parity_jobs[i].update_id < 0) begin
+        return 1'b1;
+      end
+    end
+    for (int port = 0; port < 2; port++) begin
+      foreach (data_queue[port][i]) begin
+        if (data_queue[port][i].error_code != 4'd0) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // an expected error counts from its transfer, so drain the senders first
   task automatic wait_errors(input string phase);
     int waited;
     waited = 0;
-    while (model.required_errors() != 0 || command_queue.size() != 0 || data_queue[0].size() != 0
-           || data_queue[1].size() != 0 || parity_jobs.size() != 0) begin
+    while (model.required_errors() != 0 || command_queue.size() != 0 || stray_pending()) begin
       settle(1);
       waited++;
       if (waited > 400) begin
@@ -1541,13 +1556,30 @@ module rpu_tb;
     end
     wait_idle("errors seventeenth beat", 4000);
 
-    // every entry, each used once, outside its data and parity phases
-    $display("rpu_tb: errors: data and parity beats for each free entry");
+    // every other entry, each used once, while one entry waits for its data
+    $display("rpu_tb: errors: data and parity beats for each free entry while one waits for data");
+    dma_delay = 100000;
+    update = send_update(fresh_stripe(), rng.below(STRIPS));
+    while (!update.allocated) begin
+      settle(1);
+    end
+    dma_delay = 0;
     for (int e = 0; e < ENTRIES; e++) begin
+      if (e == update.entry) begin
+        continue;
+      end
       push_stray_data(0, e, 0);
       push_stray_data(1, e, 0);
       push_stray_parity(e, 0);
       wait_errors("errors every entry");
+    end
+
+    // the held entry then completes
+    for (int port = 0; port < 2; port++) begin
+      foreach (data_queue[port][i]) begin
+        data_queue[port][i].ready = 0;
+      end
+      data_base[port] = cycle;
     end
     wait_idle("errors every entry", 1000);
 
@@ -1621,7 +1653,9 @@ module rpu_tb;
     item.error_code = ERROR_DATA_ENTRY;
     item.required = 1'b1;
     item.ready = 0;
-    data_queue[port].push_back(item);
+
+    // go ahead of any entry whose data is held back
+    data_queue[port].push_front(item);
   endfunction
 
   function automatic void push_stray_parity(input int entry, input int beat);
