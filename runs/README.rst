@@ -1,0 +1,102 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV, 25 ps setup and 8 ps hold uncertainty, from the
+stage's own report. WNS, TNS and hold are in ps. Utilization counts cells,
+taps and macros over the core. A dash means that the stage did not report
+the figure. Figures that rest on the typical-only SRAM views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - S1
+     - all
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 18,459 / 16,944 / 33,750
+     - \-
+   * - P1
+     - rpu_bank
+     - global placement
+     - -205.9
+     - -1,425.8
+     - 11.8
+     - \-
+     - \-
+     - 17,832
+     - 53.9%
+   * - P2
+     - rpu_bank
+     - global placement
+     - 8.0
+     - 0.0
+     - 8.4
+     - \-
+     - \-
+     - 19,546
+     - 54.4%
+   * - P3
+     - rpu_scoreboard
+     - global placement
+     - 5.8
+     - 0.0
+     - 8.2
+     - \-
+     - \-
+     - 17,546
+     - 54.3%
+   * - P4
+     - rpu_top
+     - global placement
+     - -2.0
+     - -5.4
+     - 15.9
+     - \-
+     - \-
+     - 39,282
+     - 40.9%
+   * - C1
+     - rpu_bank
+     - clock tree
+     - -80.7
+     - -3,140.8
+     - -4.5
+     - \-
+     - \-
+     - \-
+     - \-
+   * - C2
+     - rpu_scoreboard
+     - clock tree
+     - 0.8
+     - 0.0
+     - 4.1
+     - \-
+     - \-
+     - \-
+     - \-
+
+The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
+in that order, from ``make synth``. The records below give the cause and the
+fix of each run that failed.
+
+.. toctree::
+
+   s1_trial_synthesis
+   p1_bank_scan_out
+   c1_bank_input_gates
