@@ -76,7 +76,6 @@ module rpu_bank
   logic [2:0] link_beat;
   logic [HALF_W-1:0] link_p;
   logic [HALF_W-1:0] link_q;
-  logic link_clk;
 
   logic access_valid;
   logic access_half;
@@ -172,15 +171,10 @@ module rpu_bank
     .er_slot(er_slot)
   );
 
-  // register the parity link
-  rpu_clock_gate u_link_gate (
-    .clk(clk),
-    .enable(pl_valid),
-    .test_enable(scan_en),
-    .gated_clk(link_clk)
-  );
-
-  always_ff @(posedge link_clk) begin
+  // Register the parity link on every edge. pl_valid comes after the top's
+  // acceptance decision, too late for a clock gate's enable, so the gate
+  // moves to the next stage, which link_valid enables.
+  always_ff @(posedge clk) begin
     link_half <= pl_half;
     link_slot <= pl_slot;
     link_beat <= pl_beat;

@@ -38,6 +38,7 @@ module rpu_bank_data_queue
   logic [1:0] entry_kind;
   logic [DATA_W-1:0] entry_data;
   logic entry_clk;
+  logic entry_load;
   logic [1:0] entry_marked;
   logic push;
 
@@ -50,10 +51,14 @@ module rpu_bank_data_queue
   logic [2:0] count;
   logic [2:0] initial_credits;
 
-  // register the link
+  // Load the entry register unless it holds a beat for a full FIFO. dl_valid
+  // comes too late for a clock gate's enable, and no beat can arrive while
+  // the register holds, because no credit is out then.
+  assign entry_load = ~(entry_valid & (count == 3'(FIFO_DEPTH)));
+
   rpu_clock_gate u_entry_gate (
     .clk(clk),
-    .enable(dl_valid),
+    .enable(entry_load),
     .test_enable(scan_en),
     .gated_clk(entry_clk)
   );
