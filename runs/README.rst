@@ -90,13 +90,24 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - \-
      - \-
      - \-
+   * - F1
+     - rpu_bank
+     - GDS, full sign-off
+     - -79.3
+     - \-
+     - -64.3
+     - 0
+     - 8,808
+     - 25,600
+     - 60.1%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
 fix of each run that failed.
 
-.. toctree::
+Records:
 
-   s1_trial_synthesis
-   p1_bank_scan_out
-   c1_bank_input_gates
+* ``s1_trial_synthesis.rst``: trial synthesis and the scoreboard depth
+* ``p1_bank_scan_out.rst``: bank placement, scan outputs and the scan enable
+* ``c1_bank_input_gates.rst``: bank clock tree, input paths into clock gates
+* ``f1_bank_signoff.rst``: first full sign-off run of the bank
