@@ -93,7 +93,7 @@ The two checked heads are then arbitrated as follows.
 * A head whose partner queue is empty advances alone.
 
 A beat leaves only when its bank has a data-link credit (``BANK_DAT_DEPTH`` =
-4). Because both ports send entries in ALLOC order, the stream that is behind
+5, the bank's five-cycle credit loop). Because both ports send entries in ALLOC order, the stream that is behind
 catches up and the two then merge beat by beat. A port never waits for the
 other port to send, so a sender that finishes one stream before it starts the
 other still makes progress, at the cost of a fold for every beat.
@@ -220,15 +220,21 @@ it.
 Hierarchy and size
 ------------------
 
-====================  ===========================================  ============  ===============  =====  ========
-Level                 Contents                                     Cells         Flip-flops       SRAMs  Limit
-                                                                   (planned)     (estimate)
-====================  ===========================================  ============  ===============  =====  ========
-``rpu_bank`` x4       link registers, delta former, GF unit        20,000 each   5,000 each       8      40,000
-``rpu_scoreboard``    table, allocator, attribute SRAM             19,000        4,200            1      38,000
-``rpu_top``           port queues, decoder, crossbar               16,000        12,000           0      32,000
-**total**                                                          115,000       36,200           33
-====================  ===========================================  ============  ===============  =====  ========
+====================  ============================================  ============  ============  =====  ========
+Level                 Contents                                      Cells         Cells         SRAMs  Limit
+                                                                    (planned)     (run S1)
+====================  ============================================  ============  ============  =====  ========
+``rpu_bank`` x4       link registers, delta former, GF unit         20,000 each   18,459 each   8      40,000
+``rpu_scoreboard``    table, allocator, attribute SRAM              19,000        16,944        1      38,000
+``rpu_top``           port queues, decoder, crossbar                16,000        33,750        0      32,000
+**total**                                                           115,000       124,530       33
+====================  ============================================  ============  ============  =====  ========
+
+Trial synthesis (run S1) put the top at twice its planned size, because its
+queues and the 1,024-bit parity and result paths are flops and AND-OR muxes,
+and the partitions slightly under theirs. The planned sizes are corrected to
+these counts. The top's count is within the 1.5 times its sign-off setting
+that synthesis may hold.
 
 The flip-flop counts follow from the registers above. A bank holds its data
 queue (1,064), the parity path from link register to result register (2,332),
@@ -381,6 +387,11 @@ junction             81.38, 151.96   -            -           146.6 by 68.0 um u
 north-west logic     5.40, 151.96    -            -           decoder, command queue, coefficient table and
                                                               completion port, under the scoreboard
 ===================  ==============  ===========  ==========  ===================================================
+
+As built in run P4, the outline is 448.42 by 299.16 um from the placed
+partitions (bank 138.67 by 75.87 um, scoreboard 63.94 by 96.12 um). Top logic
+rows start at 81.27 um above the bank row and reach 197.64 um under the
+scoreboard and 217.89 um under ``u_bank0``.
 
 The junction holds the parity queue, the acceptance logic, the hold and join
 registers and the ``pqo_`` register. The data port logic sits at the band's
@@ -568,8 +579,8 @@ a register beside it, so one budget serves every port.
      - Left inside
    * - mode ``func``
      - 600 ps max, 0 min
-     - 600 ps max, 0 min
-     - 208 ps
+     - 500 ps max, 0 min
+     - 208 ps in, 308 ps out
    * - mode ``shift``
      - 2,000 ps max, 0 min
      - 2,000 ps max, 0 min
@@ -601,15 +612,20 @@ with extracted parasitics across both levels confirms them.
      - 410 ps
      - 70 ps
 
-Each top side is within the 600 ps that the partition budget leaves, and each
-partition side within 208 ps. The parity launch to the far bank has the least
+Each top side is within the 600 ps that the partition input budget leaves,
+and each partition side within 208 ps. The output budget is 500 ps rather
+than 600 ps, because in the placed bank the output buffer and the wire to the
+port edge took up to 193 ps, more than 208 ps would safely cover. The parity launch to the far bank has the least
 in hand, about 90 ps. If it fails, the spare latency stage goes there first.
 
 A line from one partition to another through top wiring keeps only
-808 - 208 - 208 = 392 ps for the top. The allocation, ready and error lines
-between ``u_scoreboard`` and ``u_bank3`` run about 520 um, about 470 ps
-(estimate), so the top registers these lines once at the junction. None of
-them has a fixed latency, and the extra cycle changes nothing at the ports.
+808 - 208 - 308 = 292 ps for the top by the budgets alone. The allocation,
+ready and error lines between ``u_scoreboard`` and ``u_bank3`` run about
+520 um, about 470 ps (estimate), so they fit only because both partitions
+use far less than their budgets on these registered ports. The top's timing
+with the partitions' views, and flat timing, decide. If such a line fails,
+the top registers it once at the junction. None of these lines has a fixed
+latency, so the extra cycle changes nothing at the ports.
 
 Two stages inside the partitions are worth watching. In a bank the SRAM read
 and group select share one cycle ahead of the GF multiply, about 240 ps of
