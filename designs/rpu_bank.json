@@ -58,7 +58,8 @@
       "+test=errors",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=ordering"
     ]
   },
   "spec": "doc/interface.rst",

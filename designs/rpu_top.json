@@ -57,7 +57,8 @@
       "+test=errors",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=ordering"
     ]
   },
   "spec": "doc/interface.rst",

@@ -169,11 +169,13 @@ ALLOC messages are sent in command order.
 The DONE of an entry comes before the next ALLOC of that entry number. DONE
 messages are sent in the order in which the entries' last parity beats were
 accepted, so the DONEs of one stripe come in command order. The four kinds
-share ``cpl_`` in round-robin order (ALLOC, FETCH, DONE, ERROR), so a message
-waits for at most three others while credits last.
+share ``cpl_`` in round-robin order. After a message of one kind, the first
+kind in the order ALLOC, FETCH, DONE, ERROR that follows it and has a message
+waiting goes next, so a message waits for at most three others while credits
+last.
 
 The DONE of an entry, and the FETCH of the next update to its stripe, are
-sent on ``cpl_`` only after the entry's last result beat has left on
+sent on ``cpl_`` in a later cycle than the entry's last result beat on
 ``pqo_``.
 
 Updates in flight
@@ -280,7 +282,9 @@ Code  Name                   Source  Cause
 
 Sources are 0 for ``cmd_``, 1 for ``dat_new_``, 2 for ``dat_old_`` and 3 for
 ``par_``, and bits ``[17:14]`` of an ERROR are zero. For code 1 the entry
-field is zero. For codes 2 to 5, the entry field holds the entry of the dropped
+field is zero, and for code 6 it holds the entry of the half that was written
+twice. When a beat meets the causes of two codes, the lower code is
+reported. For codes 2 to 5, the entry field holds the entry of the dropped
 beat and the information field holds its beat index. A dropped beat does not
 advance the expected beat index, so after a missing beat every later beat of
 that entry on that port is dropped too, the entry never sends FETCH, and

@@ -213,6 +213,7 @@ package rpu_ref_pkg;
     longint fetch_cycle;
     longint done_cycle;
     longint last_pqo_cycle;
+    longint last_parity_cycle;
     bit allocated;
     bit fetched;
     bit done;
@@ -225,7 +226,14 @@ package rpu_ref_pkg;
     int duplicate_beat [2];
     int extra_beat [2];
     int parity_early_beat;
-    bit parity_extra_beat;
+    int parity_extra_beat;
+    bit parity_rotated;
+
+    // pacing of this update's transfers
+    bit parity_held;
+    int data_gap [2];
+    int hold_beat [2];
+    int hold_cycles [2];
 
     function new(input int identifier);
       id = identifier;
@@ -238,6 +246,7 @@ package rpu_ref_pkg;
       fetch_cycle = -1;
       done_cycle = -1;
       last_pqo_cycle = -1;
+      last_parity_cycle = -1;
       allocated = 1'b0;
       fetched = 1'b0;
       done = 1'b0;
@@ -250,7 +259,14 @@ package rpu_ref_pkg;
       extra_beat[0] = -1;
       extra_beat[1] = -1;
       parity_early_beat = -1;
-      parity_extra_beat = 1'b0;
+      parity_extra_beat = -1;
+      parity_rotated = 1'b0;
+      parity_held = 1'b0;
+      for (int port = 0; port < 2; port++) begin
+        data_gap[port] = 0;
+        hold_beat[port] = -1;
+        hold_cycles[port] = 0;
+      end
     endfunction
   endclass
 
@@ -271,6 +287,7 @@ package rpu_ref_pkg;
     update_record in_flight [$];
     update_record awaiting_alloc [$];
     update_record entry_owner [ENTRIES];
+    update_record done_order [$];
     expected_error_t errors [$];
     int updates_issued;
     int updates_done;
@@ -296,6 +313,7 @@ package rpu_ref_pkg;
       for (int e = 0; e < ENTRIES; e++) begin
         entry_owner[e] = null;
       end
+      done_order.delete();
       errors.delete();
     endfunction
 
@@ -369,6 +387,10 @@ package rpu_ref_pkg;
         return $sformatf("ALLOC %08x for a tag with no update waiting for an entry", word);
       end
       update = awaiting_alloc[match];
+      if (match != 0) begin
+        return $sformatf("ALLOC %08x for tag %0d ahead of the earlier command with tag %0d", word, update.tag,
+                         awaiting_alloc[0].tag);
+      end
       if (word[19:14] != update.strip) begin
         return $sformatf("ALLOC %08x carries strip %0d, the update with tag %0d has strip %0d", word,
                          word[19:14], update.tag, update.strip);
@@ -406,7 +428,8 @@ package rpu_ref_pkg;
                          update.beats_sent[0], update.beats_sent[1]);
       end
       foreach (update.predecessors[i]) begin
-        if (!update.predecessors[i].abandoned && update.predecessors[i].pqo_count != PARITY_BEATS) begin
+        if (!update.predecessors[i].abandoned && (update.predecessors[i].pqo_count != PARITY_BEATS
+                                                  || update.predecessors[i].last_pqo_cycle >= cycle)) begin
           return $sformatf("FETCH for entry %0d before the last result beat of entry %0d, same stripe",
                            entry, update.predecessors[i].entry);
         end
@@ -435,6 +458,9 @@ package rpu_ref_pkg;
       end
       update.pqo_count++;
       update.last_pqo_cycle = cycle;
+      if (update.pqo_count == PARITY_BEATS) begin
+        done_order.push_back(update);
+      end
       return "";
     endfunction
 
@@ -454,9 +480,27 @@ package rpu_ref_pkg;
       if (update.pqo_count != PARITY_BEATS) begin
         return $sformatf("DONE for entry %0d after %0d of its result beats", entry, update.pqo_count);
       end
+      if (update.last_pqo_cycle >= cycle) begin
+        return $sformatf("DONE for entry %0d in the cycle of its last result beat", entry);
+      end
       if (word[13:0] != update.tag || word[19:14] != update.strip) begin
         return $sformatf("DONE %08x for entry %0d should carry tag %0d strip %0d", word, entry, update.tag,
                          update.strip);
+      end
+      foreach (update.predecessors[i]) begin
+        if (!update.predecessors[i].abandoned && !update.predecessors[i].done) begin
+          return $sformatf("DONE for entry %0d (tag %0d) ahead of the DONE of entry %0d (tag %0d), same stripe",
+                           entry, update.tag, update.predecessors[i].entry, update.predecessors[i].tag);
+        end
+      end
+
+      // DONEs follow the order of the last parity beats, which is the order of the last result beats
+      if (done_order.size() != 0 && done_order[0] != update) begin
+        return $sformatf("DONE for entry %0d (tag %0d) ahead of entry %0d (tag %0d), whose last parity beat was accepted first",
+                         entry, update.tag, done_order[0].entry, done_order[0].tag);
+      end
+      if (done_order.size() != 0) begin
+        void'(done_order.pop_front());
       end
       entry_owner[entry] = null;
       update.done = 1'b1;

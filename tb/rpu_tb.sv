@@ -117,6 +117,7 @@ module rpu_tb;
     bit is_config;
     bit is_bad;
     bit required;
+    longint ready;
   } command_t;
   command_t command_queue [$];
   int command_credits;
@@ -147,9 +148,9 @@ module rpu_tb;
     longint ready;
     int count;
     int position;
-    int beat [12];
-    logic [3:0] error_code [12];
-    bit required [12];
+    int beat [16];
+    logic [3:0] error_code [16];
+    bit required [16];
   } parity_job_t;
   parity_job_t parity_jobs [$];
   sector_t cache_p [logic [39:0]];
@@ -182,6 +183,8 @@ module rpu_tb;
   int cpl_depth;
   int cpl_returns;
   bit cpl_starve;
+  int cpl_limit;
+  longint cpl_pulse_at;
   int cpl_engine_credits;
   int egress_delay;
   int pqo_overruns;
@@ -201,6 +204,7 @@ module rpu_tb;
   int alloc_entries [$];
   int results_seen;
   int completions_seen [4];
+  logic [1:0] kind_log [$];
 
   // report a failure and stop after a few
   function automatic void fail(input string message);
@@ -479,8 +483,11 @@ module rpu_tb;
       duplicate = port == 0 ? update.duplicate_beat[0] : update.duplicate_beat[1];
       for (int beat = 0; beat < DATA_BEATS; beat++) begin
         base = now + 1 + dma_delay;
-        if (data_base[port] + 1 > base) begin
-          base = data_base[port] + 1;
+        if (data_base[port] + 1 + update.data_gap[port] > base) begin
+          base = data_base[port] + 1 + update.data_gap[port];
+        end
+        if (beat == update.hold_beat[port]) begin
+          base += update.hold_cycles[port];
         end
         if (data_jitter > 0 && rng.below(100) < data_jitter) begin
           base += 1 + rng.below(3);
@@ -502,7 +509,7 @@ module rpu_tb;
         end
         data_queue[port].push_back(item);
         if (beat == duplicate) begin
-          item.error_code = ERROR_DATA_ORDER;
+          item.error_code = beat == DATA_BEATS - 1 ? ERROR_DATA_ENTRY : ERROR_DATA_ORDER;
           item.required = 1'b1;
           data_queue[port].push_back(item);
         end
@@ -528,6 +535,16 @@ module rpu_tb;
     end
     job.position = 0;
     job.count = 0;
+
+    // send beats 4 to 7 early, each dropped
+    if (update.parity_rotated) begin
+      for (int beat = PARITY_BEATS / 2; beat < PARITY_BEATS; beat++) begin
+        job.beat[job.count] = beat;
+        job.error_code[job.count] = ERROR_PARITY_ORDER;
+        job.required[job.count] = beat == PARITY_BEATS / 2;
+        job.count++;
+      end
+    end
     for (int beat = 0; beat < PARITY_BEATS; beat++) begin
       if (beat == update.parity_early_beat) begin
         job.beat[job.count] = beat + 1;
@@ -540,8 +557,8 @@ module rpu_tb;
       job.required[job.count] = 1'b0;
       job.count++;
     end
-    if (update.parity_extra_beat) begin
-      job.beat[job.count] = 0;
+    if (update.parity_extra_beat >= 0) begin
+      job.beat[job.count] = update.parity_extra_beat;
       job.error_code[job.count] = ERROR_PARITY_ENTRY;
       job.required[job.count] = 1'b1;
       job.count++;
@@ -560,6 +577,7 @@ module rpu_tb;
     end
     kind = completion_kind(cpl_data);
     completions_seen[kind]++;
+    kind_log.push_back(kind);
     if (cpl_engine_credits == 0) begin
       if (cpl_overruns == 0) begin
         fail($sformatf("%s %08x sent without a cpl_ credit", kind_name(kind), cpl_data));
@@ -609,7 +627,7 @@ module rpu_tb;
     command_t command;
     update_record update;
     cmd_valid <= 1'b0;
-    if (command_credits == 0 || command_queue.size() == 0) begin
+    if (command_credits == 0 || command_queue.size() == 0 || command_queue[0].ready > t) begin
       return;
     end
     command = command_queue.pop_front();
@@ -693,6 +711,7 @@ module rpu_tb;
     pick = -1;
     foreach (parity_jobs[i]) begin
       if (pick < 0 && parity_jobs[i].ready <= t
+          && (parity_jobs[i].update_id < 0 || !records[parity_jobs[i].update_id].parity_held)
           && (parity_only_entry < 0 || parity_jobs[i].entry == parity_only_entry)
           && t - bank_last_send[parity_jobs[i].entry % BANKS] >= parity_gap) begin
         pick = i;
@@ -744,6 +763,9 @@ module rpu_tb;
         parity_credit_due[accept + 1] = 1;
       end
       key = 8 * job.entry + beat;
+      if (beat == PARITY_BEATS - 1 && job.update_id >= 0) begin
+        records[job.update_id].last_parity_cycle = t;
+      end
       send_cycle[key] = t;
       predicted_cycle[key] = accept + PQ_LATENCY - 1;
       result_order.push_back(key);
@@ -768,7 +790,8 @@ module rpu_tb;
       pqo_credit <= 1'b1;
       pqo_returns--;
     end
-    if (cpl_returns > 0 && !cpl_starve) begin
+    if (cpl_returns > 0 && ((!cpl_starve && (cpl_limit >= EGRESS_CREDIT_MAX || cpl_engine_credits < cpl_limit))
+                            || t == cpl_pulse_at)) begin
       cpl_credit <= 1'b1;
       cpl_returns--;
     end
@@ -889,6 +912,7 @@ module rpu_tb;
     command.is_config = 1'b0;
     command.is_bad = 1'b0;
     command.required = 1'b0;
+    command.ready = 0;
     command_queue.push_back(command);
   endfunction
 
@@ -906,6 +930,7 @@ module rpu_tb;
     command.is_config = 1'b1;
     command.is_bad = 1'b0;
     command.required = 1'b0;
+    command.ready = 0;
     command_queue.push_back(command);
   endfunction
 
@@ -917,6 +942,7 @@ module rpu_tb;
     command.is_config = 1'b0;
     command.is_bad = 1'b1;
     command.required = 1'b1;
+    command.ready = 0;
     command_queue.push_back(command);
   endfunction
 
@@ -1497,6 +1523,8 @@ module rpu_tb;
     update_record update;
     update_record blocked;
     update_record follower;
+    update_record finished;
+    longint start;
     int free_entry;
     int errors_before;
     logic [3:0] opcodes [4];
@@ -1518,17 +1546,19 @@ module rpu_tb;
     wait_idle("errors opcode", 2000);
 
     // duplicated data beats, alone and meeting the valid beat of the other port
-    $display("rpu_tb: errors: duplicated data beats");
-    for (int lag = 0; lag <= 3; lag++) begin
+    $display("rpu_tb: errors: duplicated data beats 0, 3 and 15, the other port 0 to 4 beats behind");
+    for (int lag = 0; lag <= 4; lag++) begin
       for (int port = 0; port < 2; port++) begin
-        data_lag[1 - port] = lag;
-        data_base[0] = cycle;
-        data_base[1] = cycle;
-        update = make_update(fresh_stripe(), rng.below(STRIPS));
-        update.duplicate_beat[port] = 3;
-        push_update(update);
-        wait_idle("errors duplicate", 2000);
-        data_lag[1 - port] = 0;
+        for (int beat = 0; beat < DATA_BEATS; beat += beat == 0 ? 3 : 12) begin
+          data_lag[1 - port] = lag;
+          data_base[0] = cycle;
+          data_base[1] = cycle;
+          update = make_update(fresh_stripe(), rng.below(STRIPS));
+          update.duplicate_beat[port] = beat;
+          push_update(update);
+          wait_idle("errors duplicate", 2000);
+          data_lag[1 - port] = 0;
+        end
       end
     end
 
@@ -1538,10 +1568,20 @@ module rpu_tb;
     update.parity_early_beat = 2;
     push_update(update);
     wait_idle("errors parity order", 2000);
+    for (int beat = 0; beat < PARITY_BEATS; beat += 3) begin
+      update = make_update(fresh_stripe(), rng.below(STRIPS));
+      update.parity_extra_beat = beat;
+      push_update(update);
+      wait_idle("errors parity extra", 2000);
+    end
+
+    // send the second half of the parity first
+    $display("rpu_tb: errors: parity beats 4 to 7 ahead of 0 to 7, with a second update to the stripe");
     update = make_update(fresh_stripe(), rng.below(STRIPS));
-    update.parity_extra_beat = 1'b1;
+    update.parity_rotated = 1'b1;
     push_update(update);
-    wait_idle("errors parity extra", 2000);
+    follower = send_update(update.stripe, rng.below(STRIPS));
+    wait_idle("errors parity rotated", 2000);
 
     // a beat after the sixteenth, while later entries wait for their data
     $display("rpu_tb: errors: a seventeenth data beat in each of %0d streamed updates", ENTRIES);
@@ -1582,6 +1622,38 @@ module rpu_tb;
       data_base[port] = cycle;
     end
     wait_idle("errors every entry", 1000);
+
+    // time stray beats against an allocation
+    $display("rpu_tb: errors: stray data beats 0 to 11 cycles after an UPDATE, for a free and a finished entry");
+    finished = send_update(fresh_stripe(), rng.below(STRIPS));
+    finished.parity_held = 1'b1;
+    wait_for(finished, KIND_FETCH, "errors stray timing", 400);
+    for (int offset = 0; offset < 12; offset++) begin
+      for (int port = 0; port < 2; port++) begin
+        start = cycle + 2;
+        free_entry = far_free_entry();
+        update = make_update(fresh_stripe(), rng.below(STRIPS));
+        push_update_at(update, start);
+        data_queue[port].push_front(stray_item(free_entry, offset, start + offset));
+        data_queue[1 - port].push_front(stray_item(finished.entry, DATA_BEATS - 1 - offset, start + offset));
+        wait_errors("errors stray timing");
+        wait_for(update, KIND_FETCH, "errors stray timing", 400);
+      end
+    end
+
+    // place a stray beat among another entry's beats
+    $display("rpu_tb: errors: a stray data beat at each of the 17 places among the beats of a streaming entry");
+    dma_delay = 4;
+    for (int place = 0; place <= DATA_BEATS; place++) begin
+      update = send_update(fresh_stripe(), rng.below(STRIPS));
+      wait_for(update, KIND_ALLOC, "errors stray place", 400);
+      data_queue[place % 2].insert(place, stray_item(place % 4 < 2 ? far_free_entry() : finished.entry, place % DATA_BEATS, 0));
+      wait_errors("errors stray place");
+      wait_for(update, KIND_FETCH, "errors stray place", 400);
+    end
+    dma_delay = 0;
+    finished.parity_held = 1'b0;
+    wait_idle("errors stray beats", 1000);
 
     // errors of four sources in one cycle, each held in its own slot
     $display("rpu_tb: errors: data and parity for a free entry, with an unknown opcode, in one cycle");
@@ -1645,17 +1717,32 @@ module rpu_tb;
     check_credits_full("errors");
   endtask
 
-  function automatic void push_stray_data(input int port, input int entry, input int beat);
+  function automatic data_item_t stray_item(input int entry, input int beat, input longint ready);
     data_item_t item;
     item.entry = entry;
     item.beat = beat;
     item.update_id = -1;
     item.error_code = ERROR_DATA_ENTRY;
     item.required = 1'b1;
-    item.ready = 0;
+    item.ready = ready;
+    return item;
+  endfunction
 
-    // go ahead of any entry whose data is held back
-    data_queue[port].push_front(item);
+  // a free entry the allocator will not reach soon
+  function automatic int far_free_entry();
+    int entry;
+    entry = alloc_entries.size() == 0 ? ENTRIES / 2 : alloc_entries[alloc_entries.size() - 1] + ENTRIES / 2;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (model.entry_owner[(entry + i) % ENTRIES] == null) begin
+        return (entry + i) % ENTRIES;
+      end
+    end
+    return -1;
+  endfunction
+
+  // go ahead of any entry whose data is held back
+  function automatic void push_stray_data(input int port, input int entry, input int beat);
+    data_queue[port].push_front(stray_item(entry, beat, 0));
   endfunction
 
   function automatic void push_stray_parity(input int entry, input int beat);
@@ -1671,6 +1758,568 @@ module rpu_tb;
     parity_jobs.push_back(job);
   endfunction
 
+  function automatic void push_update_at(input update_record update, input longint ready);
+    push_update(update);
+    command_queue[command_queue.size() - 1].ready = ready;
+  endfunction
+
+  function automatic bit reached(input update_record update, input logic [1:0] kind);
+    case (kind)
+      KIND_ALLOC: return update.allocated;
+      KIND_FETCH: return update.fetched;
+      default: return update.done;
+    endcase
+  endfunction
+
+  task automatic wait_for(input update_record update, input logic [1:0] kind, input string phase,
+                          input int timeout);
+    int waited;
+    waited = 0;
+    while (!reached(update, kind)) begin
+      settle(1);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: no %s for the update with tag %0d after %0d cycles", phase, kind_name(kind),
+                       update.tag, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // leave the engine without completion credits
+  task automatic drain_completion_credits();
+    cpl_limit = 0;
+    settle(2);
+    while (cpl_engine_credits > 0) begin
+      send_bad_command(4'hf);
+      wait_errors("draining completion credits");
+    end
+  endtask
+
+  // parity beats of a released update go every two cycles
+  function automatic longint last_parity_beat(input longint start);
+    return start + 1 + 2 * (PARITY_BEATS - 1);
+  endfunction
+
+  function automatic void check_offset(input string phase, input update_record first, input update_record second,
+                                       input longint last, input int offset);
+    if (first.last_parity_cycle != last || second.issue_cycle - first.last_parity_cycle != offset) begin
+      fail($sformatf("%s: UPDATE came %0d cycles after the last parity beat, the sweep asked for %0d", phase,
+                     second.issue_cycle - first.last_parity_cycle, offset));
+    end
+  endfunction
+
+  // a second update to the stripe arrives around the first one's last parity beat
+  task automatic race_pair(input int offset, input bit stalled, input int credit_offset);
+    update_record first;
+    update_record second;
+    longint last;
+    first = send_update(fresh_stripe(), rng.below(STRIPS));
+    first.parity_held = 1'b1;
+    wait_for(first, KIND_FETCH, "ordering race", 400);
+    if (stalled) begin
+      drain_completion_credits();
+    end
+
+    // time the second update from the last parity beat
+    last = last_parity_beat(cycle);
+    first.parity_held = 1'b0;
+    second = make_update(first.stripe, rng.below(STRIPS));
+    push_update_at(second, last + offset);
+
+    // one completion credit near the last-beat report, then a trickle
+    if (stalled) begin
+      cpl_pulse_at = last + 1 + credit_offset;
+      while (cycle < cpl_pulse_at + 12) begin
+        settle(1);
+      end
+      cpl_limit = 1;
+    end
+    wait_for(second, KIND_DONE, "ordering race", 600);
+    wait_idle("ordering race", 400);
+    check_offset("ordering race", first, second, last, offset);
+  endtask
+
+  // every entry in use, the last two ending close together while two updates wait
+  task automatic run_full_table();
+    update_record pair [2];
+    update_record waiting [2];
+    update_record fillers [$];
+    update_record filler;
+    update_record first;
+    update_record second;
+    logic [39:0] stripes [2];
+    longint last;
+    longint gap;
+    int gaps [4];
+    strict_latency = 1'b0;
+    fetch_cycles = 0;
+    $display("rpu_tb: ordering: table full, two entries end 1 to 3 cycles apart while two updates wait");
+    for (int i = 0; i < 2; i++) begin
+      pair[i] = send_update(fresh_stripe(), rng.below(STRIPS));
+      pair[i].parity_held = 1'b1;
+    end
+    for (int i = 0; i < ENTRIES - 2; i++) begin
+      filler = send_update(fresh_stripe(), rng.below(STRIPS));
+      filler.parity_held = 1'b1;
+      fillers.push_back(filler);
+    end
+    foreach (fillers[i]) begin
+      wait_for(fillers[i], KIND_FETCH, "ordering fill", 3000);
+    end
+    for (int i = 0; i < 2; i++) begin
+      wait_for(pair[i], KIND_FETCH, "ordering fill", 100);
+    end
+    if (pair[0].entry % BANKS == pair[1].entry % BANKS) begin
+      fail($sformatf("ordering: entries %0d and %0d share a bank", pair[0].entry, pair[1].entry));
+    end
+    foreach (gaps[i]) begin
+      gaps[i] = 0;
+    end
+
+    for (int round = 0; round < 16; round++) begin
+      // pick the stripes of the waiting updates
+      case (round == 15 ? 0 : round / 4)
+        0: begin
+          stripes[0] = fresh_stripe();
+          stripes[1] = fresh_stripe();
+        end
+        1: begin
+          stripes[0] = pair[0].stripe;
+          stripes[1] = pair[1].stripe;
+        end
+        2: begin
+          stripes[0] = pair[1].stripe;
+          stripes[1] = pair[0].stripe;
+        end
+        default: begin
+          stripes[0] = pair[1].stripe;
+          stripes[1] = pair[1].stripe;
+        end
+      endcase
+      for (int i = 0; i < 2; i++) begin
+        waiting[i] = send_update(stripes[i], rng.below(STRIPS));
+        waiting[i].parity_held = 1'b1;
+      end
+      settle(8);
+      cpl_limit = round % 2 == 1 ? 1 : EGRESS_CREDIT_MAX;
+
+      // release both entries a few cycles apart
+      pair[0].parity_held = 1'b0;
+
+      // repeat a parity beat after the eighth
+      if (round % 4 == 1 || round % 4 == 2) begin
+        push_stray_parity(pair[0].entry, round % 4 == 1 ? 0 : PARITY_BEATS - 1);
+      end
+      settle(round % 3);
+      pair[1].parity_held = 1'b0;
+
+      // send parity to the freed entry
+      if (round % 4 == 3) begin
+        wait_for(pair[0], KIND_DONE, "ordering full table", 400);
+        push_stray_parity(pair[0].entry, 0);
+      end
+
+      // wait for both, the second behind the first if they share a stripe
+      wait_for(waiting[0], KIND_FETCH, "ordering full table", 800);
+      wait_for(waiting[1], stripes[0] == stripes[1] ? KIND_ALLOC : KIND_FETCH, "ordering full table", 800);
+      wait_errors("ordering full table");
+      gap = pair[1].last_parity_cycle - pair[0].last_parity_cycle;
+      if (gap < 0) begin
+        gap = -gap;
+      end
+      gaps[gap > 3 ? 0 : gap]++;
+      pair = waiting;
+    end
+    cpl_limit = EGRESS_CREDIT_MAX;
+    $display("rpu_tb: ordering: last parity beats 1, 2 and 3 cycles apart in %0d, %0d and %0d rounds", gaps[1],
+             gaps[2], gaps[3]);
+    if (gaps[1] == 0) begin
+      fail("ordering: no two entries ended in consecutive cycles");
+    end
+
+    // three updates wait, the last on the stripe of an ending entry
+    $display("rpu_tb: ordering: table full, three updates wait while two entries end -8 to +8 cycles apart");
+    for (int offset = -8; offset <= 8; offset++) begin
+      first = pair[0];
+      waiting[0] = send_update(fresh_stripe(), rng.below(STRIPS));
+      waiting[1] = send_update(fresh_stripe(), rng.below(STRIPS));
+      waiting[1].parity_held = 1'b1;
+      second = send_update(first.stripe, rng.below(STRIPS));
+      second.parity_held = 1'b1;
+      settle(8);
+      pair[offset < 0 ? 1 : 0].parity_held = 1'b0;
+      settle(offset < 0 ? -offset : offset);
+      pair[offset < 0 ? 0 : 1].parity_held = 1'b0;
+      wait_for(waiting[1], KIND_FETCH, "ordering three waiting", 800);
+      wait_for(second, KIND_FETCH, "ordering three waiting", 800);
+      pair[0] = second;
+      pair[1] = waiting[1];
+    end
+
+    // one free entry, reused by each update of a chain
+    $display("rpu_tb: ordering: one free entry, the next update to its stripe sent -12 to +12 cycles around its last parity beat");
+    filler = send_update(fresh_stripe(), rng.below(STRIPS));
+    filler.parity_held = 1'b1;
+    fillers.push_back(filler);
+    pair[1].parity_held = 1'b0;
+    wait_for(filler, KIND_FETCH, "ordering one free entry", 800);
+    first = pair[0];
+    for (int offset = -12; offset <= 12; offset++) begin
+      last = last_parity_beat(cycle);
+      first.parity_held = 1'b0;
+      second = make_update(first.stripe, rng.below(STRIPS));
+      second.parity_held = 1'b1;
+      push_update_at(second, last + offset);
+      if (offset % 4 == 0) begin
+        wait_for(first, KIND_DONE, "ordering one free entry", 400);
+        push_stray_parity(first.entry, 0);
+      end
+      wait_for(second, KIND_FETCH, "ordering one free entry", 800);
+      wait_errors("ordering one free entry");
+      check_offset("ordering one free entry", first, second, last, offset);
+      if (second.entry != first.entry) begin
+        fail($sformatf("ordering: the only free entry was %0d, the update got %0d", first.entry, second.entry));
+      end
+      first = second;
+    end
+
+    // let every held entry finish
+    first.parity_held = 1'b0;
+    foreach (fillers[i]) begin
+      fillers[i].parity_held = 1'b0;
+    end
+    wait_idle("ordering full table", 3000);
+  endtask
+
+  // all four completion kinds pending, one credit at a time
+  task automatic run_round_robin();
+    update_record fetched_group [$];
+    update_record waiting_group [$];
+    update_record update;
+    int free_entry;
+    int pending [4];
+    logic [1:0] expected;
+    string line;
+    strict_latency = 1'b0;
+    fetch_cycles = 0;
+    $display("rpu_tb: ordering: ALLOC, FETCH, DONE and ERROR all pending, one completion credit every eight cycles");
+
+    // fill the FETCH and DONE backlogs
+    parity_hold = 1'b1;
+    cpl_limit = 1;
+    for (int i = 0; i < 8; i++) begin
+      fetched_group.push_back(send_update(fresh_stripe(), rng.below(STRIPS)));
+    end
+    foreach (fetched_group[i]) begin
+      wait_for(fetched_group[i], KIND_FETCH, "ordering round robin", 600);
+    end
+    for (int i = 0; i < 12; i++) begin
+      waiting_group.push_back(send_update(fresh_stripe(), rng.below(STRIPS)));
+    end
+    foreach (waiting_group[i]) begin
+      wait_for(waiting_group[i], KIND_ALLOC, "ordering round robin", 600);
+    end
+    cpl_limit = 0;
+    while (cpl_engine_credits != 0) begin
+      settle(1);
+    end
+
+    // complete the fetched entries
+    parity_hold = 1'b0;
+    while (parity_jobs.size() != 0 || result_order.size() != 0) begin
+      settle(1);
+    end
+
+    // add four errors and waiting updates
+    send_bad_command(4'hc);
+    for (int i = 0; i < 6; i++) begin
+      void'(send_update(fresh_stripe(), rng.below(STRIPS)));
+    end
+    free_entry = far_free_entry();
+    push_stray_data(0, free_entry, 0);
+    push_stray_data(1, free_entry, 1);
+    push_stray_parity(free_entry, 0);
+    settle(60);
+
+    // count what waits
+    foreach (pending[kind]) begin
+      pending[kind] = 0;
+    end
+    pending[KIND_ALLOC] = model.awaiting_alloc.size();
+    pending[KIND_ERROR] = model.required_errors();
+    foreach (model.in_flight[i]) begin
+      update = model.in_flight[i];
+      if (update.allocated && !update.fetched && update.beats_sent[0] == DATA_BEATS
+          && update.beats_sent[1] == DATA_BEATS) begin
+        pending[KIND_FETCH]++;
+      end
+      if (update.pqo_count == PARITY_BEATS) begin
+        pending[KIND_DONE]++;
+      end
+    end
+    $display("rpu_tb: ordering: waiting %0d ALLOC, %0d FETCH, %0d DONE, %0d ERROR", pending[KIND_ALLOC],
+             pending[KIND_FETCH], pending[KIND_DONE], pending[KIND_ERROR]);
+    if (pending[KIND_ALLOC] < 4 || pending[KIND_FETCH] < 4 || pending[KIND_DONE] < 4 || pending[KIND_ERROR] != 4) begin
+      fail("ordering: round robin set-up left a kind with fewer than four messages waiting");
+    end
+
+    // give sixteen credits one at a time
+    kind_log.delete();
+    for (int i = 0; i < 16; i++) begin
+      cpl_pulse_at = cycle + 1;
+      settle(8);
+    end
+    settle(16);
+    line = "";
+    foreach (kind_log[i]) begin
+      line = {line, " ", kind_name(kind_log[i])};
+    end
+    $display("rpu_tb: ordering: completions in turn:%s", line);
+    if (kind_log.size() != 16) begin
+      fail($sformatf("ordering: %0d completions for 16 credits", kind_log.size()));
+    end
+    for (int i = 1; i < kind_log.size(); i++) begin
+      expected = kind_log[i - 1] + 2'd1;
+      if (kind_log[i] != expected) begin
+        fail($sformatf("ordering: completion %0d of the round robin is %s after %s, expected %s", i,
+                       kind_name(kind_log[i]), kind_name(kind_log[i - 1]), kind_name(expected)));
+      end
+    end
+    cpl_limit = EGRESS_CREDIT_MAX;
+    wait_idle("ordering round robin", 2000);
+  endtask
+
+  // one update whose data arrives slowly
+  task automatic slow_data(input string label, input int gap_new, input int gap_old, input int port, input int beat,
+                           input int cycles);
+    update_record update;
+    $display("rpu_tb: ordering: slow data, %s", label);
+    update = make_update(fresh_stripe(), rng.below(STRIPS));
+    update.data_gap[0] = gap_new;
+    update.data_gap[1] = gap_old;
+    if (port >= 0) begin
+      update.hold_beat[port] = beat;
+      update.hold_cycles[port] = cycles;
+    end
+    push_update(update);
+    wait_idle("ordering slow data", 1200);
+  endtask
+
+  // make one message of a kind wait for a completion credit
+  task automatic make_pending(input logic [1:0] kind, inout update_record fetch_ready [$],
+                              inout update_record done_ready [$]);
+    update_record update;
+    case (kind)
+      KIND_ALLOC: begin
+        void'(send_update(fresh_stripe(), rng.below(STRIPS)));
+      end
+      KIND_FETCH: begin
+        update = fetch_ready.pop_front();
+        for (int port = 0; port < 2; port++) begin
+          foreach (data_queue[port][i]) begin
+            if (data_queue[port][i].update_id == update.id) begin
+              data_queue[port][i].ready = 0;
+            end
+          end
+        end
+      end
+      KIND_DONE: begin
+        update = done_ready.pop_front();
+        update.parity_held = 1'b0;
+      end
+      default: begin
+        send_bad_command(4'hd);
+      end
+    endcase
+  endtask
+
+  // after one kind is sent alone, the waiting kinds go in turn from the next one
+  task automatic round_robin_case(input logic [1:0] previous, input logic [3:0] set, input int phase);
+    update_record fetch_ready [$];
+    update_record done_ready [$];
+    update_record update;
+    logic [1:0] kind;
+    int needed [4];
+    int first;
+    string expected;
+    string seen;
+    for (int k = 0; k < 4; k++) begin
+      needed[k] = int'(previous == 2'(k)) + int'(set[k]);
+    end
+
+    // prepare entries for DONE and FETCH
+    repeat (needed[KIND_DONE]) begin
+      update = send_update(fresh_stripe(), rng.below(STRIPS));
+      update.parity_held = 1'b1;
+      done_ready.push_back(update);
+    end
+    foreach (done_ready[i]) begin
+      wait_for(done_ready[i], KIND_FETCH, "ordering round robin", 400);
+    end
+    dma_delay = 100000;
+    repeat (needed[KIND_FETCH]) begin
+      update = send_update(fresh_stripe(), rng.below(STRIPS));
+      update.parity_held = 1'b1;
+      fetch_ready.push_back(update);
+    end
+    foreach (fetch_ready[i]) begin
+      wait_for(fetch_ready[i], KIND_ALLOC, "ordering round robin", 400);
+    end
+    drain_completion_credits();
+
+    // send the previous kind alone
+    first = kind_log.size();
+    make_pending(previous, fetch_ready, done_ready);
+    settle(40);
+    cpl_pulse_at = cycle + 1;
+    settle(12);
+
+    // send the set one credit at a time
+    for (int k = 0; k < 4; k++) begin
+      if (set[k]) begin
+        make_pending(2'(k), fetch_ready, done_ready);
+      end
+    end
+    settle(40 + phase);
+    for (int k = 0; k < 4; k++) begin
+      if (set[k]) begin
+        cpl_pulse_at = cycle + 1;
+        settle(12);
+      end
+    end
+
+    // compare with the round-robin turn
+    expected = kind_name(previous);
+    for (int k = 1; k <= 4; k++) begin
+      kind = previous + 2'(k);
+      if (set[kind]) begin
+        expected = {expected, " ", kind_name(kind)};
+      end
+    end
+    seen = "";
+    for (int i = first; i < kind_log.size(); i++) begin
+      seen = {seen, i == first ? "" : " ", kind_name(kind_log[i])};
+    end
+    if (seen != expected) begin
+      fail($sformatf("ordering: completions one credit at a time were %s, the round robin gives %s", seen,
+                     expected));
+    end
+
+    // let everything finish
+    cpl_limit = 1;
+    dma_delay = 0;
+    for (int port = 0; port < 2; port++) begin
+      foreach (data_queue[port][i]) begin
+        data_queue[port][i].ready = 0;
+      end
+      data_base[port] = cycle;
+    end
+    foreach (model.in_flight[i]) begin
+      model.in_flight[i].parity_held = 1'b0;
+    end
+    wait_idle("ordering round robin", 1000);
+  endtask
+
+  // an update linked behind a held entry waits in a chosen entry while unrelated entries end
+  task automatic linked_wait(input int target);
+    update_record update;
+    update_record held;
+    update_record linked;
+    int done_count;
+    $display("rpu_tb: ordering: update in entry %0d linked behind a held entry while 24 others complete", target);
+    while (alloc_entries[alloc_entries.size() - 1] != (target + ENTRIES - 2) % ENTRIES) begin
+      update = send_update(fresh_stripe(), rng.below(STRIPS));
+      wait_for(update, KIND_ALLOC, "ordering linked wait", 400);
+    end
+    wait_idle("ordering linked wait", 2000);
+    held = send_update(fresh_stripe(), rng.below(STRIPS));
+    held.parity_held = 1'b1;
+    linked = send_update(held.stripe, rng.below(STRIPS));
+    wait_for(linked, KIND_ALLOC, "ordering linked wait", 400);
+    if (linked.entry != target) begin
+      fail($sformatf("ordering: the linked update got entry %0d, not %0d", linked.entry, target));
+    end
+    done_count = done_cycles.size();
+    stream_updates(24, 0, 0);
+    while (done_cycles.size() < done_count + 24 && cycle < watchdog_cycles) begin
+      settle(1);
+    end
+    held.parity_held = 1'b0;
+    wait_idle("ordering linked wait", 2000);
+  endtask
+
+  task automatic run_ordering();
+    logic [39:0] stripe;
+    watchdog_cycles = 120000;
+    fetch_cycles = 0;
+    strict_latency = 1'b1;
+
+    // sweep a completion past the next link
+    $display("rpu_tb: ordering: second update to a stripe sent -12 to +12 cycles around the first one's last parity beat");
+    for (int offset = -12; offset <= 12; offset++) begin
+      race_pair(offset, 1'b0, 0);
+    end
+    $display("rpu_tb: ordering: the same with no completion credit, one returned -3 to +3 cycles around the last-beat report");
+    for (int credit = -3; credit <= 3; credit++) begin
+      for (int offset = -12; offset <= 12; offset++) begin
+        race_pair(offset, 1'b1, credit);
+      end
+      $display("rpu_tb: ordering: credit %0d cycles from the report: 25 offsets done at cycle %0d", credit, cycle);
+    end
+    cpl_limit = EGRESS_CREDIT_MAX;
+    check_credits_full("ordering race");
+
+    run_full_table();
+    run_round_robin();
+
+    // sweep the round robin by pairs
+    $display("rpu_tb: ordering: two kinds waiting after each kind sent alone, one credit at a time");
+    cpl_limit = 1;
+    strict_latency = 1'b0;
+    for (int previous = 0; previous < 4; previous++) begin
+      for (int set = 3; set < 15; set++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          if ($countones(set) == 2) begin
+            round_robin_case(2'(previous), 4'(set), phase);
+          end
+        end
+      end
+      $display("rpu_tb: ordering: round robin after %s done at cycle %0d", kind_name(2'(previous)), cycle);
+    end
+    cpl_limit = EGRESS_CREDIT_MAX;
+
+    // hold linked updates in low entries
+    for (int i = 0; i < 3; i++) begin
+      linked_wait(i == 2 ? ENTRIES - 1 : i);
+    end
+
+    // hold back DONEs of one stripe
+    $display("rpu_tb: ordering: six updates of one stripe and a burst of 16 others, completions one at a time");
+    strict_latency = 1'b1;
+    cpl_limit = 1;
+    stripe = fresh_stripe();
+    for (int i = 0; i < 6; i++) begin
+      void'(send_update(stripe, rng.below(STRIPS)));
+    end
+    for (int i = 0; i < 16; i++) begin
+      void'(send_update(fresh_stripe(), rng.below(STRIPS)));
+    end
+    wait_idle("ordering DONE order", 3000);
+    cpl_limit = EGRESS_CREDIT_MAX;
+
+    // send data slowly
+    slow_data("old beat 15 held 120 cycles", 0, 0, 1, DATA_BEATS - 1, 120);
+    slow_data("new beat 15 held 120 cycles", 0, 0, 0, DATA_BEATS - 1, 120);
+    slow_data("old beats 4 cycles apart, 100 cycles behind", 0, 3, 1, 0, 100);
+    slow_data("new beats 4 cycles apart, 100 cycles behind", 3, 0, 0, 0, 100);
+    for (int beat = 0; beat < DATA_BEATS; beat += 5) begin
+      slow_data($sformatf("old beat %0d held 60 cycles", beat), 0, 0, 1, beat, 60);
+      slow_data($sformatf("new beat %0d held 60 cycles", beat), 1, 0, 0, beat, 60);
+    end
+    check_credits_full("ordering");
+  endtask
+
   // resets alone, in traffic and at every step of a parity beat
   task automatic run_reset();
     update_record update;
@@ -1679,6 +2328,15 @@ module rpu_tb;
     watchdog_cycles = 16000;
     strict_latency = 1'b0;
     fetch_cycles = 0;
+
+    // probe every entry after the first reset
+    $display("rpu_tb: reset: a data beat on each port and a parity beat for every entry after the first reset");
+    for (int e = 0; e < ENTRIES; e++) begin
+      push_stray_data(0, e, 0);
+      push_stray_data(1, e, DATA_BEATS - 1);
+      push_stray_parity(e, e % PARITY_BEATS);
+      wait_errors("reset first beats");
+    end
 
     // reset alone at the minimum length
     $display("rpu_tb: reset: alone, %0d cycles", RESET_MIN_CYCLES);
@@ -1722,6 +2380,12 @@ module rpu_tb;
           && model.in_flight[i].beats_sent[1] < DATA_BEATS) begin
         stale = model.in_flight[i];
       end
+    end
+    $display("rpu_tb: reset: senders hold credits cmd %0d new %0d old %0d par %0d, %0d parity beats in the engine, %0d fetches unanswered",
+             command_credits, data_credits[0], data_credits[1], parity_credits, result_order.size(), parity_jobs.size());
+    if (command_credits + data_credits[0] + data_credits[1] + parity_credits == 0
+        || result_order.size() + parity_jobs.size() == 0) begin
+      fail("reset: the reset met no held credit or no parity in flight");
     end
     apply_reset(RESET_MIN_CYCLES);
     pqo_starve = 1'b0;
@@ -1877,6 +2541,8 @@ module rpu_tb;
     pqo_starve = 1'b0;
     cpl_depth = 15;
     cpl_starve = 1'b0;
+    cpl_limit = EGRESS_CREDIT_MAX;
+    cpl_pulse_at = -1;
     egress_delay = 0;
     pqo_overruns = 0;
     cpl_overruns = 0;
@@ -1927,6 +2593,7 @@ module rpu_tb;
       "errors": run_errors();
       "reset": run_reset();
       "random": run_random();
+      "ordering": run_ordering();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
