@@ -8,9 +8,11 @@ second reading of the plan found six more cases, R11 to R16. Every case below
 held for the plan as it then stood, and the fix now stands in Modra-RPU plan
 and Modra-RPU interface.
 
-No run has been made yet, because the RTL and the testbench
-are still being written. Each run in the last column must pass before its
-case is closed.
+Every bench run in the last column passes on commit ``c73474f``
+(``signoff run signoff/rpu_top.toml --only design,bench``, 12 runs), and both
+Murphi models pass with each counterexample failing (``make model``). R7 is
+still open: the top's trial placement (run P4) leaves part of the band with
+too few cells, so the channel-width script reports a 59.4 um plain strip.
 
 Cases
 -----
@@ -138,8 +140,10 @@ Cases
      - Every completion clears its entry from the matches held in S1, S2 and
        S3, in stalled cycles too. A completion in the cycle of the link also
        clears the match, so B starts with no predecessor.
-     - Pipeline model with S3 stalls (``make model``). ``+test=chains`` with
-       a completion in each stage, and ``+test=full`` with S3 stalled.
+     - Pipeline model with S3 stalls (``make model``). ``+test=ordering``
+       sweeps the second update from 12 cycles before to 12 cycles after the
+       first update's last parity beat, free and with S3 stalled on
+       completion credit or on a full table.
    * - R12
      - serious
      - All 64 entries are in use and commands wait. Entries F and E, in
@@ -150,8 +154,9 @@ Cases
      - At the fixed count the stripe match ends and the successor is
        released, but the entry returns to the allocator only after its DONE
        has been sent.
-     - ``+test=full`` with the last parity beats of two entries accepted in
-       consecutive cycles. Pipeline model.
+     - ``+test=ordering`` with a full table whose last two entries end one
+       to three cycles apart while updates wait, and one free entry reused
+       by a chain. Pipeline model.
    * - R13
      - serious
      - The plan gave ``par_`` only a spacing rule. A cache that sends beats
@@ -230,6 +235,7 @@ Run                                      What it exercises
 ``+test=config``                         CONFIG between updates, mixed strip indices
 ``+test=errors``                         repeated, missing and out-of-order beats, unknown opcodes
 ``+test=reset``                          resets of minimum length, in mid-traffic and with credits held
+``+test=ordering``                       same-stripe races around a completion, DONE tags and order
 ``+test=random``                         random traffic against the reference model
 ``make model``                           message model and scoreboard pipeline model in Murphi
 top trial placement and global route     routing overflow of the top
