@@ -105,29 +105,11 @@ module rpu_scoreboard
     cp_credit_q <= cp_credit;
   end
 
-  logic up_clk;
-
-  rpu_clock_gate u_up_gate (
-    .clk(clk),
-    .enable(up_valid),
-    .test_enable(scan_en),
-    .gated_clk(up_clk)
-  );
-
-  always_ff @(posedge up_clk) begin
+  // Register the update and error links on every edge. Their valids arrive
+  // late from the top, too late for a clock gate's enable, and the registered
+  // valids mark the data.
+  always_ff @(posedge clk) begin
     up_data_q <= {up_stripe, up_strip, up_tag, up_coef};
-  end
-
-  logic er_clk;
-
-  rpu_clock_gate u_er_gate (
-    .clk(clk),
-    .enable(er_valid),
-    .test_enable(scan_en),
-    .gated_clk(er_clk)
-  );
-
-  always_ff @(posedge er_clk) begin
     er_data_q <= {er_code, er_source, er_entry, er_info};
   end
 
