@@ -90,6 +90,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - \-
      - \-
      - \-
+   * - F2
+     - rpu_scoreboard
+     - GDS, full sign-off
+     - -4.2
+     - -4.2
+     - 2.9
+     - 0
+     - 0
+     - \-
+     - \-
    * - F1
      - rpu_bank
      - GDS, full sign-off
@@ -111,3 +121,4 @@ Records:
 * ``p1_bank_scan_out.rst``: bank placement, scan outputs and the scan enable
 * ``c1_bank_input_gates.rst``: bank clock tree, input paths into clock gates
 * ``f1_bank_signoff.rst``: first full sign-off run of the bank
+* ``f2_scoreboard_signoff.rst``: first full sign-off run of the scoreboard
