@@ -39,7 +39,7 @@ STAGE_ENV = FLOW_DIR=$(FLOW_DIR) BLOCK=$(BLOCK) NUM_THREADS=$(NUM_THREADS) \
   QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(KIT_DIR))/runtime
 
 # Show warnings, errors and the flow's own progress lines; the log has the rest
-PROGRESS := grep --line-buffered -E '^\[(ERROR|WARNING)|^(Error|FAIL)|^(Reading|Scan [a-z]+|Floorplan|Cells|Timing|Clock|Route|Check|Views|GDS|Picture): ' || true
+PROGRESS := grep --line-buffered -E '^\[(ERROR|WARNING)|^(Error|FAIL)|^(Reading|Scan [a-z]+|Floorplan|Cells|Timing|Clock|Route|Check|Views|GDS|Picture|Drop): ' || true
 
 # Run a stage, then draw its database. The picture runs on its own, so that
 # a fault of the viewer never fails a stage.

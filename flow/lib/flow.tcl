@@ -133,7 +133,7 @@ proc report_cells {file} {
 
   set handle [open $file w]
   puts $handle [format "%-24s %d" "standard cells" $cells]
-  puts $handle [format "%-24s %d" "flip-flops" [dict get $counts flops]]
+  puts $handle [format "%-24s %d" "sequential cells" [dict get $counts flops]]
   puts $handle [format "%-24s %d" "buffers" [dict get $counts buffers]]
   puts $handle [format "%-24s %d" "macros" [dict get $counts macros]]
   puts $handle [format "%-24s %d" "tap cells" [dict get $counts taps]]

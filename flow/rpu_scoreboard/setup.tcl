@@ -33,8 +33,11 @@ set sram_lift 10.8
 # Power grid
 set grid_script lib/partition_grid.tcl
 set grid_pin_layer M6
-set m5_pitch 4.32
+set m5_pitch 2.16
 set m6_pitch 4.32
+
+# SRAM power in W, as the specification assumes, for the drop estimate
+set macro_power {fakeram7_64x28 0.001}
 
 # Placement
 set place_density 0.62
@@ -53,4 +56,7 @@ set hold_buffer_percent 40
 
 # Routing and fill
 set route_adjustment 0.25
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# Fill with every flavour, because a gap takes the implant of its neighbours
+set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t DECAPx1_ASAP7_75t DECAPx2_ASAP7_75t DECAPx4_ASAP7_75t
+  DECAPx6_ASAP7_75t DECAPx10_ASAP7_75t}

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/lib/outline.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
+set site_width 0.054
 set row_height 0.27
 
 # Snap partition origins to 0.432 um in x, a multiple of the site width and of
@@ -92,9 +93,9 @@ foreach row [$block getRows] {
   set origin [$row getOrigin]
   set orient [$row getOrient]
   odb::dbRow_destroy $row
-  set sites [expr {int(($right - $left) / 0.054)}]
+  set sites [expr {int(($right - $left) / $site_width)}]
   if {$bottom >= $band_bottom && $sites > 0} {
-    set x [expr {round($left / 0.054) * [$site_master getWidth]}]
+    set x [expr {round($left / $site_width) * [$site_master getWidth]}]
     odb::dbRow_create $block $name $site_master $x [lindex $origin 1] $orient HORIZONTAL $sites [$site_master getWidth]
   }
 }
@@ -169,13 +170,12 @@ place_pin_row $egress notch_south $half_height $half_width [expr {$half_width + 
 
 # Data ports on the west edge at the band's west end, the rest of the west
 # pins beside the logic under the scoreboard
-set band_bottom [expr {$top_edge + $bank_height}]
 set data [group_pins {dat_new_valid dat_new_entry dat_new_beat dat_new_credit dat_old_valid dat_old_entry
   dat_old_beat dat_old_credit} {dat_new_data dat_old_data}]
 place_pin_row $data west 0 $band_bottom [expr {$band_bottom + $band_width}] $pin_layers_vertical_edge
 set host [group_pins {cmd_valid cmd_data cmd_credit cpl_valid cpl_data cpl_credit clk rst_n scan_en scan_in scan_out}]
 set host_bottom [expr {$band_bottom + $band_width}]
-place_pin_row $host west 0 $host_bottom [expr {$height - $top_edge - $board_height}] $pin_layers_vertical_edge
+place_pin_row $host west 0 $host_bottom $board_bottom $pin_layers_vertical_edge
 set placed [expr {[llength $parity] + [llength $egress] + [llength $data] + [llength $host]}]
 if {$placed != [llength [$block getBTerms]]} {
   error "Floorplan: the pin map holds $placed of [llength [$block getBTerms]] ports"

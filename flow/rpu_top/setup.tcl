@@ -34,8 +34,11 @@ set m6_pitch 4.32
 set m7_pitch 4.32
 set bump_pitch 40.0
 
+# SRAM power in W, as the specification assumes, for the drop estimate
+set macro_power {}
+
 # Placement
-set place_density 0.2
+set place_density 0.35
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -51,4 +54,7 @@ set hold_buffer_percent 40
 
 # Routing and fill
 set route_adjustment 0.25
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# Fill with every flavour, because a gap takes the implant of its neighbours
+set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t DECAPx1_ASAP7_75t DECAPx2_ASAP7_75t DECAPx4_ASAP7_75t
+  DECAPx6_ASAP7_75t DECAPx10_ASAP7_75t}

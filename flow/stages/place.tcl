@@ -32,9 +32,11 @@ improve_placement
 optimize_mirroring
 check_placement -verbose
 
-# Repair setup at the slow corner
+# Repair setup at the slow corner, then the slews that its moves leave on
+# long nets
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+repair_design
 detailed_placement
 check_placement -verbose
 
