@@ -578,13 +578,19 @@ a register beside it, so one budget serves every port.
      - Output delay
      - Left inside
    * - mode ``func``
-     - 600 ps max, 0 min
+     - 600 ps max, 30 ps min
      - 500 ps max, 0 min
      - 208 ps in, 308 ps out
    * - mode ``shift``
-     - 2,000 ps max, 0 min
+     - 2,000 ps max, 30 ps min
      - 2,000 ps max, 0 min
      - 1,975 ps
+
+Every partition input but ``scan_en`` is launched by a top register, whose
+clock-to-output at the fast corner is at least 29 ps after the 5% early
+derate, so the minimum input delay is 30 ps. ``scan_en`` comes from a pin and
+keeps 0. With a minimum of 0 ps the bank's hold repair had put 2,357 buffers
+on its inputs (run F1).
 
 The two boundary paths that carry logic put it on the top's side. Their
 estimates below use the Liberty clock-to-output of ``SDFHx1_ASAP7_75t_R`` at

@@ -17,7 +17,7 @@ sdc = ["constraints/rpu_bank_shift.sdc"]
 # partition budgets, as derived in Modra-RPU plan, Timing budgets
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.6]
+input_ns = [0.03, 0.6]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
