@@ -194,3 +194,8 @@ test:
 # Ordering protocol models, outside CI
 model:
 	@$(MAKE) --no-print-directory -C model
+
+# Every level from a clean checkout to GDS, sign-off and the project's own checks
+.PHONY: signoff
+signoff:
+	@scripts/signoff_all.sh
