@@ -110,6 +110,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 8,808
      - 25,600
      - 60.1%
+   * - F3
+     - rpu_scoreboard
+     - GDS, full sign-off, PASS
+     - 9.7
+     - 0.0
+     - 6.5
+     - 0
+     - 0
+     - 18,865
+     - 57.8%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -122,3 +132,4 @@ Records:
 * ``c1_bank_input_gates.rst``: bank clock tree, input paths into clock gates
 * ``f1_bank_signoff.rst``: first full sign-off run of the bank
 * ``f2_scoreboard_signoff.rst``: first full sign-off run of the scoreboard
+* ``f3_scoreboard_signoff.rst``: the scoreboard's sign-off pass, after repair against extraction

@@ -5,6 +5,9 @@ open_stage $output_dir/5_route.odb {slow fast}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# Changes on the routed design, ahead of fill so that new cells find room
+source $::env(FLOW_DIR)/$design/eco.tcl
+
 # Fill the rows
 set fillers {}
 foreach vt $vt_list {
@@ -15,9 +18,6 @@ foreach vt $vt_list {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-
-# Changes on the routed design
-source $::env(FLOW_DIR)/$design/eco.tcl
 
 # Write the database and the hand-off views before extraction, which drops
 # the router's patches
@@ -86,6 +86,6 @@ foreach macro $macros {
 }
 foreach box $black_boxes {
   puts $handle "lef $::env(BLOCK_VIEWS)/$box/$box.lef"
-  puts $handle "gds $::env(BUILD_ROOT)/$box/6_final.gds"
+  puts $handle "gds $::env(BLOCK_GDS_ROOT)/$box/6_final.gds"
 }
 close $handle
