@@ -17,6 +17,12 @@ KIT_DIR ?= build/kit
 VIEWS_DIR ?= $(BUILD_ROOT)/views
 VIEW_SOURCE ?= 3_place
 
+# Partitions under a top. PARTITION_BUILDS=no takes their views from
+# VIEWS_DIR and their GDS from BLOCK_GDS_ROOT as they stand, without making
+# them, so that a top run never starts a partition rebuild.
+PARTITION_BUILDS ?= yes
+BLOCK_GDS_ROOT ?= $(BUILD_ROOT)
+
 # Flow files
 FLOW_DIR := flow
 STAGES := $(FLOW_DIR)/stages
@@ -35,7 +41,7 @@ BLOCK_VIEW_FILES := $(foreach box,$(BLACK_BOXES),$(VIEWS_DIR)/$(box)/$(box).lef 
 # that the make of another block does not inherit them
 STAGE_ENV = FLOW_DIR=$(FLOW_DIR) BLOCK=$(BLOCK) NUM_THREADS=$(NUM_THREADS) \
   SDC_FILE=$(SDC_FILE) SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) KIT_DIR=$(KIT_DIR) \
-  RTL_FILES="$(RTL_FILES)" OUTPUT_DIR=$(BUILD_DIR) BUILD_ROOT=$(BUILD_ROOT) BLOCK_VIEWS=$(VIEWS_DIR) \
+  RTL_FILES="$(RTL_FILES)" OUTPUT_DIR=$(BUILD_DIR) BUILD_ROOT=$(BUILD_ROOT) BLOCK_GDS_ROOT=$(BLOCK_GDS_ROOT) BLOCK_VIEWS=$(VIEWS_DIR) \
   QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(KIT_DIR))/runtime
 
 # Show warnings, errors and the flow's own progress lines; the log has the rest
@@ -141,7 +147,7 @@ gds: $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR)/6_final.gds.inputs: $(BUILD_DIR)/6_final.odb block-gds FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.stream $(STAGES)/gds.py \
-	  $(foreach box,$(BLACK_BOXES),$(BUILD_ROOT)/$(box)/6_final.gds)
+	  $(foreach box,$(BLACK_BOXES),$(BLOCK_GDS_ROOT)/$(box)/6_final.gds)
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.gds.inputs
 	@echo "== $(BLOCK): GDS"
@@ -150,7 +156,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.gds.inputs
 	  2>&1 | tee $(BUILD_DIR)/6_final_gds.log | { $(PROGRESS); }
 
 block-gds:
-	@for box in $(BLACK_BOXES); do \
+	@[ "$(PARTITION_BUILDS)" = no ] || for box in $(BLACK_BOXES); do \
 	  $(MAKE) --no-print-directory BLOCK=$$box BUILD_DIR=$(BUILD_ROOT)/$$box gds || exit 1; \
 	done
 
@@ -171,13 +177,13 @@ $(VIEWS_DIR)/$(BLOCK)/$(BLOCK).lef: $(VIEWS_DIR)/$(BLOCK)/views.inputs
 
 # Floorplans of the partitions that this one takes its size from
 block-outlines:
-	@for box in $(call setting,outline_blocks); do \
+	@[ "$(PARTITION_BUILDS)" = no ] || for box in $(call setting,outline_blocks); do \
 	  $(MAKE) --no-print-directory BLOCK=$$box BUILD_DIR=$(BUILD_ROOT)/$$box floorplan || exit 1; \
 	done
 
 # Views of the partitions that this level instantiates
 block-views:
-	@for box in $(BLACK_BOXES); do \
+	@[ "$(PARTITION_BUILDS)" = no ] || for box in $(BLACK_BOXES); do \
 	  $(MAKE) --no-print-directory BLOCK=$$box BUILD_DIR=$(BUILD_ROOT)/$$box views || exit 1; \
 	done
 

@@ -110,6 +110,26 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 8,808
      - 25,600
      - 60.1%
+   * - C3
+     - rpu_top
+     - clock tree
+     - -117.3
+     - -1,103.0
+     - 4.8
+     - \-
+     - \-
+     - 52,468
+     - 42.0%
+   * - G1
+     - rpu_top
+     - global route, stopped
+     - \-
+     - \-
+     - \-
+     - 5,244
+     - \-
+     - 53,881
+     - 42.0%
    * - F3
      - rpu_scoreboard
      - GDS, full sign-off, PASS
@@ -120,6 +140,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 18,865
      - 57.8%
+   * - F4
+     - rpu_bank
+     - GDS, full sign-off, clock slew
+     - 7.9
+     - 0.0
+     - 2.5
+     - 0
+     - 0
+     - 23,467
+     - 58.6%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -132,4 +162,7 @@ Records:
 * ``c1_bank_input_gates.rst``: bank clock tree, input paths into clock gates
 * ``f1_bank_signoff.rst``: first full sign-off run of the bank
 * ``f2_scoreboard_signoff.rst``: first full sign-off run of the scoreboard
+* ``c3_top_clock_tree.rst``: top clock tree, partitions on their own trunk
+* ``g1_top_global_route.rst``: top global route at the notch corner, and the band above ``u_bank1``
 * ``f3_scoreboard_signoff.rst``: the scoreboard's sign-off pass, after repair against extraction
+* ``f4_bank_signoff.rst``: bank sign-off, one register on a clock trunk

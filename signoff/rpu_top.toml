@@ -1,6 +1,16 @@
 include = "signoff/rpu_top.limits.toml"
 design = "designs/rpu_top.json"
 
+# The flat layout holds 54,000 top cells beside five partitions, so every
+# tool gets three times its usual time
+patience = 3
+
+# Partition views and GDS. A top built from a snapshot of them is judged
+# against that snapshot: -D views=DIR -D partitions=DIR.
+[vars]
+views = "build/views"
+partitions = "build"
+
 [files]
 synth = "build/rpu_top/1_synth.v"
 odb = "build/rpu_top/6_final.odb"
@@ -17,15 +27,15 @@ sdc = ["constraints/rpu_top_shift.sdc"]
 # hardened partitions
 [[macro]]
 name = "rpu_bank"
-lef = "build/views/rpu_bank/rpu_bank.lef"
-gds = "build/rpu_bank/6_final.gds"
-lib = { slow = "build/views/rpu_bank/rpu_bank_slow.lib", typical = "build/views/rpu_bank/rpu_bank_typical.lib", fast = "build/views/rpu_bank/rpu_bank_fast.lib" }
+lef = "$views/rpu_bank/rpu_bank.lef"
+gds = "$partitions/rpu_bank/6_final.gds"
+lib = { slow = "$views/rpu_bank/rpu_bank_slow.lib", typical = "$views/rpu_bank/rpu_bank_typical.lib", fast = "$views/rpu_bank/rpu_bank_fast.lib" }
 
 [[macro]]
 name = "rpu_scoreboard"
-lef = "build/views/rpu_scoreboard/rpu_scoreboard.lef"
-gds = "build/rpu_scoreboard/6_final.gds"
-lib = { slow = "build/views/rpu_scoreboard/rpu_scoreboard_slow.lib", typical = "build/views/rpu_scoreboard/rpu_scoreboard_typical.lib", fast = "build/views/rpu_scoreboard/rpu_scoreboard_fast.lib" }
+lef = "$views/rpu_scoreboard/rpu_scoreboard.lef"
+gds = "$partitions/rpu_scoreboard/6_final.gds"
+lib = { slow = "$views/rpu_scoreboard/rpu_scoreboard_slow.lib", typical = "$views/rpu_scoreboard/rpu_scoreboard_typical.lib", fast = "$views/rpu_scoreboard/rpu_scoreboard_fast.lib" }
 
 # memories inside the partitions
 [[macro]]
