@@ -150,6 +150,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 23,467
      - 58.6%
+   * - F5
+     - rpu_bank
+     - GDS, full sign-off, PASS
+     - 6.2
+     - 0.0
+     - 6.0
+     - 0
+     - 0
+     - 23,391
+     - 58.5%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -166,3 +176,4 @@ Records:
 * ``g1_top_global_route.rst``: top global route at the notch corner, and the band above ``u_bank1``
 * ``f3_scoreboard_signoff.rst``: the scoreboard's sign-off pass, after repair against extraction
 * ``f4_bank_signoff.rst``: bank sign-off, one register on a clock trunk
+* ``f5_bank_signoff.rst``: the bank's sign-off pass, with leaf buffers and repair rounds

@@ -1,4 +1,29 @@
 name,figure,value
+rpu_bank,bench_pq_latency_bank0,7
+rpu_bank,bench_pq_latency_bank1,7
+rpu_bank,bench_pq_latency_bank2,7
+rpu_bank,bench_pq_latency_bank3,7
+rpu_bank,bench_pq_unpaced_wait_bank0,3
+rpu_bank,bench_pq_unpaced_wait_bank1,3
+rpu_bank,bench_pq_unpaced_wait_bank2,3
+rpu_bank,bench_pq_unpaced_wait_bank3,3
+rpu_bank,bench_sector_cycles,16
+rpu_bank,bench_sector_cycles_850,16.51
+rpu_bank,bench_sector_cycles_lag2,16
+rpu_bank,bench_sector_cycles_lag64,16
+rpu_bank,bench_sector_cycles_lead16,16
+rpu_bank,cell_area_um2,3582.55
+rpu_bank,core_area_um2,10062.3
+rpu_bank,die_area_um2,10521
+rpu_bank,excepted_endpoints,0
+rpu_bank,exceptions,2
+rpu_bank,hold_slack_ns,0.005163
+rpu_bank,period_ns,0.833
+rpu_bank,power_mw,81.7918
+rpu_bank,setup_slack_ns,0.006223
+rpu_bank,synth_cells,18465
+rpu_bank,timed_endpoints,21040
+rpu_bank,wire_length_um,171236
 rpu_scoreboard,bench_pq_latency_bank0,7
 rpu_scoreboard,bench_pq_latency_bank1,7
 rpu_scoreboard,bench_pq_latency_bank2,7
