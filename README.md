@@ -9,34 +9,49 @@ hardened delta banks (`rpu_bank`, eight 128 x 64 SRAMs each) and a hardened
 ordering scoreboard (`rpu_scoreboard`, 64 entries and one 64 x 28 SRAM)
 around one crossbar.
 
-![rpu_top after global placement (run P4): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_place.png)
+![rpu_top after its clock tree (run C3): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_cts.png)
 
-The design is **not signed off**. It is placed at every level and the bank
-is routed; the full sign-off run has not been made at any level yet.
+**The design is not signed off.** Both partitions give SIGNOFF PASS. The top
+is placed and has a clock tree, but its global routing does not converge, so
+it has no routed database, GDS or sign-off run yet, and flat timing across
+the levels has not run on extracted parasitics. Every open item stands in
+`signoff/pending`.
+
+RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from commit `8be7893` and the runs named in `runs/README.rst`.
-Timing is at SS, 0.63 V, 100 C with 5% OCV and the uncertainties below.
+Figures come from commit `92920ca` and the runs named in
+[runs/README.rst](runs/README.rst). Timing is at SS, 0.63 V, 100 C with 5%
+OCV and the uncertainties below, and paths through the SRAMs rest on their
+typical-only views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, function mode | 833 ps | placed WNS +8.0 ps (bank), +5.8 ps (scoreboard), -2.0 ps (top) | P2, P3, P4 |
-| Clock after the tree | 833 ps | -80.7 ps (bank, open), +0.8 ps (scoreboard) | C1, C2 |
+| Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | F3 |
+| Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | F5 |
+| Sign-off, `rpu_top` | SIGNOFF PASS | not run: global route overflows 5,244 at the notch corner | G1 |
+| Clock, function mode | 833 ps at every corner | bank +6.2 ps setup, +5.2 ps hold (FF); scoreboard +9.7 ps, +6.5 ps; top -117.3 ps after its tree | F5, F3, C3 |
+| Flat timing across levels | clean | not run on extracted parasitics | |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.51 with 850 ns | bench `workload` |
 | Parity to P'/Q' latency | at most 8 cycles, equal at every bank | 7 cycles at each of the four banks | bench `latency` |
-| Skewed data streams | full rate | 16.00 cycles (old lagging 2 beats, 64 beats, new lagging 16) | bench `skew` |
-| Utilization | bank 53%, scoreboard 52% | 54.4%, 54.3% after placement | P2, P3 |
-| Plain channels | at most 12 um | 10.8 um between partitions; 59.4 um of empty band above `u_bank1` (open) | P4 |
-| SLVT share | at most 32% of cells | 1.3% over all levels | P2 to P4 |
-| Cells | 20,000 / 19,000 / 16,000 planned | 19,546 / 17,546 / 39,282 placed | P2 to P4, S1 |
-| Setup, hold uncertainty | 25 ps, 8 ps | in every SDC | |
+| Skewed data streams | full rate | 16.00 cycles (old lagging 2 and 64 beats, leading 16) | bench `skew` |
+| Utilization | bank 53%, scoreboard 52% | floorplans sized at 53% and 52%; 58.5% and 57.8% at sign-off | F5, F3 |
+| Plain channels | at most 12 um | 10.8 um between partitions; a 57.4 um plain strip in the band | G1 |
+| SLVT share | at most 32% of cells | 1.3% over all levels after placement | P2 to P4 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.39%, scoreboard 0.73%; top not run | F5, F3 |
+| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 26.0 ps, scoreboard 16.4 ps | F5, F3 |
+| Cells | 20,000 / 19,000 / 16,000 planned | 23,391 / 18,865 at sign-off; top 52,468 after its tree | F5, F3, C3 |
+| Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top not routed | F5, F3 |
+| Coverage | 90% of lines and branches | 100% of the partitions' lines and branches; 99.7% and 99.6% at the top | F5, F3; top on `1e9861e` |
+| Mutants | 26 of 30, 14 of 20 in control | bank 28 and 17, scoreboard 28 and 17, top 29 and 19 | F5, F3; top in CI on `77adb9b` |
+| Power (workload activity) | none set | bank 81.8 mW, scoreboard 9.8 mW | F5, F3 |
 | Port budgets | 420 / 300 / 300 / 380 ps | in the SDC; `signoff run --early` passes at every level | CI |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | bank 28 and 17, scoreboard 27 and 17, top 28 and 19 | CI run on `3ec46b2` |
-| Routing layers | partitions M1-M6, top M1-M7 | set in the flow; not yet checked on a routed top | |
-| Static IR drop | 3% per rail (2% top, 1% partition) | not run | |
-| Sign-off | SIGNOFF PASS at every level | not run | |
+
+The clock-tree slew is not limited in the SDC (no
+`set_max_transition -clock_path`), so the project's clock-slew script is not
+part of the sign-off; the sign-off command's own clock-pin slew check applies.
 
 ## Using it
 
@@ -49,21 +64,28 @@ package `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | the project's tests: the bank through global placement, the reset X check, the floorplan and scan target check, SLVT share and scan shift, each with its bad input |
-| `bash .ci/run` | every landing check: bench and mutants at every level, the bank through placement, early sign-off runs, and `make test` (about 18 minutes on 4 threads) |
-| `make place BLOCK=rpu_bank` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds`) |
+| `bash .ci/run` | every landing check: bench and mutants at every level, the bank through placement, early sign-off runs, and `make test` (15 minutes on 4 threads) |
+| `make finish BLOCK=rpu_bank` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds`, `views`) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and the project's own checks (hours) |
 | `make model` | the Murphi models of the ordering protocol, outside CI (about 5 minutes) |
-| `signoff run signoff/rpu_top.toml` | sign-off of one level |
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with
-its floorplan and clocking is [doc/plan.rst](doc/plan.rst), and the review
-table is [doc/design_review.rst](doc/design_review.rst).
+its floorplan and clocking is [doc/plan.rst](doc/plan.rst), the floorplan as
+built is [doc/floorplan.rst](doc/floorplan.rst), and the review table is
+[doc/design_review.rst](doc/design_review.rst).
 
 ## Open
 
-- Timing after the clock tree in the bank: the link valid inputs feed clock
-  gates that are clocked early, and the gated input registers need hold
-  buffers (run C1).
-- The band above `u_bank1` and `u_bank3` holds too few top cells, so part of
-  it counts as a plain channel (run P4).
-- Routing, GDS, the full sign-off run, power and IR drop at every level, and
-  flat timing across the levels.
+- The top's global routing overflows around the notch corner, where the
+  1,034 `pqo_` registers under their pins cross the band's links to
+  `u_bank3` (run G1). The band there, or the place of the egress registers,
+  must be reworked before detailed routing.
+- The top misses setup by 117 ps after its tree: the `rd_slot` line from
+  `u_bank3` to the scoreboard runs about 500 um, and `cmd_valid` and the data
+  valids enable clock gates straight from their pins (run C3).
+- Hold repair puts 9,255 buffers on the top's `par_` and `dat_` inputs,
+  because every input bit feeds all the registers of its queue (run C3).
+- The band under the west half of `u_bank0` is a 57.4 um plain strip
+  (run G1).
+- Flat timing, the top's IR drop with bump sources, and the top's sign-off
+  run wait for a routed top.
