@@ -887,7 +887,7 @@ module rpu_tb;
     cycle = now + 1;
   end
 
-  // scenario helpers, run on the falling edge
+  // scenario tasks, run on the falling edge
   task automatic settle(input int cycles);
     repeat (cycles) @(negedge clk);
   endtask
