@@ -16,9 +16,11 @@ module rpu_credit_queue #(
   output logic [WIDTH-1:0] head_data,
   input  logic pop,
 
-  // leading bits of the next head, and whether it loads
+  // whether the head loads, whether it loads from the store, and the
+  // leading bits of the store's next entry
   output logic head_load,
-  output logic [KEY_W-1:0] next_key
+  output logic from_store,
+  output logic [KEY_W-1:0] store_key
 );
 
   localparam int STORE = DEPTH - 1;
@@ -42,6 +44,7 @@ module rpu_credit_queue #(
   assign store_read = head_free && !store_empty;
   assign store_write = in_valid && !(head_free && store_empty);
   assign head_load = head_free && (in_valid || !store_empty);
+  assign from_store = !store_empty;
 
   // select the next head one-hot
   always_comb begin
@@ -51,7 +54,14 @@ module rpu_credit_queue #(
     end
   end
 
-  assign next_key = next_data[WIDTH-1 -: KEY_W];
+  // A check on the next head takes the input and the store apart, so that a
+  // late input does not wait for the store's select.
+  always_comb begin
+    store_key = '0;
+    for (int slot = 0; slot < STORE; slot++) begin
+      store_key = store_key | (store[slot][WIDTH-1 -: KEY_W] & {KEY_W{read_pointer == POINTER_W'(slot)}});
+    end
+  end
 
   // store pointers
   always_ff @(posedge clk) begin
@@ -76,7 +86,10 @@ module rpu_credit_queue #(
     logic slot_clk;
     logic [WIDTH-1:0] slot_data;
 
-    assign write_slot = store_write && write_pointer == POINTER_W'(slot);
+    // The slot at the write pointer loads whenever it is free, so that a late
+    // in_valid from a port does not reach the gate's enable. A load that is
+    // not counted is never read.
+    assign write_slot = count != COUNT_W'(STORE) && write_pointer == POINTER_W'(slot);
 
     rpu_clock_gate u_gate (
       .clk(clk),
@@ -92,12 +105,12 @@ module rpu_credit_queue #(
     assign store[slot] = slot_data;
   end
 
-  // head register
+  // head register, which also loads whenever it is free
   logic head_clk;
 
   rpu_clock_gate u_head_gate (
     .clk(clk),
-    .enable(head_load),
+    .enable(head_free),
     .test_enable(scan_en),
     .gated_clk(head_clk)
   );

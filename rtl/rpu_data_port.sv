@@ -60,7 +60,8 @@ module rpu_data_port
     .head_data(queue_word),
     .pop(queue_pop),
     .head_load(),
-    .next_key()
+    .from_store(),
+    .store_key()
   );
 
   logic [ENTRY_W-1:0] queue_entry;

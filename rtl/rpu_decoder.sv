@@ -52,7 +52,8 @@ module rpu_decoder
     .head_data(head),
     .pop(pop),
     .head_load(),
-    .next_key()
+    .from_store(),
+    .store_key()
   );
 
   rpu_credit_return #(

@@ -62,7 +62,8 @@ module rpu_parity_port
   logic [WORD_W-1:0] head;
   logic pop;
   logic head_load;
-  logic [ENTRY_W+2:0] next_key;
+  logic from_store;
+  logic [ENTRY_W+2:0] store_key;
 
   rpu_credit_queue #(
     .WIDTH(WORD_W),
@@ -78,7 +79,8 @@ module rpu_parity_port
     .head_data(head),
     .pop(pop),
     .head_load(head_load),
-    .next_key(next_key)
+    .from_store(from_store),
+    .store_key(store_key)
   );
 
   rpu_credit_return #(
@@ -106,29 +108,38 @@ module rpu_parity_port
   logic enabled [ENTRIES];
   logic [2:0] expected [ENTRIES];
 
-  // check the next head against the state it will meet
-  logic [ENTRY_W-1:0] next_entry;
-  logic [2:0] next_beat;
-  logic follows;
-  logic next_enabled;
-  logic [2:0] next_expected;
+  // Check the next head against the state it will meet. The status is
+  // computed as the beat enters the port register, so that acceptance needs
+  // only registered inputs, and a beat that enters while the previous beat of
+  // its entry is accepted must see that acceptance here. The input and the
+  // store are checked apart and selected last, so that the port's late
+  // entry and beat do not wait for the store's select.
+  logic [ENTRY_W-1:0] source_entry [2];
+  logic [2:0] source_beat [2];
+  logic [1:0] source_ok;
+  logic [1:0] source_enabled;
   logic head_ok;
   logic head_enabled;
 
-  assign next_entry = next_key[ENTRY_W+2:3];
-  assign next_beat = next_key[2:0];
+  assign source_entry[0] = par_entry;
+  assign source_beat[0] = par_beat;
+  assign source_entry[1] = store_key[ENTRY_W+2:3];
+  assign source_beat[1] = store_key[2:0];
 
-  // Compute the status as the beat enters the port register, so that acceptance
-  // needs only registered inputs. A beat that enters while the previous beat of
-  // its entry is accepted must see that acceptance here.
-  assign follows = accept && head_entry == next_entry;
-  assign next_enabled = follows ? head_beat != 3'd7 : enabled[next_entry];
-  assign next_expected = follows ? head_beat + 3'd1 : expected[next_entry];
+  for (genvar source = 0; source < 2; source++) begin : gen_check
+    logic follows;
+    logic [2:0] next_expected;
+
+    assign follows = accept && head_entry == source_entry[source];
+    assign source_enabled[source] = follows ? head_beat != 3'd7 : enabled[source_entry[source]];
+    assign next_expected = follows ? head_beat + 3'd1 : expected[source_entry[source]];
+    assign source_ok[source] = source_enabled[source] && next_expected == source_beat[source];
+  end
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_ok <= next_enabled && next_expected == next_beat;
-      head_enabled <= next_enabled;
+      head_ok <= source_ok[from_store];
+      head_enabled <= source_enabled[from_store];
     end
   end
 

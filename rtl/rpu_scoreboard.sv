@@ -139,7 +139,8 @@ module rpu_scoreboard
     .head_data(s1_data),
     .pop(s1_valid && advance),
     .head_load(),
-    .next_key()
+    .from_store(),
+    .store_key()
   );
   // verilator lint_on PINCONNECTEMPTY
 

@@ -101,6 +101,23 @@ module rpu_top
   logic [ENTRY_W-1:0] fe_entry;
   logic [BANKS-1:0] rd_valid;
   logic [BANKS-1:0][SLOT_W-1:0] rd_slot;
+  logic [BANKS-1:0] bank_rd_valid;
+  logic [BANKS-1:0][SLOT_W-1:0] bank_rd_slot;
+
+  // Register the ready lines once at the junction. The line from u_bank3 runs
+  // about 500 um to the scoreboard and missed setup unregistered, and a ready
+  // notice has no fixed latency.
+  always_ff @(posedge clk) begin
+    if (!partition_rst_n) begin
+      rd_valid <= '0;
+    end else begin
+      rd_valid <= bank_rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_slot <= bank_rd_slot;
+  end
   logic lb_valid;
   logic [ENTRY_W-1:0] lb_entry;
   logic er_valid;
@@ -375,8 +392,8 @@ module rpu_top
     .rl_valid(),
     .rl_p(rl_p[0]),
     .rl_q(rl_q[0]),
-    .rd_valid(rd_valid[0]),
-    .rd_slot(rd_slot[0]),
+    .rd_valid(bank_rd_valid[0]),
+    .rd_slot(bank_rd_slot[0]),
     .er_valid(bank_error_valid[0]),
     .er_slot(bank_error_slot[0])
   );
@@ -405,8 +422,8 @@ module rpu_top
     .rl_valid(),
     .rl_p(rl_p[1]),
     .rl_q(rl_q[1]),
-    .rd_valid(rd_valid[1]),
-    .rd_slot(rd_slot[1]),
+    .rd_valid(bank_rd_valid[1]),
+    .rd_slot(bank_rd_slot[1]),
     .er_valid(bank_error_valid[1]),
     .er_slot(bank_error_slot[1])
   );
@@ -435,8 +452,8 @@ module rpu_top
     .rl_valid(),
     .rl_p(rl_p[2]),
     .rl_q(rl_q[2]),
-    .rd_valid(rd_valid[2]),
-    .rd_slot(rd_slot[2]),
+    .rd_valid(bank_rd_valid[2]),
+    .rd_slot(bank_rd_slot[2]),
     .er_valid(bank_error_valid[2]),
     .er_slot(bank_error_slot[2])
   );
@@ -465,8 +482,8 @@ module rpu_top
     .rl_valid(),
     .rl_p(rl_p[3]),
     .rl_q(rl_q[3]),
-    .rd_valid(rd_valid[3]),
-    .rd_slot(rd_slot[3]),
+    .rd_valid(bank_rd_valid[3]),
+    .rd_slot(bank_rd_slot[3]),
     .er_valid(bank_error_valid[3]),
     .er_slot(bank_error_slot[3])
   );
