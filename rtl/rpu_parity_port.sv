@@ -112,29 +112,58 @@ module rpu_parity_port
   // computed as the beat enters the port register, so that acceptance needs
   // only registered inputs, and a beat that enters while the previous beat of
   // its entry is accepted must see that acceptance here. The input and the
-  // store are checked apart and selected last, so that the port's late
-  // entry and beat do not wait for the store's select.
-  logic [ENTRY_W-1:0] source_entry [2];
-  logic [2:0] source_beat [2];
+  // store's next entry are checked apart and selected last.
   logic [1:0] source_ok;
   logic [1:0] source_enabled;
   logic head_ok;
   logic head_enabled;
 
-  assign source_entry[0] = par_entry;
-  assign source_beat[0] = par_beat;
-  assign source_entry[1] = store_key[ENTRY_W+2:3];
-  assign source_beat[1] = store_key[2:0];
+  // The port's entry and beat arrive late, so the input's check tests every
+  // entry against the beat at once and then selects one through OR gates of
+  // four. The kept wires stop synthesis from folding the select into a chain
+  // of one gate an entry, which missed setup by 155 ps (run T3).
+  logic [ENTRIES-1:0] input_hit;
+  logic [ENTRIES-1:0] input_hit_enabled;
+  (* keep *) logic [ENTRIES/4-1:0] input_hit_quarter;
+  (* keep *) logic [ENTRIES/4-1:0] input_enabled_quarter;
+  (* keep *) logic [ENTRIES/16-1:0] input_hit_group;
+  (* keep *) logic [ENTRIES/16-1:0] input_enabled_group;
+  logic input_follows;
 
-  for (genvar source = 0; source < 2; source++) begin : gen_check
-    logic follows;
-    logic [2:0] next_expected;
-
-    assign follows = accept && head_entry == source_entry[source];
-    assign source_enabled[source] = follows ? head_beat != 3'd7 : enabled[source_entry[source]];
-    assign next_expected = follows ? head_beat + 3'd1 : expected[source_entry[source]];
-    assign source_ok[source] = source_enabled[source] && next_expected == source_beat[source];
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      input_hit_enabled[index] = par_entry == ENTRY_W'(index) && enabled[index];
+      input_hit[index] = input_hit_enabled[index] && expected[index] == par_beat;
+    end
   end
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES / 4; index++) begin
+      input_hit_quarter[index] = |input_hit[4*index +: 4];
+      input_enabled_quarter[index] = |input_hit_enabled[4*index +: 4];
+    end
+    for (int index = 0; index < ENTRIES / 16; index++) begin
+      input_hit_group[index] = |input_hit_quarter[4*index +: 4];
+      input_enabled_group[index] = |input_enabled_quarter[4*index +: 4];
+    end
+  end
+
+  assign input_follows = accept && head_entry == par_entry;
+  assign source_enabled[0] = input_follows ? head_beat != 3'd7 : |input_enabled_group;
+  assign source_ok[0] = input_follows ? head_beat != 3'd7 && head_beat + 3'd1 == par_beat : |input_hit_group;
+
+  // store's next entry, from registers
+  logic [ENTRY_W-1:0] store_entry;
+  logic [2:0] store_beat;
+  logic store_follows;
+  logic [2:0] store_expected;
+
+  assign store_entry = store_key[ENTRY_W+2:3];
+  assign store_beat = store_key[2:0];
+  assign store_follows = accept && head_entry == store_entry;
+  assign source_enabled[1] = store_follows ? head_beat != 3'd7 : enabled[store_entry];
+  assign store_expected = store_follows ? head_beat + 3'd1 : expected[store_entry];
+  assign source_ok[1] = source_enabled[1] && store_expected == store_beat;
 
   always_ff @(posedge clk) begin
     if (head_load) begin
