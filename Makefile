@@ -34,6 +34,8 @@ GRID_SCRIPT := $(FLOW_DIR)/$(call setting,grid_script)
 RTL_FILES := $(shell tclsh $(FLOW_DIR)/lib/rtl_files.tcl $(BLOCK) "$(RTL_DIRS)")
 LIBRARY := $(FLOW_DIR)/lib/kit.tcl $(FLOW_DIR)/lib/flow.tcl $(FLOW_DIR)/$(BLOCK)/setup.tcl
 OUTLINE_FILES := $(foreach box,$(call setting,outline_blocks),$(BUILD_ROOT)/$(box)/2_floorplan.outline)
+ECO_SCRIPTS := $(foreach script,$(shell echo 'source $(FLOW_DIR)/$(BLOCK)/setup.tcl; \
+  if {[info exists eco_scripts]} {puts $$eco_scripts}' | tclsh),$(FLOW_DIR)/$(script))
 BLOCK_VIEW_FILES := $(foreach box,$(BLACK_BOXES),$(VIEWS_DIR)/$(box)/$(box).lef \
   $(foreach corner,slow typical fast,$(VIEWS_DIR)/$(box)/$(box)_$(corner).lib))
 
@@ -137,7 +139,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
 # Fill, ECO and final reports
 $(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/5_route.odb $(BLOCK_VIEW_FILES) $(SDC_INPUTS) $(STAGES)/finish.tcl \
-	  $(LIBRARY) $(FLOW_DIR)/$(BLOCK)/eco.tcl
+	  $(LIBRARY) $(FLOW_DIR)/$(BLOCK)/eco.tcl $(ECO_SCRIPTS)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.inputs
 	$(call openroad_stage,finish,6_final)

@@ -4,7 +4,7 @@ Modra-RPU floorplan note
 This note gives the floorplan, the bank placement and the pin maps as they
 are built by the flow's floorplan scripts (``flow/rpu_top/floorplan.tcl``,
 ``flow/rpu_bank/floorplan.tcl`` and ``flow/rpu_scoreboard/floorplan.tcl``).
-The figures were read from the placed databases of runs P2 to P4. The plan
+The figures were read from the placed databases of runs P2, P3 and T5. The plan
 derives the sizes in Modra-RPU plan, section Floorplan; this note gives
 what an integrator needs to place the engine beside its stripe cache.
 
@@ -34,35 +34,45 @@ The three south banks stand in one row with 10.8 um between them, and
 ``u_bank2`` lies under the notch corner. ``u_bank0`` is mirrored so that its
 port edge faces the crossbar band, and the scoreboard sits at the west edge
 beside the command and completion pins. The band of top logic runs from
-81.27 um up to the north-west partitions and to the notch, and holds the data
-port logic at its west end and the crossbar junction (parity queue,
-acceptance, hold and join registers, ``pqo_`` register) under the notch
-corner.
+81.27 um up to the north-west partitions and to the notch. It holds the data
+port logic at its west end, the parity queue and acceptance west of the notch
+corner, and the egress registers east of it, under the ``pqo_`` pins.
+
+Under the notch corner, from x = 218.2 to 230.2 um, the band has no rows.
+Every link between the parity queue and the egress, ``u_bank3`` and the east
+part of ``u_bank2`` crosses the band there, about 2,300 wires on its 68 um,
+and the strip keeps those tracks free of cells (run T4).
 
 Top pins
 ~~~~~~~~
 
 All coordinates are pin centres in um. Horizontal pins use M4 and M6, and
-vertical pins M5 and M7.
+vertical pins M5 and M7. The notch pins stand 0.7 um inside the notch edge,
+so that the routing tile that reaches each pin lies outside the notch's
+blockage.
 
 ============================  =====  =========================  ==============
 Pins                          Count  Edge                       Span
 ============================  =====  =========================  ==============
 ``dat_new_*``                 268    west                       y 81.3 to 149.1
 ``dat_old_*``                 268    west                       y 82.9 to 149.2
-``cmd_*``                     66     west                       y 149.5 to 175.9
-``cpl_*``                     34     west                       y 176.3 to 189.7
-``clk``, ``rst_n``,           19     west                       y 190.1 to 197.4
-``scan_*``
-``par_*``                     1,035  notch, west inner edge     y 149.6 to 217.6,
-                                     (x = 224.1)                x = 224.1
-``pqo_*``                     1,035  notch, south inner edge    x 224.2 to 292.2,
-                                     (y = 149.5)                y = 149.5
+``cmd_*``                     66     west                       y 149.5 to 176.0
+``cpl_*``                     34     west                       y 176.4 to 189.8
+``rst_n``, ``scan_*``         18     west                       y 190.2 to 197.1
+``clk``                       1      notch corner, west inner   y 150.6,
+                                     edge, M6                   x = 223.5
+``par_*``                     1,035  notch, west inner edge     y 151.6 to 217.6,
+                                                                x = 223.5
+``pqo_*``                     1,035  notch, south inner edge    x 232.3 to 368.1,
+                                                                y = 148.9
 ============================  =====  =========================  ==============
 
-The ``par_`` and ``pqo_`` pins lie within about 70 um of the junction, so the
-512-bit buses do not run along the die. The data pins enter at the band's
-west end, beside the data port logic.
+Bit i of ``par_p``, ``par_q``, ``pqo_p`` and ``pqo_q`` stands beside bit
+i + 256 of the same bus, because the two halves of a beat share one link wire
+to the banks. The ``pqo_`` row spans twice the band's width, so that the
+egress registers under it leave room for the links of ``u_bank3`` that pass
+them. The clock enters at the notch corner, so that its trunk reaches the far
+bank and the west ports alike within 300 um.
 
 Bank pins
 ---------

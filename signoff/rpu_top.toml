@@ -1,4 +1,4 @@
-include = "signoff/rpu_top.limits.toml"
+include = ["signoff/rpu_top.limits.toml", "signoff/rpu_top.bumps.toml"]
 design = "designs/rpu_top.json"
 
 # The flat layout holds 54,000 top cells beside five partitions, so every

@@ -61,6 +61,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# Pad the new and resized cells by a site, so that none takes the pin access
+# of a neighbour
+set free_cells [lmap inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  sta::find_instance [$inst getName]
+}]
+if {[llength $free_cells] > 0} {
+  set_placement_padding -instances $free_cells -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -88,6 +98,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Route every net again once anything changed. With only the changed nets
+# destroyed, and then with their cells' neighbours' nets as well, the router
+# stopped on a scan enable pin that routed wires around it left without an
+# access point (DRT-1231 on g_row[34].stripe[19]_reg/SE).
+if {[dict size $changed] > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
 puts "Route: [dict size $changed] nets to route again after the repair"
 foreach net [dict values $changed] {
   set wire [$net getWire]
@@ -96,6 +118,7 @@ foreach net [dict values $changed] {
   }
 }
 global_route -end_incremental
+
 if {[dict size $changed] > 0} {
   detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
   puts "Route: [detailed_route_num_drvs] violations after the repair"

@@ -38,22 +38,44 @@ proc clock_buffer {name x y input} {
   return $output
 }
 
-# Feed the partitions from the clock port along a trunk in the band, below
-# the notch, with one buffer every 60 um and a tap beside each partition's
-# clock pin. The builder's own tree for these five pins was centred on the
-# die and reached the far bank 100 ps after the near one.
+# Gather the builder's roots under one buffer at the port. The builder
+# drives the register tree and the clock-gate tree from the port apart, and
+# a delay in front of only one of them left the free registers 160 ps ahead
+# of the gated ones (run T2).
+set port_box [[lindex [[lindex [$clock_port_net getBTerms] 0] getBPins] 0] getBBox]
+set port_x [ord::dbu_to_microns [$port_box xMin]]
+set port_y [ord::dbu_to_microns [$port_box yMin]]
+set builder_roots [$clock_port_net getITerms]
+set top_net [clock_buffer top_root [expr {$port_x - 3.0}] $port_y $clock_port_net]
+foreach iterm $builder_roots {
+  $iterm disconnect
+  $iterm connect $top_net
+}
+set top_root [$block findInst clkbuf_top_root]
+
+# Feed the partitions from the clock port at the notch corner along a trunk
+# in the band, below the notch, with one buffer every 60 um each way and a
+# tap beside each partition's clock pin. The builder's own tree for these five
+# pins was centred on the die and reached the far bank 100 ps after the near
+# one, and a trunk from the west edge took 430 ps to reach the far bank.
 set trunk_y 145.0
 set trunk_step 60.0
-set port_box [[lindex [[lindex [$clock_port_net getBTerms] 0] getBPins] 0] getBBox]
-set net [clock_buffer trunk_0 1.0 [ord::dbu_to_microns [$port_box yMin]] $clock_port_net]
-set trunk_nets [list 0.0 $net]
-set pin_points {}
+set root_net [clock_buffer trunk_0 [expr {$port_x - 3.0}] [expr {$port_y + 1.5}] $clock_port_net]
+set trunk_nets [list $port_x $root_net]
+set pin_xs {}
 foreach iterm $partition_pins {
   lassign [$iterm getAvgXY] found x y
-  lappend pin_points [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+  lappend pin_xs [ord::dbu_to_microns $x]
 }
-set trunk_end [tcl::mathfunc::max {*}[dict keys $pin_points]]
-for {set x $trunk_step} {$x < $trunk_end} {set x [expr {$x + $trunk_step}]} {
+set east_end [tcl::mathfunc::max {*}$pin_xs]
+set west_end [expr {[tcl::mathfunc::min {*}$pin_xs] - $trunk_step / 2}]
+set net $root_net
+for {set x [expr {$port_x + $trunk_step}]} {$x <= $east_end} {set x [expr {$x + $trunk_step}]} {
+  set net [clock_buffer trunk_[expr {int($x)}] $x $trunk_y $net]
+  lappend trunk_nets $x $net
+}
+set net $root_net
+for {set x [expr {$port_x - $trunk_step}]} {$x >= $west_end} {set x [expr {$x - $trunk_step}]} {
   set net [clock_buffer trunk_[expr {int($x)}] $x $trunk_y $net]
   lappend trunk_nets $x $net
 }
@@ -165,9 +187,11 @@ proc mean_arrival {pins} {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
-# Delay the gated branches to the free registers. The builder balances them
-# against each other only coarsely, and left the gated registers up to 50 ps
-# ahead of the free ones.
+# Balance the gated branches and the free registers. The builder takes a
+# clock gate's input for a sink, so it balances the gate and not the three or
+# four levels of the gate's own tree below it. With the clock port at the
+# corner, that left the free registers 160 ps ahead of the gated ones (run
+# T2), and the inputs that end on them short of setup by as much.
 set gates [lmap inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set inst
@@ -180,7 +204,7 @@ foreach gate $gates {
   set sinks [branch_sinks [[$gate findITerm GCLK] getNet]]
   dict set branches $gate $sinks
   foreach pin $sinks {
-    dict set gated_pins [get_full_name $pin] 1
+    dict set gated_pins [get_full_name $pin] $pin
   }
 }
 set free_pins [lmap pin [get_pins -of [all_registers] -filter "is_clock==1"] {
@@ -188,15 +212,35 @@ set free_pins [lmap pin [get_pins -of [all_registers] -filter "is_clock==1"] {
   set pin
 }]
 set free_mean [mean_arrival $free_pins]
+set gated_mean [mean_arrival [dict values $gated_pins]]
+set target [expr {max($free_mean, $gated_mean)}]
+puts [format "Clock: free registers at %.0f ps, gated registers at %.0f ps (estimate)" $free_mean $gated_mean]
 
-# A BUFx12f in a chain adds about 17 ps at the slow corner
+# Delay the free registers' tree at its root, which the builder names
+# clkbuf_regs_0_clk, up to the gated ones. A BUFx12f in a chain adds about
+# 17 ps at the slow corner.
 set chain_delay 17.0
+set count [expr {int(round(($target - $free_mean) / $chain_delay))}]
+if {$count > 0} {
+  set regs_root [$block findInst clkbuf_regs_0_clk]
+  if {$regs_root eq "NULL"} {
+    error "Clock: the free registers are $count buffers early, but their tree has no root clkbuf_regs_0_clk"
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    delay_buffer $regs_root
+  }
+}
+
+# Delay each gated branch that comes early up to the same time
 foreach gate $gates {
-  set count [expr {int(round(($free_mean - [mean_arrival [dict get $branches $gate]]) / $chain_delay))}]
+  set count [expr {int(round(($target - [mean_arrival [dict get $branches $gate]]) / $chain_delay))}]
   for {set index 0} {$index < $count} {incr index} {
     delay_buffer $gate CLK
   }
 }
+estimate_parasitics -placement
+puts [format "Clock: free registers at %.0f ps, gated registers at %.0f ps after padding (estimate)" \
+  [mean_arrival $free_pins] [mean_arrival [dict values $gated_pins]]]
 
 # Balance the partitions to the latest one by buffers in front of their taps
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -221,11 +265,6 @@ dict for {name arrival} [partition_arrivals] {
 # Delay the earlier of the top's tree and the trunk at its root until the
 # partitions' registers and the top's are clocked together
 set trunk_root [$block findInst clkbuf_trunk_0]
-foreach iterm [$clock_port_net getITerms] {
-  if {[$iterm getInst] ne $trunk_root} {
-    set top_root [$iterm getInst]
-  }
-}
 for {set pass 0} {$pass < 3} {incr pass} {
   set arrivals [partition_arrivals]
   set partition_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]

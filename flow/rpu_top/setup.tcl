@@ -27,6 +27,12 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_halo 1.0
 
+# Cell-free strip across the band under the notch corner, for the links,
+# and the span of the P'/Q' pins east of it, twice the band's width, so that
+# the egress registers under them leave room for the links that pass
+set crossing_width 12.0
+set egress_span 136.0
+
 # Power grid. M8 and M9 come down from bumps on a regular pitch.
 set grid_script rpu_top/grid.tcl
 set m5_pitch 4.32
@@ -52,8 +58,9 @@ set scan_enable scan_en
 set hold_margin 6
 set hold_buffer_percent 40
 
-# Routing and fill
-set route_adjustment 0.25
+# Routing, repair rounds on the routed design, and fill
+set route_adjustment 0.15
+set eco_scripts {rpu_bank/eco.tcl}
 
 # Fill with every flavour, because a gap takes the implant of its neighbours
 set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t DECAPx1_ASAP7_75t DECAPx2_ASAP7_75t DECAPx4_ASAP7_75t

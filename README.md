@@ -18,7 +18,12 @@ the levels has not run on extracted parasitics. Every open item stands in
 `signoff/pending`.
 
 RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. These came after it:
+
+| Commit | Change | Reason |
+|---|---|---|
+| `f0ac570` | ready lines from the banks take one register at the top; port queue slots and heads load whenever free; the parity check takes the input and the store apart | run C3: setup -117.3 ps on `rd_slot` from `u_bank3`, -86.5 ps on `cmd_valid` into queue gate enables, -73.4 ps on `par_entry` into the parity check |
+| `680eea3` | the parity input check tests every entry at once and selects through kept OR gates | run T3: setup -155.5 ps on `par_entry` into the parity check |
 
 ## Targets and results
 
