@@ -160,6 +160,66 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 23,391
      - 58.5%
+   * - T1
+     - rpu_top
+     - clock tree, global route probe
+     - -127.6
+     - -9,387
+     - -22.9
+     - 8,901
+     - \-
+     - 47,314
+     - 41.8%
+   * - T2
+     - rpu_top
+     - clock tree
+     - -141.8
+     - -373.8
+     - 6.0
+     - \-
+     - \-
+     - 52,630
+     - 42.0%
+   * - T3
+     - rpu_top
+     - clock tree
+     - -155.5
+     - -730.5
+     - 5.9
+     - \-
+     - \-
+     - 53,272
+     - 42.1%
+   * - T4
+     - rpu_top
+     - clock tree, global route probe
+     - -70.3
+     - -137.1
+     - 6.0
+     - 6,641
+     - \-
+     - 50,618
+     - 42.0%
+   * - T5
+     - rpu_top
+     - clock tree
+     - -4.2
+     - -7.2
+     - 5.4
+     - 264 after 3 passes
+     - \-
+     - 50,218
+     - 41.9%
+   * - F6
+     - rpu_scoreboard
+     - GDS, full sign-off, PASS
+     - 10.4
+     - 0.0
+     - 6.0
+     - 0
+     - 0
+     - 18,964
+     - 57.9%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -177,3 +237,5 @@ Records:
 * ``f3_scoreboard_signoff.rst``: the scoreboard's sign-off pass, after repair against extraction
 * ``f4_bank_signoff.rst``: bank sign-off, one register on a clock trunk
 * ``f5_bank_signoff.rst``: the bank's sign-off pass, with leaf buffers and repair rounds
+* ``t1_t4_top_corner.rst``: the top's notch corner, its clock root and its input check
+* ``f6_scoreboard_signoff.rst``: the scoreboard signed off again after the credit queue change

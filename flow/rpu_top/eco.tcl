@@ -1,7 +1,4 @@
 # Modra-RPU top changes on the routed design
 
-# Repair against extraction in the same rounds as the delta bank: extract in
-# a session of its own, repair slew, setup and hold, buffer the hold
-# endpoints that repair leaves, and route the changed nets again.
-set eco_rounds_script $::env(FLOW_DIR)/rpu_bank/eco.tcl
-source $eco_rounds_script
+# Changes to the routed top go here as commands on its database, so that
+# make rebuilds the frozen design first and then applies them.

@@ -60,7 +60,7 @@ set hold_buffer_percent 40
 
 # Routing, repair rounds on the routed design, and fill
 set route_adjustment 0.15
-set eco_scripts {rpu_bank/eco.tcl}
+set eco_scripts {}
 
 # Fill with every flavour, because a gap takes the implant of its neighbours
 set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t DECAPx1_ASAP7_75t DECAPx2_ASAP7_75t DECAPx4_ASAP7_75t

@@ -34,7 +34,7 @@ typical-only views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | F3 |
+| Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F6 |
 | Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | F5 |
 | Sign-off, `rpu_top` | SIGNOFF PASS | not run: global route overflows 5,244 at the notch corner | G1 |
 | Clock, function mode | 833 ps at every corner | bank +6.2 ps setup, +5.2 ps hold (FF); scoreboard +9.7 ps, +6.5 ps; top -117.3 ps after its tree | F5, F3, C3 |
@@ -46,7 +46,7 @@ typical-only views, so they are estimates.
 | Plain channels | at most 12 um | 10.8 um between partitions; a 57.4 um plain strip in the band | G1 |
 | SLVT share | at most 32% of cells | 1.3% over all levels after placement | P2 to P4 |
 | Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.39%, scoreboard 0.73%; top not run | F5, F3 |
-| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 26.0 ps, scoreboard 16.4 ps | F5, F3 |
+| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 26.0 ps, scoreboard 28.4 ps | F5, F6 |
 | Cells | 20,000 / 19,000 / 16,000 planned | 23,391 / 18,865 at sign-off; top 52,468 after its tree | F5, F3, C3 |
 | Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top not routed | F5, F3 |
 | Coverage | 90% of lines and branches | 100% of the partitions' lines and branches; 99.7% and 99.6% at the top | F5, F3; top on `1e9861e` |
