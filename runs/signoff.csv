@@ -33,19 +33,19 @@ rpu_scoreboard,bench_pq_unpaced_wait_bank1,3
 rpu_scoreboard,bench_pq_unpaced_wait_bank2,3
 rpu_scoreboard,bench_pq_unpaced_wait_bank3,3
 rpu_scoreboard,bench_sector_cycles,16
-rpu_scoreboard,bench_sector_cycles_850,16.51
+rpu_scoreboard,bench_sector_cycles_850,16.52
 rpu_scoreboard,bench_sector_cycles_lag2,16
 rpu_scoreboard,bench_sector_cycles_lag64,16
 rpu_scoreboard,bench_sector_cycles_lead16,16
-rpu_scoreboard,cell_area_um2,3243.98
+rpu_scoreboard,cell_area_um2,3255.15
 rpu_scoreboard,core_area_um2,5821.15
 rpu_scoreboard,die_area_um2,6162.79
 rpu_scoreboard,excepted_endpoints,0
 rpu_scoreboard,exceptions,2
-rpu_scoreboard,hold_slack_ns,0.006543
+rpu_scoreboard,hold_slack_ns,0.005963
 rpu_scoreboard,period_ns,0.833
-rpu_scoreboard,power_mw,9.75357
-rpu_scoreboard,setup_slack_ns,0.009749
-rpu_scoreboard,synth_cells,17021
+rpu_scoreboard,power_mw,9.86474
+rpu_scoreboard,setup_slack_ns,0.010358
+rpu_scoreboard,synth_cells,17015
 rpu_scoreboard,timed_endpoints,18738
-rpu_scoreboard,wire_length_um,137453
+rpu_scoreboard,wire_length_um,135717

@@ -60,6 +60,12 @@ set hold_buffer_percent 40
 
 # Routing, repair rounds on the routed design, and fill
 set route_adjustment 0.15
+
+# No hold repair against global-route parasitics. With the incremental
+# router live, it had not finished its first pass over 1,747 endpoints after
+# 20 minutes (run T5); hold is repaired after the tree and on the routed
+# design instead.
+set route_hold_repair 0
 set eco_scripts {}
 
 # Fill with every flavour, because a gap takes the implant of its neighbours

@@ -15,7 +15,9 @@ global_route -guide_file $output_dir/route.guide -congestion_iterations 50 \
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {![info exists route_hold_repair] || $route_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -39,7 +39,7 @@ typical-only views, so they are estimates.
 | Sign-off, `rpu_top` | SIGNOFF PASS | not run: global route overflows 5,244 at the notch corner | G1 |
 | Clock, function mode | 833 ps at every corner | bank +6.2 ps setup, +5.2 ps hold (FF); scoreboard +9.7 ps, +6.5 ps; top -117.3 ps after its tree | F5, F3, C3 |
 | Flat timing across levels | clean | not run on extracted parasitics | |
-| Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.51 with 850 ns | bench `workload` |
+| Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.52 with 850 ns | bench `workload` |
 | Parity to P'/Q' latency | at most 8 cycles, equal at every bank | 7 cycles at each of the four banks | bench `latency` |
 | Skewed data streams | full rate | 16.00 cycles (old lagging 2 and 64 beats, leading 16) | bench `skew` |
 | Utilization | bank 53%, scoreboard 52% | floorplans sized at 53% and 52%; 58.5% and 57.8% at sign-off | F5, F3 |
