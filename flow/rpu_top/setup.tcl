@@ -38,7 +38,7 @@ set grid_script rpu_top/grid.tcl
 set m5_pitch 4.32
 set m6_pitch 4.32
 set m7_pitch 4.32
-set bump_pitch 40.0
+set bump_pitch 40
 
 # SRAM power in W, as the specification assumes, for the drop estimate
 set macro_power {}
