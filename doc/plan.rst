@@ -350,6 +350,16 @@ before you change the band.
      - 1,384
      - 55.8 um
 
+Both cuts count the links of one bank. At the notch corner itself the band
+carries more, because the parity queue lies west of the corner and the
+egress registers, ``u_bank3`` and the east part of ``u_bank2`` lie east of
+it: the parity links of ``u_bank3`` and of most of ``u_bank2``, the result
+links of ``u_bank0``, ``u_bank1`` and part of ``u_bank2``, and the data
+payload, about 2,300 wires. With the junction's cells on the same tracks,
+global routing overflowed there by 5,244 to 8,901 (runs G1 and T1). The band
+therefore has no rows on a 12 um strip under the corner, and the egress
+registers sit east of it under a ``pqo_`` row of 136 um (runs T4 and T5).
+
 The band is 68.0 um wide along its whole length, which leaves about 11 um in
 hand over the west cut for repeaters. It is set by the ``par_`` pins rather
 than by the cuts. The part of the junction under ``u_bank0`` is as tall as the
@@ -417,21 +427,26 @@ Pins
      - M4, M6
      - 68 um
      - 22%
-   * - ``cmd_``, ``cpl_``, ``clk``, ``rst_n``, ``scan_`` (119)
+   * - ``cmd_``, ``cpl_``, ``rst_n``, ``scan_`` (118)
      - west, beside the north-west logic and ``u_scoreboard``
      - M4, M6
      -
      - below 5%
+   * - ``clk``
+     - notch corner, west inner edge
+     - M6
+     -
+     -
    * - ``par_`` (1,035)
-     - notch west inner edge, y = 152.0 to 219.9
+     - notch west inner edge, y = 151.6 to 217.6
      - M4, M6
-     - 68 um
-     - 42%
+     - 66 um
+     - 44%
    * - ``pqo_`` (1,035)
-     - notch south inner edge, x = 227.9 to 295.9
+     - notch south inner edge, x = 232.3 to 368.1, east of the corner strip
      - M5, M7
-     - 68 um
-     - 42%
+     - 136 um
+     - 21%
    * - bank port edge (1,343)
      - north, south for ``u_bank0``
      - M3, M5
@@ -501,7 +516,14 @@ rows, load through ``rpu_clock_gate``, enabled by their valid or load enable.
 shifts in mode ``shift``. All flip-flops are scan flip-flops without
 asynchronous reset. The top's clock tree drives each partition's ``clk`` pin
 early by that partition's own insertion delay, so that the registers at the
-two ends of a boundary path are clocked together.
+two ends of a boundary path are clocked together. ``clk`` enters at the notch
+corner, and a trunk of BUFx12f buffers every 60 um runs both ways along the
+band to a tap beside each partition's clock pin, so that the far bank and the
+west ports are both within 300 um of the port. The top's own registers hang
+from one root buffer at the port, and their free and gated branches are
+padded to each other before the root is delayed to the partitions' registers
+(common latency 486 ps at SS in run T5, 677 ps with the port on the west
+edge in run T1).
 
 The engine has eight scan chains. Each partition carries eight balanced
 segments on its ``scan_in[7:0]`` and ``scan_out[7:0]``. Chain k starts at
@@ -631,7 +653,9 @@ ready and error lines between ``u_scoreboard`` and ``u_bank3`` run about
 use far less than their budgets on these registered ports. The top's timing
 with the partitions' views, and flat timing, decide. If such a line fails,
 the top registers it once at the junction. None of these lines has a fixed
-latency, so the extra cycle changes nothing at the ports.
+latency, so the extra cycle changes nothing at the ports. The ready lines
+missed setup by 117 ps in run C3, so each bank's ``rd_valid`` and
+``rd_slot`` now pass one register at the top.
 
 Two stages inside the partitions are worth watching. In a bank the SRAM read
 and group select share one cycle ahead of the GF multiply, about 240 ps of
