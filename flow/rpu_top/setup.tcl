@@ -66,6 +66,12 @@ set route_adjustment 0.15
 # 20 minutes (run T5); hold is repaired after the tree and on the routed
 # design instead.
 set route_hold_repair 0
+
+# Stop detailed routing after 12 passes. From its 41st pass run T6 held 3 to
+# 7 violations and then spent over 20 minutes on one tile in one thread.
+set route_end_iteration 12
+
+# No repair rounds on the routed top yet
 set eco_scripts {}
 
 # Fill with every flavour, because a gap takes the implant of its neighbours

@@ -22,8 +22,13 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
-# Detailed route, on the layers that open_stage set
-detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+# Save the globally routed database, then detailed route on the layers that
+# open_stage set. A level may stop the router's passes early.
+write_db $output_dir/5_1_global_route.odb
+if {![info exists route_end_iteration]} {
+  set route_end_iteration 64
+}
+detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 puts "Route: [detailed_route_num_drvs] violations after detailed routing"
 
 # Reports
