@@ -222,14 +222,14 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 57.9%
    * - T6
      - rpu_top
-     - global route; detailed route unfinished
-     - -567.0
-     - -2,324.4
-     - \-
+     - detailed route
+     - -573.8
+     - -9,201.9
+     - -54.1
      - 0
-     - 3 to 7
-     - \-
-     - \-
+     - 2
+     - 50,339
+     - 42.0%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -249,4 +249,4 @@ Records:
 * ``f5_bank_signoff.rst``: the bank's sign-off pass, with leaf buffers and repair rounds
 * ``t1_t4_top_corner.rst``: the top's notch corner, its clock root and its input check
 * ``f6_scoreboard_signoff.rst``: the scoreboard signed off again after the credit queue change
-* ``t5_t6_top_route.rst``: the top's global routing converges; its first detailed routing
+* ``t5_t6_top_route.rst``: the top's global routing converges, and its first detailed routing

@@ -35,6 +35,37 @@ after T5's floorplan), so T5 and T6 were balanced against the F3 views and
 are judged against the F6 ones.
 
 From its 41st pass, T6's detailed routing held 3 to 7 violations, and its
-58th pass had worked on one tile with one thread for over 20 minutes when
-this record was written. The route stage saves no database before detailed
-routing ends, so nothing of T6 could be taken further in this session.
+58th pass worked on one tile with one thread for 43 minutes. It ended after
+its 64th pass, 1 hour 59 minutes in all, with 2 violations::
+
+  Route: 2 violations after detailed routing
+  Timing: setup WNS -573.8 ps, TNS -9201.9 ps, hold WNS -54.1 ps, 1242 slew and 1 capacitance violations
+  Cells: 50339 standard cells, 5 macros, 4435 taps, SLVT 3.0%, utilization 42.0%
+
+These timing figures use global-route parasitics. The route stage repairs
+no slew after global routing, and the detours left 1,242 slew violations.
+The route stage now saves the globally routed database before detailed
+routing, and the top stops detailed routing after 12 passes.
+
+The finish stage then filled, wrote the database, the netlist and the DEF,
+and extracted the top. With extracted parasitics at the slow corner::
+
+  Timing: setup WNS -661.0 ps, TNS -38408.0 ps, hold WNS -62.0 ps, 2575 slew and 3 capacitance violations
+
+The worst paths are the ready line from ``u_bank2`` (-661.0 ps) and the
+select of each bank's parity-link mux, from ``u_parity.upper`` to
+``u_bank1``, ``u_bank2`` and ``u_bank3`` (-562.7, -531.3 and -351.3 ps),
+whose 1,024 loads a bank were buffered for placement wires, not for the
+routed detours. The stage's own drop analysis read 20.68% on VDD with
+vectorless activity, and stopped on VSS::
+
+  [WARNING PSM-0039] Unconnected instance FILLER_251_8291/VSS at location (447.984um, 149.580um).
+  [ERROR PSM-0069] Check connectivity failed on VSS.
+
+All 238 unconnected instances stand in the band's top row east of the notch
+corner, whose VSS rail lies on the notch edge (y = 149.58 um) and was left
+out of the grid under the notch's blockage. The floorplan must end the rows
+east of the corner one row lower, or the rail must be drawn, before the top
+can pass its grid and LVS checks. The stream list that the stage writes
+after its drop analysis was written by hand with the same entries, and the
+GDS streamed from it.

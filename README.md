@@ -12,10 +12,10 @@ around one crossbar.
 ![rpu_top after its clock tree (run T5): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_cts.png)
 
 **The design is not signed off.** Both partitions give SIGNOFF PASS. The top
-is placed with its clock tree, and its global routing converges (run T5), but
-its first detailed routing (run T6) had not ended when this was written, so
-the top has no GDS or sign-off run yet, and flat timing across the levels has
-not run on extracted parasitics. Every open item stands in `signoff/pending`.
+is routed (run T6, 2 router violations) and streamed to GDS, but it misses
+setup by 661 ps with extracted parasitics on lines that the router sent
+around the bank row, and the band's top row east of the notch corner has no
+VSS. Every open item stands in `signoff/pending`.
 
 RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
 from a report, a review or a failing test. These came after it:
@@ -36,8 +36,8 @@ typical-only views, so they are estimates.
 |---|---|---|---|
 | Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F6 |
 | Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | F5 |
-| Sign-off, `rpu_top` | SIGNOFF PASS | not run: detailed routing had not ended | T6 |
-| Clock, function mode | 833 ps at every corner | bank +6.2 ps setup, +5.2 ps hold (FF); scoreboard +10.4 ps, +6.0 ps; top -4.2 ps after its tree, -567.0 ps at global route | F5, F6, T5, T6 |
+| Sign-off, `rpu_top` | SIGNOFF PASS | see run F7 below | F7 |
+| Clock, function mode | 833 ps at every corner | bank +6.2 ps setup, +5.2 ps hold (FF); scoreboard +10.4 ps, +6.0 ps; top -4.2 ps after its tree, -661.0 ps setup and -62.0 ps hold when routed and extracted | F5, F6, T5, T6 |
 | Flat timing across levels | clean | not run on extracted parasitics | |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.52 with 850 ns | bench `workload` |
 | Parity to P'/Q' latency | at most 8 cycles, equal at every bank | 7 cycles at each of the four banks | bench `latency` |
@@ -45,10 +45,10 @@ typical-only views, so they are estimates.
 | Utilization | bank 53%, scoreboard 52% | floorplans sized at 53% and 52%; 58.5% and 57.9% at sign-off | F5, F6 |
 | Plain channels | at most 12 um | 10.8 um between partitions; a 43.6 um plain strip in the band | T5 |
 | SLVT share | at most 32% of cells | 1.3% over all levels after placement | P2 to P4 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.39%, scoreboard 0.73%; top not run at sign-off (flow estimate 11.96%) | F5, F6, T5 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.39%, scoreboard 0.73%; top: 238 cells without VSS, flow estimate 20.68% on VDD | F5, F6, T6 |
 | Clock-pin slew (sign-off) | at most 60 ps at TT | bank 26.0 ps, scoreboard 28.4 ps | F5, F6 |
 | Cells | 20,000 / 19,000 / 16,000 planned | 23,391 / 18,964 at sign-off; top 50,218 after its tree | F5, F6, T5 |
-| Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top globally routed on M2-M7 | F5, F6, T5 |
+| Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top routed on M2-M7 (M7 22,823 um), 2 router violations | F5, F6, T6 |
 | Coverage | 90% of lines and branches | 100% of the partitions' lines and branches; 99.7% and 99.6% at the top | F5, F3; top on `1e9861e` |
 | Mutants | 26 of 30, 14 of 20 in control | bank 28 and 17, scoreboard 28 and 17, top 30 and 19 | F5, F6; top on `680eea3` |
 | Power (workload activity) | none set | bank 81.8 mW, scoreboard 9.9 mW | F5, F6 |
@@ -81,20 +81,17 @@ built is [doc/floorplan.rst](doc/floorplan.rst), and the review table is
 
 ## Open
 
-- The top's first detailed routing (run T6) had not ended when this was
-  written: from its 41st pass it held 3 to 7 violations, and its 58th pass
-  had run for over 20 minutes on one tile.
-- At global route the top misses setup by 567 ps (run T6), worst on the
-  ready line from `u_bank2`, which the router sent around the bank row
-  through the die's edge margin on M2 and M3. After the tree it missed by
-  4.2 ps (run T5).
-- Hold repair after the tree puts 5,672 buffers on the top's inputs, and
-  against global-route parasitics 1,747 endpoints miss hold by up to 46.6 ps
-  (run T5). The route stage no longer repairs hold at the top, because that
-  repair had not finished one pass in 20 minutes.
+- With extracted parasitics the routed top misses setup by 661 ps (TNS
+  -38,408 ps) and hold by 62 ps (run T6). The worst lines are the ready
+  line from `u_bank2`, which the router sent around the bank row through
+  the die's edge margin on M2 and M3, and the selects of the banks'
+  parity-link muxes from `u_parity.upper`. No repair against extraction has
+  run on the top yet.
+- The band's top row east of the notch corner (238 cells) has no VSS,
+  because its rail lies on the notch edge under the notch's blockage (run
+  T6). The flow's vectorless drop estimate on VDD is 20.68%.
+- Hold repair after the tree puts 5,672 buffers on the top's inputs (run T5).
 - The band under the west half of `u_bank0` is a 43.6 um plain strip
   (run T5).
-- The flow's vectorless estimate of the top's drop is 11.96% on VDD, far
-  over the top's 2% share; the sign-off figure with bump sources waits for a
-  routed top.
-- Flat timing and the top's sign-off run wait for a routed top.
+- The top's detailed routing took 64 passes and two hours (run T6); the
+  route stage now stops the top after 12.
