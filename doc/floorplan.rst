@@ -43,6 +43,11 @@ Every link between the parity queue and the egress, ``u_bank3`` and the east
 part of ``u_bank2`` crosses the band there, about 2,300 wires on its 68 um,
 and the strip keeps those tracks free of cells (run T4).
 
+.. figure:: images/rpu_top_final.png
+
+   ``rpu_top`` as routed and filled in run T6: the cell-free strip under the
+   notch corner and the egress registers east of it under the ``pqo_`` row.
+
 Top pins
 ~~~~~~~~
 

@@ -230,6 +230,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 2
      - 50,339
      - 42.0%
+   * - F7
+     - rpu_top
+     - GDS, full sign-off, FAIL
+     - -661.0
+     - \-
+     - -49.9
+     - 0
+     - 2 and 84 shorts
+     - 50,339
+     - 42.0%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -250,3 +260,4 @@ Records:
 * ``t1_t4_top_corner.rst``: the top's notch corner, its clock root and its input check
 * ``f6_scoreboard_signoff.rst``: the scoreboard signed off again after the credit queue change
 * ``t5_t6_top_route.rst``: the top's global routing converges, and its first detailed routing
+* ``f7_top_signoff.rst``: the first full sign-off run of the top

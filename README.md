@@ -12,10 +12,12 @@ around one crossbar.
 ![rpu_top after its clock tree (run T5): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_cts.png)
 
 **The design is not signed off.** Both partitions give SIGNOFF PASS. The top
-is routed (run T6, 2 router violations) and streamed to GDS, but it misses
-setup by 661 ps with extracted parasitics on lines that the router sent
-around the bank row, and the band's top row east of the notch corner has no
-VSS. Every open item stands in `signoff/pending`.
+is routed and streamed to GDS, and its first full sign-off run (run F7)
+fails: it misses setup by 661 ps on lines that the router sent around the
+bank row, its `pqo_` pins short to the M5 straps, the band's top row east
+of the notch corner has no VSS, the drop on VDD is 22.8%, and the mirrored
+bank stands at the wrong place in the GDS. Every miss stands in
+`signoff/pending`.
 
 RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
 from a report, a review or a failing test. These came after it:
@@ -36,16 +38,16 @@ typical-only views, so they are estimates.
 |---|---|---|---|
 | Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F6 |
 | Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | F5 |
-| Sign-off, `rpu_top` | SIGNOFF PASS | see run F7 below | F7 |
+| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, routing, grid, IR, LVS, equiv and rtl miss | F7 |
 | Clock, function mode | 833 ps at every corner | bank +6.2 ps setup, +5.2 ps hold (FF); scoreboard +10.4 ps, +6.0 ps; top -4.2 ps after its tree, -661.0 ps setup and -62.0 ps hold when routed and extracted | F5, F6, T5, T6 |
-| Flat timing across levels | clean | not run on extracted parasitics | |
+| Flat timing across levels | clean | setup -848.1 ps, hold -49.9 ps (estimates, 3,771 port drivers unannotated) | F7 |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.52 with 850 ns | bench `workload` |
 | Parity to P'/Q' latency | at most 8 cycles, equal at every bank | 7 cycles at each of the four banks | bench `latency` |
 | Skewed data streams | full rate | 16.00 cycles (old lagging 2 and 64 beats, leading 16) | bench `skew` |
 | Utilization | bank 53%, scoreboard 52% | floorplans sized at 53% and 52%; 58.5% and 57.9% at sign-off | F5, F6 |
 | Plain channels | at most 12 um | 10.8 um between partitions; a 43.6 um plain strip in the band | T5 |
-| SLVT share | at most 32% of cells | 1.3% over all levels after placement | P2 to P4 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.39%, scoreboard 0.73%; top: 238 cells without VSS, flow estimate 20.68% on VDD | F5, F6, T6 |
+| SLVT share | at most 32% of cells | 2.1% of 162,867 cells over all levels, final | F7 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.39%, scoreboard 0.73%; top 22.78% on VDD, and 239 pins without VSS | F5, F6, F7 |
 | Clock-pin slew (sign-off) | at most 60 ps at TT | bank 26.0 ps, scoreboard 28.4 ps | F5, F6 |
 | Cells | 20,000 / 19,000 / 16,000 planned | 23,391 / 18,964 at sign-off; top 50,218 after its tree | F5, F6, T5 |
 | Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top routed on M2-M7 (M7 22,823 um), 2 router violations | F5, F6, T6 |
@@ -81,17 +83,21 @@ built is [doc/floorplan.rst](doc/floorplan.rst), and the review table is
 
 ## Open
 
-- With extracted parasitics the routed top misses setup by 661 ps (TNS
-  -38,408 ps) and hold by 62 ps (run T6). The worst lines are the ready
-  line from `u_bank2`, which the router sent around the bank row through
-  the die's edge margin on M2 and M3, and the selects of the banks'
-  parity-link muxes from `u_parity.upper`. No repair against extraction has
-  run on the top yet.
-- The band's top row east of the notch corner (238 cells) has no VSS,
-  because its rail lies on the notch edge under the notch's blockage (run
-  T6). The flow's vectorless drop estimate on VDD is 20.68%.
-- Hold repair after the tree puts 5,672 buffers on the top's inputs (run T5).
-- The band under the west half of `u_bank0` is a 43.6 um plain strip
-  (run T5).
-- The top's detailed routing took 64 passes and two hours (run T6); the
-  route stage now stops the top after 12.
+Each item below has its row in `signoff/pending` and its record in
+[runs/f7_top_signoff.rst](runs/f7_top_signoff.rst).
+
+- The top needs repair against extraction: setup -661 ps and hold -49.9 ps
+  (run F7), worst on the ready line from `u_bank2`, which the router sent
+  around the bank row through the die's edge margin, and on the banks'
+  parity-link mux selects; 2,568 slew violations on detoured nets.
+- The `pqo_` pins short to the M5 power straps (84 shorts), and the band's
+  top row east of the notch corner has no VSS rail: the floorplan must keep
+  the pins off the straps and end that row lower.
+- The top's grid drops 22.8% on VDD against its 2% share.
+- The stream-out places the mirrored `u_bank0` from the wrong corner (LVS).
+- The partitions' scan inputs fail equiv and rtl as macro inputs, because
+  `[[inserted]]` takes only ports; the scan shift simulation of the final
+  top passes. rtl also finds `u_errors.er_code` different from the RTL.
+- Flat timing on extracted parasitics fails, and 3,771 partition port
+  drivers are left without parasitics in its link.
+- The band under the west half of `u_bank0` is a 43.6 um plain strip.
