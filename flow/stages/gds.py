@@ -27,9 +27,33 @@ layout.read(def_file, options)
 top = layout.top_cell()
 print(f"GDS: read {def_file}, top cell {top.name}")
 
+block_cells = set()
 for gds_file in gds_files:
     layout.read(gds_file)
     print(f"GDS: merged {gds_file}")
+    if "/platforms/" not in gds_file:
+        block = pya.Layout()
+        block.read(gds_file)
+        block_cells |= {cell.name for cell in block.top_cells()}
+
+# Put each hardened block where the DEF places it. Its cell was empty while
+# the DEF was read, so a mirrored copy (u_bank0, FS) came out one block height
+# below its place.
+with open(def_file) as handle:
+    text = handle.read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+for name in block_cells:
+    for match in re.finditer(rf"- (\S+) {re.escape(name)} \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text):
+        x = int(match.group(2)) / units
+        y = int(match.group(3)) / units
+        for inst in top.each_inst():
+            box = inst.dbbox()
+            if inst.cell.name != name or abs(box.left - x) > 1e-3 or abs(box.bottom - y) < 1e-3:
+                continue
+            if abs(box.top - y) > 1e-3:
+                continue
+            inst.transform(pya.DTrans(0, y - box.bottom))
+            print(f"GDS: moved {match.group(1)} ({name}) to {x:.3f} {y:.3f}")
 
 # Every cell but the fake SRAMs must have a layout
 empty = [
