@@ -50,6 +50,18 @@ Failed, with the tool's own lines:
   ``u_errors.er_code[2:0]`` different from the RTL, while the final netlist
   equals the synthesised one (see ``signoff/pending``).
 
+* drc: 48 rules fail, for example ACTIVE.S.2A (14,617 markers) and
+  LIG.LISD.S.9A (200,076), sampled around x = 194 to 214 um and y = 143 to
+  175 um, where the misplaced ``u_bank0`` overlapped the band's cells. The
+  deck took 54 minutes.
+* levels: ``rpu_bank``'s report of run F5 is older than the shared queue
+  change in the design's file list.
+* record: the top has no figures in ``runs/signoff.csv`` yet.
+
+After the run, the stream-out was changed to move each hardened block to
+its DEF place, and a GDS streamed again from the same DEF has ``u_bank0`` at
+80.352, 217.89 to 219.024, 293.76 um. lvs and drc have not run on it.
+
 The project's own checks on the same databases:
 
 ==========================================  ===================================================

@@ -16,7 +16,7 @@ is routed and streamed to GDS, and its first full sign-off run (run F7)
 fails: it misses setup by 661 ps on lines that the router sent around the
 bank row, its `pqo_` pins short to the M5 straps, the band's top row east
 of the notch corner has no VSS, the drop on VDD is 22.8%, and the mirrored
-bank stands at the wrong place in the GDS. Every miss stands in
+bank stood at the wrong place in its GDS. Every miss stands in
 `signoff/pending`.
 
 RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
@@ -38,7 +38,7 @@ typical-only views, so they are estimates.
 |---|---|---|---|
 | Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F6 |
 | Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | F5 |
-| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, routing, grid, IR, LVS, equiv and rtl miss | F7 |
+| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF FAIL, 18 checks pass; slack, electrical, clocks, routing, grid, IR, DRC, LVS, equiv, rtl, levels and record miss | F7 |
 | Clock, function mode | 833 ps at every corner | bank +6.2 ps setup, +5.2 ps hold (FF); scoreboard +10.4 ps, +6.0 ps; top -4.2 ps after its tree, -661.0 ps setup and -62.0 ps hold when routed and extracted | F5, F6, T5, T6 |
 | Flat timing across levels | clean | setup -848.1 ps, hold -49.9 ps (estimates, 3,771 port drivers unannotated) | F7 |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.52 with 850 ns | bench `workload` |
@@ -94,7 +94,11 @@ Each item below has its row in `signoff/pending` and its record in
   top row east of the notch corner has no VSS rail: the floorplan must keep
   the pins off the straps and end that row lower.
 - The top's grid drops 22.8% on VDD against its 2% share.
-- The stream-out places the mirrored `u_bank0` from the wrong corner (LVS).
+- In the GDS of run F7 the mirrored `u_bank0` stood one block height too
+  low, which fails LVS and most of DRC. The stream-out now places it right,
+  but DRC and LVS have not run again.
+- The top's figures are not yet recorded, and the level check wants a
+  sign-off run of the bank newer than the shared queue change.
 - The partitions' scan inputs fail equiv and rtl as macro inputs, because
   `[[inserted]]` takes only ports; the scan shift simulation of the final
   top passes. rtl also finds `u_errors.er_code` different from the RTL.
