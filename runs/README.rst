@@ -240,10 +240,22 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 2 and 84 shorts
      - 50,339
      - 42.0%
+   * - F8
+     - rpu_bank
+     - full sign-off of the F5 database, PASS
+     - 6.2
+     - 0.0
+     - 5.2
+     - 0
+     - 0
+     - 23,391
+     - 58.5%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
-fix of each run that failed.
+fix of each run that failed. Run F8 repeats the sign-off of the bank's F5
+database against the RTL file list after the shared queue change, and has
+no record of its own.
 
 Records:
 

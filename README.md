@@ -37,7 +37,7 @@ typical-only views, so they are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F6 |
-| Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | F5 |
+| Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F5, F8 |
 | Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF FAIL, 18 checks pass; slack, electrical, clocks, routing, grid, IR, DRC, LVS, equiv, rtl, levels and record miss | F7 |
 | Clock, function mode | 833 ps at every corner | bank +6.2 ps setup, +5.2 ps hold (FF); scoreboard +10.4 ps, +6.0 ps; top -4.2 ps after its tree, -661.0 ps setup and -62.0 ps hold when routed and extracted | F5, F6, T5, T6 |
 | Flat timing across levels | clean | setup -848.1 ps, hold -49.9 ps (estimates, 3,771 port drivers unannotated) | F7 |
@@ -97,8 +97,8 @@ Each item below has its row in `signoff/pending` and its record in
 - In the GDS of run F7 the mirrored `u_bank0` stood one block height too
   low, which fails LVS and most of DRC. The stream-out now places it right,
   but DRC and LVS have not run again.
-- The top's figures are not yet recorded, and the level check wants a
-  sign-off run of the bank newer than the shared queue change.
+- The top's figures are not yet recorded, and its level check has not run
+  since the bank's new sign-off run (F8, SIGNOFF PASS).
 - The partitions' scan inputs fail equiv and rtl as macro inputs, because
   `[[inserted]]` takes only ports; the scan shift simulation of the final
   top passes. rtl also finds `u_errors.er_code` different from the RTL.
