@@ -45,6 +45,8 @@ module rpu_error_collector
   localparam int INDEX_W = $clog2(SOURCES);
   localparam int BANK_W = $clog2(BANKS);
   localparam int CREDIT_W = $clog2(ERR_DEPTH + 1);
+  localparam int CMD_SOURCE = 0;
+  localparam int BANK_SOURCE = 4;
 
   logic local_rst_n;
 
@@ -71,11 +73,11 @@ module rpu_error_collector
   logic [13:0] arrive_info [SOURCES];
   logic [1:0] source_field [SOURCES];
 
-  assign arrive[0] = cmd_valid;
-  assign arrive_code[0] = ERR_OPCODE;
-  assign arrive_entry[0] = '0;
-  assign arrive_info[0] = cmd_info;
-  assign source_field[0] = SRC_CMD;
+  assign arrive[CMD_SOURCE] = cmd_valid;
+  assign arrive_code[CMD_SOURCE] = ERR_OPCODE;
+  assign arrive_entry[CMD_SOURCE] = '0;
+  assign arrive_info[CMD_SOURCE] = cmd_info;
+  assign source_field[CMD_SOURCE] = SRC_CMD;
 
   assign arrive[1] = new_valid;
   assign arrive_code[1] = new_code;
@@ -97,11 +99,11 @@ module rpu_error_collector
 
   // A bank does not know which port a duplicate came from, so it is reported
   // as new data with the beat index unknown.
-  assign arrive[4] = bank_valid != '0;
-  assign arrive_code[4] = ERR_BANK_DUP;
-  assign arrive_entry[4] = {bank_slot[bank_index], bank_index};
-  assign arrive_info[4] = '0;
-  assign source_field[4] = SRC_DAT_NEW;
+  assign arrive[BANK_SOURCE] = bank_valid != '0;
+  assign arrive_code[BANK_SOURCE] = ERR_BANK_DUP;
+  assign arrive_entry[BANK_SOURCE] = {bank_slot[bank_index], bank_index};
+  assign arrive_info[BANK_SOURCE] = '0;
+  assign source_field[BANK_SOURCE] = SRC_DAT_NEW;
 
   // held error per source
   logic held [SOURCES];
@@ -142,13 +144,41 @@ module rpu_error_collector
     end
   end
 
+  // Hold only the fields that a source varies. The command source reports
+  // one code at entry 0 and the banks one code without a beat, and a register
+  // that only ever loads a constant has no defined value before its first
+  // load, so those fields come from the constants when sent.
   always_ff @(posedge clk) begin
     for (int index = 0; index < SOURCES; index++) begin
       if (arrive[index] && (!held[index] || (send && pick == INDEX_W'(index)))) begin
-        held_code[index] <= arrive_code[index];
-        held_entry[index] <= arrive_entry[index];
-        held_info[index] <= arrive_info[index];
+        if (index != CMD_SOURCE && index != BANK_SOURCE) begin
+          held_code[index] <= arrive_code[index];
+        end
+        if (index != CMD_SOURCE) begin
+          held_entry[index] <= arrive_entry[index];
+        end
+        if (index != BANK_SOURCE) begin
+          held_info[index] <= arrive_info[index];
+        end
       end
+    end
+  end
+
+  logic [3:0] send_code;
+  logic [ENTRY_W-1:0] send_entry;
+  logic [13:0] send_info;
+
+  always_comb begin
+    send_code = held_code[pick];
+    send_entry = held_entry[pick];
+    send_info = held_info[pick];
+    if (pick == INDEX_W'(CMD_SOURCE)) begin
+      send_code = ERR_OPCODE;
+      send_entry = '0;
+    end
+    if (pick == INDEX_W'(BANK_SOURCE)) begin
+      send_code = ERR_BANK_DUP;
+      send_info = '0;
     end
   end
 
@@ -170,10 +200,10 @@ module rpu_error_collector
   // error link register
   always_ff @(posedge clk) begin
     if (send) begin
-      er_code <= held_code[pick];
+      er_code <= send_code;
       er_source <= source_field[pick];
-      er_entry <= held_entry[pick];
-      er_info <= held_info[pick];
+      er_entry <= send_entry;
+      er_info <= send_info;
     end
   end
 

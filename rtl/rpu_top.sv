@@ -54,8 +54,16 @@ module rpu_top
 
   localparam int BANK_W = $clog2(BANKS);
 
-  // Scan chains are stitched in layout, so the RTL leaves them open.
-  assign scan_out = '0;
+  // Scan chains run from the scan inputs through the partitions' segments
+  // in a fixed order to the scan outputs. Layout stitches the top's own
+  // flops between the last segment and the scan outputs.
+  logic [SCAN_CHAINS-1:0] scan_board_out;
+  logic [SCAN_CHAINS-1:0] scan_bank0_out;
+  logic [SCAN_CHAINS-1:0] scan_bank3_out;
+  logic [SCAN_CHAINS-1:0] scan_bank2_out;
+  logic [SCAN_CHAINS-1:0] scan_bank1_out;
+
+  assign scan_out = scan_bank1_out;
 
   // reset pipeline
   logic partition_rst_n;
@@ -134,8 +142,8 @@ module rpu_top
     .clk(clk),
     .rst_n(partition_rst_n),
     .scan_en(scan_en),
-    .scan_in('0),
-    .scan_out(),
+    .scan_in(scan_in),
+    .scan_out(scan_board_out),
     .up_valid(up_valid),
     .up_stripe(up_stripe),
     .up_strip(up_strip),
@@ -372,8 +380,8 @@ module rpu_top
     .clk(clk),
     .rst_n(partition_rst_n),
     .scan_en(scan_en),
-    .scan_in('0),
-    .scan_out(),
+    .scan_in(scan_board_out),
+    .scan_out(scan_bank0_out),
     .al_valid(al_valid && al_entry[BANK_W-1:0] == BANK_W'(0)),
     .al_slot(al_entry[ENTRY_W-1:BANK_W]),
     .al_coef(al_coef),
@@ -402,8 +410,8 @@ module rpu_top
     .clk(clk),
     .rst_n(partition_rst_n),
     .scan_en(scan_en),
-    .scan_in('0),
-    .scan_out(),
+    .scan_in(scan_bank2_out),
+    .scan_out(scan_bank1_out),
     .al_valid(al_valid && al_entry[BANK_W-1:0] == BANK_W'(1)),
     .al_slot(al_entry[ENTRY_W-1:BANK_W]),
     .al_coef(al_coef),
@@ -432,8 +440,8 @@ module rpu_top
     .clk(clk),
     .rst_n(partition_rst_n),
     .scan_en(scan_en),
-    .scan_in('0),
-    .scan_out(),
+    .scan_in(scan_bank3_out),
+    .scan_out(scan_bank2_out),
     .al_valid(al_valid && al_entry[BANK_W-1:0] == BANK_W'(2)),
     .al_slot(al_entry[ENTRY_W-1:BANK_W]),
     .al_coef(al_coef),
@@ -462,8 +470,8 @@ module rpu_top
     .clk(clk),
     .rst_n(partition_rst_n),
     .scan_en(scan_en),
-    .scan_in('0),
-    .scan_out(),
+    .scan_in(scan_bank0_out),
+    .scan_out(scan_bank3_out),
     .al_valid(al_valid && al_entry[BANK_W-1:0] == BANK_W'(3)),
     .al_slot(al_entry[ENTRY_W-1:BANK_W]),
     .al_coef(al_coef),

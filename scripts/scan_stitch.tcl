@@ -177,77 +177,43 @@ foreach inst $partitions {
   close $handle
 }
 
-# Take the partitions in the given order, or in the shortest tour from the
-# scan inputs to the scan outputs
-proc pin_centre {object pins} {
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    if {[string match *dbBlock* $object]} {
-      set term [$object findBTerm $pin]
-      lassign [$term getFirstPinLocation] ok x y
-    } else {
-      lassign [[$object findITerm $pin] getAvgXY] ok x y
+# Follow each chain through the partitions as the RTL connects them, from
+# its scan input to the first segment and on to the last one
+proc segment_order {chain} {
+  global block partitions
+  set order {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {$net ne "NULL"} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] in $partitions && [[$iterm getMTerm] getName] eq "scan_in\[$chain\]"} {
+        set next [$iterm getInst]
+      }
     }
-    incr sum_x $x
-    incr sum_y $y
+    if {$next eq "" || $next in $order} {
+      break
+    }
+    lappend order $next
+    set net [[$next findITerm "scan_out\[$chain\]"] getNet]
   }
-  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+  return $order
 }
 
-proc distance {from to} {
-  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
-}
-
-proc permutations {items} {
-  if {[llength $items] <= 1} {
-    return [list $items]
-  }
-  set result {}
-  foreach item $items {
-    foreach rest [permutations [lsearch -all -inline -exact -not $items $item]] {
-      lappend result [concat [list $item] $rest]
-    }
-  }
-  return $result
-}
-
-set order {}
-if {[info exists scan_partition_order]} {
-  foreach name $scan_partition_order {
-    lappend order [$block findInst $name]
-  }
-} elseif {[llength $partitions] > 0} {
-  set in_pins {}
-  set out_pins {}
-  for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    lappend in_pins "scan_in\[$chain\]"
-    lappend out_pins "scan_out\[$chain\]"
-  }
-  set best_length {}
-  foreach tour [permutations $partitions] {
-    set position [pin_centre $block $in_pins]
-    set length 0
-    foreach inst $tour {
-      incr length [distance $position [pin_centre $inst $in_pins]]
-      set position [pin_centre $inst $out_pins]
-    }
-    incr length [distance $position [pin_centre $block $out_pins]]
-    if {$best_length eq "" || $length < $best_length} {
-      set best_length $length
-      set order $tour
-    }
-  }
-}
+set order [segment_order 0]
 set order_names {}
 foreach inst $order {
   lappend order_names [$inst getName]
 }
-if {[llength $order] != [llength $partitions] || "NULL" in $order} {
-  error "Scan stitch: partition order {$order_names} does not name every partition"
+for {set chain 1} {$chain < $scan_chains} {incr chain} {
+  if {[segment_order $chain] ne $order} {
+    error "Scan stitch: chain $chain runs through the partitions in another order than chain 0 ({$order_names})"
+  }
+}
+if {[llength $order] != [llength $partitions]} {
+  error "Scan stitch: the RTL chains run through {$order_names}, not through all [llength $partitions] partitions"
 }
 if {[llength $order] > 0} {
-  puts "Scan stitch: partitions in order [join $order_names {, }]"
+  puts "Scan stitch: partitions in order [join $order_names {, }], as the RTL connects them"
 }
 
 # Share out this level's flops so that the whole chains come out equal
@@ -274,10 +240,11 @@ for {set flop 0} {$flop < $total} {incr flop} {
   lset shares $shortest [expr {[lindex $shares $shortest] + 1}]
 }
 
-# Stitch each chain: its share of this level's flops, a lockup latch at each
-# change of clock branch, then the partitions' segments. A segment ends on a
-# flop, not a latch, so scan_out keeps a full cycle for its port budget; hold
-# between levels is left to the top's tree and hold repair.
+# Stitch each chain: the partitions' segments as the RTL connects them, then
+# this level's share of flops, with a lockup latch at each change of clock
+# branch, to the scan output. The chain ends on a flop, not a latch, so
+# scan_out keeps a full cycle for its port budget. Hold from a partition's
+# last flop to the top's first is left to the tree and hold repair.
 set report [open $report_file w]
 puts $report "# Scan chains of [$block getName], written by scripts/scan_stitch.tcl"
 puts $report "# QN feeds the next SI, so each flop inverts the shifted bit once"
@@ -291,11 +258,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set latches 0
   set inversions 0
 
+  # Partition segments, already connected
   set in_term [$block findBTerm "scan_in\[$chain\]"]
   set net [$in_term getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "scan_in_$chain"]
     $in_term connect $net
+  }
+  set flops $share
+  foreach inst $order {
+    lassign [dict get $segments [$inst getName] $chain] segment_flops segment_inversions
+    set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+    lappend lines "  partition [$inst getName] flops $segment_flops inversions $segment_inversions"
+    incr flops $segment_flops
+    incr inversions $segment_inversions
+  }
+
+  # This level's flops, off the net that the scan output had
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  if {[$out_term getNet] eq $net && [llength $members] > 0} {
+    $out_term disconnect
   }
   set previous ""
   foreach member $members {
@@ -314,19 +296,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous $member
   }
 
-  # Partition segments
-  set flops $share
-  foreach inst $order {
-    lassign [dict get $segments [$inst getName] $chain] segment_flops segment_inversions
-    move_input [$inst findITerm "scan_in\[$chain\]"] $net
-    set net [output_net [$inst findITerm "scan_out\[$chain\]"] "scan_chain_${chain}_[$inst getName]"]
-    lappend lines "  partition [$inst getName] flops $segment_flops inversions $segment_inversions"
-    incr flops $segment_flops
-    incr inversions $segment_inversions
-  }
-
   # Scan output port, off its tie
-  set out_term [$block findBTerm "scan_out\[$chain\]"]
   set old [$out_term getNet]
   if {$old ne $net} {
     if {$old ne "NULL"} {

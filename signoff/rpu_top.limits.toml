@@ -68,3 +68,12 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_sector_cycles"
 max = 16.0
+
+# Outline at RTL freeze. Partitions sized to 53% (bank) and 52% (scoreboard)
+# at sign-off from their signed-off cell and macro areas give a 11,612 um2
+# bank and a 6,862 um2 scoreboard. Three banks in a row with 10.8 um
+# channels and the 68.3 um link band under the notch, in a 3:2 box, give
+# 463.7 x 309.1 um.
+[[goal]]
+figure = "die_area_um2"
+max = 143400
