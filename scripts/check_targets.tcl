@@ -34,8 +34,9 @@ if {![dict exists $target pin_layers] && [info exists pin_layers]} {
   dict set target pin_layers [list * $pin_layers]
 }
 
-# Port buffers and placement repair add about two points to the floorplan's
-# utilization, so the placed figure may lie 3 points either side of the target.
+# The core is sized for the growth up to sign-off, so the placed figure is
+# the target less that growth. Port buffers and placement repair move it by
+# about two points, so it may lie 3 points either side.
 set utilization_tolerance 3.0
 
 # A lone SRAM needs this much room on its pin side for its registers and
@@ -159,8 +160,10 @@ if {[dict exists $target utilization]} {
   set measured [expr {100.0 * $used_area / $core_area}]
   report utilization/setting [expr {abs($utilization * 100 - $planned) < 0.01}] \
     [format "flow sizes the core for %.1f%%, target %d%%" [expr {$utilization * 100}] $planned]
-  report utilization/placed [expr {abs($measured - $planned) <= $utilization_tolerance}] \
-    [format "%.1f%% of %.0f um2, target %d%% within %.0f points" $measured $core_area $planned $utilization_tolerance]
+  set placed_target [expr {$planned / (1 + ([info exists sign_off_growth] ? $sign_off_growth : 0))}]
+  report utilization/placed [expr {abs($measured - $placed_target) <= $utilization_tolerance}] \
+    [format "%.1f%% of %.0f um2, placed target %.1f%% (%d%% at sign-off) within %.0f points" $measured $core_area \
+    $placed_target $planned $utilization_tolerance]
 }
 
 # Check that macros lie in the core

@@ -19,9 +19,10 @@ set ram_width [expr {double([$ram_master getWidth]) / $dbu}]
 set pairs [expr {[llength $rams] / 2}]
 puts "Floorplan: [llength $rams] SRAMs in $pairs pairs"
 
-# Size the core from the swapped netlist, so that cells, taps and SRAMs fill
-# it to the specification's utilization. Taps add about 1%.
-set core_area [expr {[instance_area] * 1.01 / $utilization}]
+# Size the core from the swapped netlist and its growth up to sign-off, so
+# that cells, taps and SRAMs fill it to the specification's utilization in
+# the final layout. Taps add about 1%.
+set core_area [expr {[instance_area] * 1.01 * (1 + $sign_off_growth) / $utilization}]
 
 # Make the bank as tall as the top's south arm leaves beside the band. With
 # the top 3:2 and its width set by three banks, that is the bank's width less

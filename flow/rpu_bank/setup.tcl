@@ -18,8 +18,12 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load 3.898
 set abc_period 833
 
-# Floorplan
+# Floorplan. The utilization target holds at sign-off, so the core is sized
+# for the cells that the tree, hold and repair add to the scan netlist. They
+# added 9.7% of its area in run F5 and 9.9% in run F9, which was sized for
+# 10.7% and signed off at 52.9%.
 set utilization 0.53
+set sign_off_growth 0.107
 set core_margin 1.08
 set macro_halo 1.0
 set pin_layers {M3 M5}

@@ -15,9 +15,10 @@ close $handle
 set die_width [expr {$bank_width / 2 - $top_edge}]
 set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
 
-# Size the height from the swapped netlist, so that cells, taps and the SRAM
-# fill the core to the specification's utilization. Taps add about 1%.
-set core_area [expr {[instance_area] * 1.01 / $utilization}]
+# Size the height from the swapped netlist and its growth up to sign-off, so
+# that cells, taps and the SRAM fill the core to the specification's
+# utilization in the final layout. Taps add about 1%.
+set core_area [expr {[instance_area] * 1.01 * (1 + $sign_off_growth) / $utilization}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

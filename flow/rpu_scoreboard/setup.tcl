@@ -18,8 +18,12 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load 3.898
 set abc_period 833
 
-# Floorplan
+# Floorplan. The utilization target holds at sign-off, so the core is sized
+# for the cells that the tree, hold and repair add to the scan netlist. They
+# added 11.5% of its area in runs F6 and F10, and F10, sized for 12.2%, was
+# signed off at 51.7%.
 set utilization 0.52
+set sign_off_growth 0.122
 set core_margin 1.08
 set macro_halo 1.0
 set pin_layers {M3 M5}
