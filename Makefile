@@ -207,3 +207,6 @@ model:
 .PHONY: signoff
 signoff:
 	@scripts/signoff_all.sh
+
+# Hand-off views of every level
+include $(FLOW_DIR)/handoff.mk

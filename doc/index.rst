@@ -12,4 +12,5 @@ Document                                          Contents
 `Modra-RPU plan <plan.rst>`_                      units, pipeline, sizes, floorplan, clocking, budgets
 `Modra-RPU design review <design_review.rst>`_    review cases, their fixes and the runs that cover them
 `Modra-RPU floorplan note <floorplan.rst>`_       partition placement and pin maps as built
+`Modra-RPU integration notes <integration.rst>`_  what the chip needs: clock, reset, ports, power, scan
 ================================================  =====================================================

@@ -1,0 +1,344 @@
+Modra-RPU integration notes
+===========================
+
+Modra-RPU reaches your chip as one hard block, ``rpu_top``, built in ASAP7 at
+1.2 GHz. The block is an L of 448.42 by 299.16 um (run T5) whose north-east
+quarter is left for the stripe cache. It contains the port queues, the decoder and
+the crossbar, four hardened delta banks (``rpu_bank``, ``u_bank0`` to
+``u_bank3``), the hardened ordering scoreboard (``rpu_scoreboard``,
+``u_scoreboard``) and 33 SRAMs. What the ports do is specified in Modra-RPU
+interface. These notes give what you need to place, clock, reset, power,
+time and test the block.
+
+Limits and protocol figures are those of Modra-RPU interface and Modra-RPU
+plan. Measured figures name the run that gave them (see the run records),
+and a figure given as "(final run)" is taken from the final databases.
+
+Hand-off set
+------------
+
+``make handoff`` writes the set to ``build/handoff``, one folder a level,
+from the final database of each level and the partition views. It builds
+no stage, and stops with a list of what is missing if a final product is
+not there. Every netlist, SPEF and SDC file is written from the level's
+final database. The GDS, the partition views and the scan chain reports are
+copies. The target also checks that each partition in the top's GDS equals
+the partition's own GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - File
+     - Contents
+   * - ``rpu_top/rpu_top.gds``
+     - layout of the block, with the partitions' layouts merged
+   * - ``rpu_top/rpu_top.v``, ``rpu_top_pg.v``
+     - netlist with partitions as modules without contents, plain and with
+       ``VDD`` and ``VSS``
+   * - ``rpu_top/rpu_top.spef``
+     - parasitics of the top level
+   * - ``rpu_top/rpu_top_func.sdc``, ``rpu_top_shift.sdc``
+     - constraints of modes ``func`` and ``shift``
+   * - ``rpu_top/rpu_top_scan_chains.txt``
+     - order of every scan chain
+   * - ``NAME/NAME.lef``
+     - abstract of partition ``NAME``
+   * - ``NAME/NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - timing model of the partition at SS, TT and FF
+   * - ``NAME/NAME.v``, ``NAME_pg.v``, ``NAME.spef``,
+       ``NAME_scan_chains.txt``
+     - netlists, parasitics and scan chains of the partition
+   * - ``NAME/NAME_func.sdc``, ``NAME_shift.sdc``
+     - port budgets of the partition in each mode
+   * - ``NAME/6_final.gds``
+     - layout of the partition, under the name that the top's sign-off reads
+   * - ``black_boxes.txt``
+     - cells without layout, and how often each is placed
+   * - ``sources.txt``, ``SHA256SUMS``
+     - origin and checksum of every file
+
+``NAME`` is ``rpu_bank`` or ``rpu_scoreboard``. The kit's extraction rules
+hold one process corner, so each level has one SPEF, which serves every
+timing corner. Each SDC was written by the timer after it had resolved the
+port budgets on the built clock tree, so it stands alone and names the
+register that the budgets count from (see Port timing). The timer read each
+written SDC back and timed the layout as its source constraints did.
+
+The delta SRAM (``fakeregfile_128x64``, 32 placed) and the attribute SRAM
+(``fakeram7_64x28``, one placed) have no layout in the kit. They are empty
+cells in every GDS of the set, so your DRC and LVS must treat them as black
+boxes.
+
+The top's sign-off reads the partitions from the set with
+``signoff run signoff/rpu_top.toml -D views=build/handoff -D partitions=build/handoff``.
+
+Floorplan and notch
+-------------------
+
+The notch is the die's north-east quarter, above x = 224.21 um and
+y = 149.58 um. The block draws no shape and puts no bump there, and its
+database blocks the notch for placement, on M1 to M9 and on the pad layer
+(run F7). You place the stripe cache in the notch, facing the ``par_`` pins
+on its west inner edge and the ``pqo_`` pins on its south inner edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 24 30 12
+
+   * - Pins
+     - Count
+     - Edge
+     - Position (um)
+     - Layers
+   * - ``dat_new_*``, ``dat_old_*``
+     - 536
+     - west
+     - y 81.3 to 149.2
+     - M4, M6
+   * - ``cmd_*``
+     - 66
+     - west
+     - y 149.5 to 176.0
+     - M4, M6
+   * - ``cpl_*``
+     - 34
+     - west
+     - y 176.4 to 189.8
+     - M4, M6
+   * - ``rst_n``, ``scan_*``
+     - 18
+     - west
+     - y 190.2 to 197.1
+     - M4, M6
+   * - ``clk``
+     - 1
+     - notch, west inner edge
+     - x 223.5, y 150.6
+     - M6
+   * - ``par_*``
+     - 1,035
+     - notch, west inner edge
+     - x 223.5, y 151.6 to 217.6
+     - M4, M6
+   * - ``pqo_*``
+     - 1,035
+     - notch, south inner edge
+     - (final run)
+     - M5, M7
+
+Positions are pin centres from the floorplan of run T5. Bit i of ``par_p``,
+``par_q``, ``pqo_p`` and ``pqo_q`` stands beside bit i + 256 of the same
+bus. The block routes signals on M1 to M7 and power on M8 and M9 over the
+whole L, so your chip's wires can cross only the notch.
+
+Clock
+-----
+
+``clk`` is the only clock. It runs at 833 ps in mode ``func`` and 4.0 ns in
+mode ``shift``, with 25 ps of setup and 8 ps of hold uncertainty. It enters
+at the notch corner, and the block's tree clocks the partitions' registers
+together with the top's own.
+
+==========================================  ============  ============  ============
+Mean arrival at the block's registers       SS            TT            FF
+==========================================  ============  ============  ============
+mode ``func``                               (final run)   (final run)   (final run)
+mode ``shift``                              (final run)   (final run)   (final run)
+==========================================  ============  ============  ============
+
+The timer finds a different mean in each mode, and every port budget counts
+from the mean of its own mode. Deliver the edge to the ``clk`` pin earlier
+than to the registers on your side of each port, by the mean arrival in the
+table, so that both ends of every port path are clocked together.
+
+Reset
+-----
+
+``rst_n`` is synchronous to ``clk`` and active low. Hold it low for at least
+8 cycles. The block, the sequencer, the host DMA and the stripe cache must
+be reset in the same cycles, because every end of every link drops its
+credits. Updates in flight are lost, and you must send them again.
+
+The block's internal reset ends within 16 cycles after ``rst_n`` rises, and
+only then does it return its ingress credits. If ``rst_n`` is first high in
+cycle r, its first credit pulse comes in cycle r + 4. Credits that you
+return on ``pqo_credit`` and ``cpl_credit`` count from cycle r, so none
+returned in that cycle is lost.
+
+Credits
+-------
+
+Every link is credit based. A sender may transfer one item in a cycle in
+which its credit count is not zero, and the count then falls by one. A
+credit pulse in cycle t can be spent from cycle t + 1. Each count is zero in
+reset, and a receiver returns its whole depth after reset as one pulse per
+cycle. A transfer without a credit is an error of the sender, and the
+block's behaviour after it is undefined.
+
+=============  =========  ================  =======  ===========================================
+Link           Direction  Receiver          Credits  Credit returned
+=============  =========  ================  =======  ===========================================
+``cmd_``       in         block             4        2 cycles after the transfer at the earliest
+``dat_new_``   in         block             5        3 cycles after the transfer at the earliest
+``dat_old_``   in         block             5        3 cycles after the transfer at the earliest
+``par_``       in         block             3        in the cycle after the beat was accepted
+``pqo_``       out        stripe cache      any      by you, counted up to 15
+``cpl_``       out        sequencer         any      by you, counted up to 15
+=============  =========  ================  =======  ===========================================
+
+A ``pqo_`` credit returned in cycle t pays for a parity acceptance in cycle
+t + 4 at the earliest, and the block holds each ``pqo_`` credit for at least
+10 cycles. The stripe cache therefore needs 10 credits for one result beat a
+cycle and 5 for the sustained rate of one sector every 16 cycles. Credits
+returned beyond 15 without items in between are lost.
+
+Port timing
+-----------
+
+Budgets are the delays outside the block, counted from the mean clock
+arrival at its registers. They assume that a ``BUFx4_ASAP7_75t_R`` drives
+each input and that each output drives 4 fF. The minimum delay is 0 at
+every port in both modes, so an input must not change before the mean
+arrival, and an output can change right after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - Ports
+     - Direction
+     - ``func``
+     - ``shift``
+   * - ``cmd_valid``, ``cmd_data``, ``dat_new_*``, ``dat_old_*``,
+       ``rst_n``, ``cpl_credit``, ``scan_en``, ``scan_in``
+     - in
+     - 420 ps
+     - 420 ps
+   * - ``cmd_credit``, ``dat_new_credit``, ``dat_old_credit``
+     - out
+     - 420 ps
+     - 380 ps
+   * - ``par_valid``, ``par_entry``, ``par_beat``, ``par_p``, ``par_q``,
+       ``pqo_credit``
+     - in
+     - 300 ps
+     - 420 ps
+   * - ``par_credit``, every ``pqo_`` output
+     - out
+     - 300 ps
+     - 380 ps
+   * - ``cpl_valid``, ``cpl_data``, ``scan_out``
+     - out
+     - 380 ps
+     - 380 ps
+
+In the hand-off SDC, each delay has a ``-reference_pin`` on the register
+whose clock arrival lies nearest the mean at every corner. On the final
+database this register is (final run).
+
+Each partition has one set of budgets for every placement, also counted
+from the mean arrival at its own registers. You need them only to time a
+partition alone.
+
+======================================  ============  ============  ============  ============
+Every partition port but ``clk``        Input max     Input min     Output max    Output min
+======================================  ============  ============  ============  ============
+mode ``func``                           600 ps        30 ps         500 ps        0
+mode ``shift``                          2,000 ps      30 ps         2,000 ps      0
+======================================  ============  ============  ============  ============
+
+``scan_en`` of a partition keeps a minimum input delay of 0, because it comes
+from a pin of the block.
+
+Parity to P'/Q' latency
+-----------------------
+
+A parity beat that is accepted at once leaves as its P'/Q' beat exactly 7
+cycles after the cycle in which ``par_valid`` carried it. The latency is the
+same for every bank. A beat is accepted at once when it is at the head of
+the parity queue, its bank (``entry[1:0]``) took no beat in the previous
+cycle, and a ``pqo_`` credit is free. A beat that waits leaves that many
+cycles later, and result beats leave in the order of acceptance. Send two
+beats whose entries share a bank at least two cycles apart to avoid the
+wait.
+
+==================================  ============  =====================================
+Figure                              Value         Run
+==================================  ============  =====================================
+latency, each of the four banks     7 cycles      bench ``latency``, runs F5 and F6
+bound of the specification          8 cycles      \-
+sustained rate, 800 ns fetch        16.00 cycles  bench ``workload``, runs F5 and F6
+==================================  ============  =====================================
+
+Power
+-----
+
+Each partition joins the top's M7 straps through its VDD and VSS pins on M6.
+The top feeds its grid from bumps on M9, and the static IR drop of the two
+levels adds up to the specification's 3% per rail.
+
+==================  ======  ============  ============  =================  ===========
+Level               Copies  Power each    IR drop       Share of the drop  Run
+==================  ======  ============  ============  =================  ===========
+``rpu_bank``        4       81.8 mW       0.39%         1%                 F5
+``rpu_scoreboard``  1       9.9 mW        0.73%         1%                 F6
+``rpu_top``         1       (final run)   (final run)   2%                 (final run)
+block                       (final run)   (final run)   3%                 (final run)
+==================  ======  ============  ============  =================  ===========
+
+Power is that of the workload run at TT, at one sector every 16 cycles, and
+includes 2.5 mW for each delta SRAM and 1 mW for the attribute SRAM.
+
+The bumps stand on the top's M9 straps outside the notch, and each is a
+16 um pad (run F7). The bump map, with every point at which a bump feeds
+its straps, is ``signoff/rpu_top.bumps.toml``.
+
+======================  ============  ============
+Bumps                   VDD           VSS
+======================  ============  ============
+pitch                   (final run)   (final run)
+count                   (final run)   (final run)
+======================  ============  ============
+
+Scan
+----
+
+The block has eight scan chains. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``, both on the west edge. It passes top flip-flops, then a
+segment in ``u_scoreboard``, ``u_bank0``, ``u_bank3``, ``u_bank2`` and
+``u_bank1`` in that order, and top flip-flops again. Hold ``scan_en`` at 1
+to shift at 250 MHz, which also opens every clock gate, and at 0 in
+function mode. Every flip-flop passes its bit on inverted, because the scan
+flip-flop has only an inverted output. The order of each chain is in the
+``_scan_chains.txt`` file of each level.
+
+==========================================  ==================  ===========
+Chain figure                                Value               Run
+==========================================  ==================  ===========
+flip-flops in each chain                    4,151               F7
+of them in ``u_bank0`` to ``u_bank3``       579 or 580 each     F5
+of them in ``u_scoreboard``                 569 or 570          F6
+inversions from scan_in to scan_out         4,151               F7
+lockup latches in the top                   23                  F7
+==========================================  ==================  ===========
+
+A chain therefore delivers at ``scan_out[k]`` the complement of the bit that
+entered ``scan_in[k]`` 4,151 shift cycles before. The lockup latches add no
+shift cycle.
+
+Estimates
+---------
+
+Neither SRAM has a slow or a fast view. Their typical Liberty is used at
+every corner with a 10% derate, so these figures are estimates:
+
+* slack on paths through the delta SRAMs (in each bank, the read ahead of
+  the GF unit) and through the attribute SRAM, and so the partitions'
+  slack in runs F5 and F6,
+* the power of each level, which counts the SRAM power that the
+  specification assumes rather than a model of it,
+* the IR drop of each level, which rests on that power.
+
+The SRAMs are empty in the GDS, so DRC and LVS of the set check only what
+surrounds them.
