@@ -529,8 +529,10 @@ The engine has eight scan chains. Each partition carries eight balanced
 segments on its ``scan_in[7:0]`` and ``scan_out[7:0]``. Chain k starts at
 ``scan_in[k]`` on the west edge and passes ``u_scoreboard``, ``u_bank0``,
 ``u_bank3``, ``u_bank2`` and ``u_bank1`` in that order, a loop around the L,
-with the top's own flip-flops before and after. It ends at ``scan_out[k]`` on
-the west edge. With the flip-flop counts above a chain holds about 4,500
+as the top's RTL connects them. The top's own flip-flops follow the last
+segment, stitched by place from the band's south-west corner, and the chain
+ends at ``scan_out[k]`` on the west edge. Layout therefore changes only the
+scan outputs' connections. With the flip-flop counts above a chain holds about 4,500
 flip-flops, and one load takes about 18 us at 4 ns (estimate).
 
 Reset

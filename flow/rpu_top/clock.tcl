@@ -25,6 +25,49 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
+# Hang each scan lockup latch on the clock net of the flop that launches its
+# data. The builder left two latches on an upper net of their branch, 67 um
+# from its driver, with 131.7 ps of clock slew (run F7).
+proc launching_flop {input} {
+  while {1} {
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  set flop [launching_flop [$inst findITerm D]]
+  if {$flop eq ""} {
+    error "Clock: no flop launches the data of [$inst getName]"
+  }
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [[$flop findITerm CLK] getNet]
+}
+
+# Balance against the platform's clock wire estimate. With the M5 figure
+# the padding read the egress branches within 5 ps of the rest, where
+# extraction put them 98.6 ps after the mean arrival (run F7) and the
+# platform figure 80 ps (run T5).
+source $rc_script
+
 # Add a clock buffer at a point, driven from a net, and return its output net
 proc clock_buffer {name x y input} {
   global block trunk_master
@@ -213,13 +256,23 @@ set free_pins [lmap pin [get_pins -of [all_registers] -filter "is_clock==1"] {
 }]
 set free_mean [mean_arrival $free_pins]
 set gated_mean [mean_arrival [dict values $gated_pins]]
-set target [expr {max($free_mean, $gated_mean)}]
 puts [format "Clock: free registers at %.0f ps, gated registers at %.0f ps (estimate)" $free_mean $gated_mean]
+
+# Pad every branch up to the latest one. The egress's two gates each drive
+# over 500 registers through a deeper tree, and padding only up to the mean
+# of all gated registers left the egress port registers 98.6 ps after the
+# mean arrival (run F7).
+set target $free_mean
+foreach gate $gates {
+  set target [expr {max($target, [mean_arrival [dict get $branches $gate]])}]
+}
+puts [format "Clock: latest branch at %.0f ps (estimate)" $target]
 
 # Delay the free registers' tree at its root, which the builder names
 # clkbuf_regs_0_clk, up to the gated ones. A BUFx12f in a chain adds about
 # 17 ps at the slow corner.
 set chain_delay 17.0
+set leaf_early_limit 20.0
 set count [expr {int(round(($target - $free_mean) / $chain_delay))}]
 if {$count > 0} {
   set regs_root [$block findInst clkbuf_regs_0_clk]
@@ -231,16 +284,78 @@ if {$count > 0} {
   }
 }
 
-# Delay each gated branch that comes early up to the same time
+# Delay each gated branch that comes early up to the same time, after its
+# gate. A delay in front of the gate moved the gate's own clock too, and the
+# hold repair then put 9,437 buffers on the enables (run T11).
+proc delay_output {inst pin} {
+  global delay_count
+  set output [$inst findITerm $pin]
+  set net [$output getNet]
+  set loads [lmap iterm [$net getITerms] {
+    if {$iterm eq $output} continue
+    set iterm
+  }]
+  set box [$inst getBBox]
+  set delayed [clock_buffer delay_[incr delay_count] [ord::dbu_to_microns [$box xMin]] \
+    [ord::dbu_to_microns [$box yMin]] $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+}
 foreach gate $gates {
   set count [expr {int(round(($target - [mean_arrival [dict get $branches $gate]]) / $chain_delay))}]
   for {set index 0} {$index < $count} {incr index} {
-    delay_buffer $gate CLK
+    delay_output $gate GCLK
   }
 }
 estimate_parasitics -placement
 puts [format "Clock: free registers at %.0f ps, gated registers at %.0f ps after padding (estimate)" \
   [mean_arrival $free_pins] [mean_arrival [dict values $gated_pins]]]
+
+# Delay each leaf that drives only registers and still comes early against
+# the mean of the top's registers. Branches are balanced as a whole above,
+# but the builder's leaves within one branch lie up to 50 ps apart (run T8).
+# A leaf that also drives clock gates is left alone, because a delay there
+# moves whole gated branches (run T11).
+proc leaf_nets {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isClocked] && ![$iterm isOutputSignal] && [regexp {^(SDF|DFF|DLL)} $master]} {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $pins] > 0 && [llength $pins] == [llength [[[$inst findITerm Y] getNet] getITerms]] - 1} {
+      dict set leaves $inst $pins
+    }
+  }
+  return $leaves
+}
+estimate_parasitics -placement
+set leaves [leaf_nets]
+set leaf_pins [concat {*}[dict values $leaves]]
+set top_mean [mean_arrival $leaf_pins]
+set early_leaves 0
+dict for {leaf pins} $leaves {
+  set count [expr {int(floor(($top_mean - $leaf_early_limit - [mean_arrival $pins]) / $chain_delay)) + 1}]
+  if {[mean_arrival $pins] < $top_mean - $leaf_early_limit} {
+    for {set index 0} {$index < $count} {incr index} {
+      delay_buffer $leaf
+    }
+    incr early_leaves
+  }
+}
+estimate_parasitics -placement
+puts [format "Clock: %d of %d leaves delayed, leaf registers from %.0f to %.0f ps around %.0f ps (estimate)" \
+  $early_leaves [dict size $leaves] \
+  [tcl::mathfunc::min {*}[lmap pin $leaf_pins {get_property $pin arrival_max_rise}]] \
+  [tcl::mathfunc::max {*}[lmap pin $leaf_pins {get_property $pin arrival_max_rise}]] [mean_arrival $leaf_pins]]
 
 # Balance the partitions to the latest one by buffers in front of their taps
 for {set pass 0} {$pass < 3} {incr pass} {

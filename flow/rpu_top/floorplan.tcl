@@ -66,13 +66,15 @@ place_partition u_scoreboard $top_edge [expr {$height - $top_edge - $board_heigh
 # east of it, crosses the band there, about 2,300 wires on 68 um, and with
 # the junction's logic in the strip global routing overflowed there by
 # 8,900 (run T1).
-set crossing_left [expr {$half_width - $crossing_width / 2}]
-set crossing_right [expr {$half_width + $crossing_width / 2}]
+set crossing_left [expr {ceil(($half_width - $crossing_width / 2) / $site_width) * $site_width}]
+set crossing_right [expr {$crossing_left + floor($crossing_width / $site_width) * $site_width}]
 
 # Keep rows only where the top's logic goes: the band above the bank row,
 # and west of the notch under the two north-west partitions, each up to its
 # own partition. The edge margins and the channels between partitions stay
-# plain.
+# plain. The band's top row ends at the notch corner, because east of it the
+# row's upper rail would lie on the notch edge, under the notch's blockage,
+# and its cells would have no ground (run F7).
 set band_bottom [expr {$top_edge + $bank_height}]
 set board_bottom [ord::dbu_to_microns [[[$block findInst u_scoreboard] getBBox] yMin]]
 set board_right [ord::dbu_to_microns [[[$block findInst u_scoreboard] getBBox] xMax]]
@@ -84,7 +86,7 @@ foreach row [$block getRows] {
   set top [ord::dbu_to_microns [$box yMax]]
   set left 0
   set right $width
-  if {$top > $half_height} {
+  if {$top > $half_height - $row_height / 2} {
     set right $half_width
   }
   if {$top > min($board_bottom, $bank0_bottom)} {
@@ -109,7 +111,7 @@ foreach row [$block getRows] {
   foreach segment $segments {
     lassign $segment left right
     set first [expr {round($left / $site_width)}]
-    set sites [expr {int(floor($right / $site_width)) - $first}]
+    set sites [expr {int(floor($right / $site_width + 1e-6)) - $first}]
     if {$bottom >= $band_bottom && $sites > 0} {
       set x [expr {$first * [$site_master getWidth]}]
       odb::dbRow_create $block ${name}_$index $site_master $x [lindex $origin 1] $orient HORIZONTAL $sites \
@@ -121,39 +123,114 @@ foreach row [$block getRows] {
 puts [format "Floorplan: top logic rows from %.2f um, up to %.2f um under the scoreboard and %.2f um under u_bank0" \
   $band_bottom $board_bottom $bank0_bottom]
 
+# Insert taps and end caps
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Build the power grid now, so that the pins can keep off its straps
+source $::env(FLOW_DIR)/$grid_script
+set grid_built 1
+
+# Spans along an edge that the grid's straps on a layer take, widened by
+# the layer's spacing and half a pin, between low and high across the edge
+proc strap_spans {layer_name edge low high} {
+  set block [ord::get_db_block]
+  set tech_layer [[ord::get_db_tech] findLayer $layer_name]
+  set margin [expr {[ord::dbu_to_microns [$tech_layer getSpacing]] + [ord::dbu_to_microns [$tech_layer getWidth]] / 2}]
+  set spans {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $tech_layer} {
+          continue
+        }
+        lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] x1 y1 x2 y2
+        if {$edge in {west notch_west}} {
+          lassign [list $y1 $y2 $x1 $x2] along_low along_high across_low across_high
+        } else {
+          lassign [list $x1 $x2 $y1 $y2] along_low along_high across_low across_high
+        }
+        if {$across_high + $margin > $low && $across_low - $margin < $high} {
+          lappend spans [list [expr {$along_low - $margin}] [expr {$along_high + $margin}]]
+        }
+      }
+    }
+  }
+  return $spans
+}
+
 # Pins in a row along one edge, pointing into the die, alternating between
-# two layers and each on a track of its layer
+# two layers. Each pin stands on a track of its layer that no strap of the
+# power grid crosses, because the grid's M5 straps reach the notch edge and
+# 84 P'/Q' pins on them shorted to the supplies (run F7).
 proc place_pin_row {pins edge position start end layers} {
-  global notch_pin_inset
-  set step [expr {($end - $start) / [llength $pins]}]
-  set index 0
-  foreach pin $pins {
-    set layer [lindex $layers [expr {$index % 2}]]
+  global notch_pin_inset strap_reach
+  switch $edge {
+    west {
+      set across 0.12
+    }
+    default {
+      set across [expr {$position - $notch_pin_inset}]
+    }
+  }
+  set depth 0.24
+  set free {}
+  foreach layer [lsort -unique $layers] {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     set grid [[ord::get_db_block] findTrackGrid $tech_layer]
-    set width [ord::dbu_to_microns [$tech_layer getWidth]]
-    set along [expr {$start + ($index + 0.5) * $step}]
     if {$edge in {west notch_west}} {
       set tracks [$grid getGridY]
     } else {
       set tracks [$grid getGridX]
     }
-    set first [ord::dbu_to_microns [lindex $tracks 0]]
-    set track_pitch [expr {[ord::dbu_to_microns [lindex $tracks 1]] - $first}]
-    set along [expr {$first + round(($along - $first) / $track_pitch) * $track_pitch}]
-    switch $edge {
-      west {
-        set location [list 0.12 $along]
-        set size [list 0.24 $width]
+    set spans [strap_spans $layer $edge [expr {$across - $depth / 2 - $strap_reach}] \
+      [expr {$across + $depth / 2 + $strap_reach}]]
+    set positions {}
+    foreach track $tracks {
+      set along [ord::dbu_to_microns $track]
+      if {$along < $start || $along > $end} {
+        continue
       }
-      notch_west {
-        set location [list [expr {$position - $notch_pin_inset}] $along]
-        set size [list 0.24 $width]
+      set blocked 0
+      foreach span $spans {
+        if {$along > [lindex $span 0] && $along < [lindex $span 1]} {
+          set blocked 1
+          break
+        }
       }
-      notch_south {
-        set location [list $along [expr {$position - $notch_pin_inset}]]
-        set size [list $width 0.24]
+      if {!$blocked} {
+        lappend positions $along
       }
+    }
+    dict set free $layer $positions
+  }
+
+  # Share each layer's free tracks evenly among its pins, in order
+  set counts {}
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    dict incr counts [lindex $layers [expr {$index % 2}]]
+  }
+  dict for {layer count} $counts {
+    if {[llength [dict get $free $layer]] < $count} {
+      error "Floorplan: $count pins need [llength [dict get $free $layer]] free $layer tracks on the $edge edge"
+    }
+  }
+  set placed {}
+  set index 0
+  foreach pin $pins {
+    set layer [lindex $layers [expr {$index % 2}]]
+    set tracks [dict get $free $layer]
+    set count [dict get $counts $layer]
+    dict incr placed $layer
+    set rank [dict get $placed $layer]
+    set along [lindex $tracks [expr {int(($rank - 0.5) * [llength $tracks] / $count)}]]
+    set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    if {$edge in {west notch_west}} {
+      set location [list $across $along]
+      set size [list $depth $width]
+    } else {
+      set location [list $along $across]
+      set size [list $width $depth]
     }
     place_pin -pin_name [$pin getName] -layer $layer -location $location -pin_size $size -placed_status
     incr index
@@ -196,6 +273,10 @@ proc group_pins {names {interleaved {}} {paired 0}} {
 # blockage. At the edge itself the tile was two thirds blocked.
 set notch_pin_inset 0.7
 
+# Keep each pin's track clear of straps that end within this distance of the
+# pin too, so that its wire leaves the pin straight
+set strap_reach 1.5
+
 # Parity in on the notch's west inner edge, P'/Q' out on its south inner
 # edge, both beside the junction at the notch corner. Each 512-bit bus
 # crosses the links in two halves, and bit i of a half shares its link wire
@@ -225,11 +306,12 @@ place_pin_row $host west 0 $host_bottom $board_bottom $pin_layers_vertical_edge
 set clock [group_pins clk]
 place_pin_row $clock notch_west $half_width $half_height [expr {$half_height + $corner_gap}] {M6 M6}
 set placed [expr {[llength $parity] + [llength $egress] + [llength $data] + [llength $host] + [llength $clock]}]
-if {$placed != [llength [$block getBTerms]]} {
-  error "Floorplan: the pin map holds $placed of [llength [$block getBTerms]] ports"
+set ports [lmap bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set bterm
+}]
+if {$placed != [llength $ports]} {
+  error "Floorplan: the pin map holds $placed of [llength $ports] ports"
 }
 puts "Floorplan: [llength $parity] parity, [llength $egress] egress, [llength $data] data, [llength $host] host pins, clock at the corner"
 
-# Insert taps and end caps
-tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -18,8 +18,10 @@ source $::env(FLOW_DIR)/$design/floorplan.tcl
 repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
 
-# Power grid
-source $::env(FLOW_DIR)/$grid_script
+# Power grid, unless the level built it to place its pins
+if {![info exists grid_built]} {
+  source $::env(FLOW_DIR)/$grid_script
+}
 
 # Reports, with timing before placement and so without wires. The
 # constraints are read only now, after the scan swap has rebuilt every flop.
