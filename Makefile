@@ -98,7 +98,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs $(KIT_DIR)/unpacked
 # Floorplan, scan swap and power grid
 $(BUILD_DIR)/2_floorplan.inputs: $(BUILD_DIR)/1_synth.v block-views block-outlines FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/1_synth.v $(BLOCK_VIEW_FILES) $(OUTLINE_FILES) $(SDC_INPUTS) $(STAGES)/floorplan.tcl \
-	  $(LIBRARY) $(FLOW_DIR)/lib/outline.tcl $(FLOW_DIR)/$(BLOCK)/floorplan.tcl $(GRID_SCRIPT) \
+	  $(LIBRARY) $(FLOW_DIR)/lib/outline.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/*.tcl) $(GRID_SCRIPT) \
 	  scripts/scan_swap.tcl
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.inputs

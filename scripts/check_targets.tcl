@@ -257,11 +257,13 @@ if {[dict exists $target partitions]} {
 
 # Check the edge of every signal pin. At the top, the notch is the north-east
 # quarter of the die, and its inner edges run along the die's centre lines.
+# Pins there stand up to a micron inside the edge, clear of its blockage.
 set misplaced {}
 set counted 0
 set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set on_line [expr {round(0.01 * $dbu)}]
+set inside [expr {round(1.0 * $dbu)}]
 foreach bterm [$block getBTerms] {
   if {[is_supply $bterm]} {
     continue
@@ -274,12 +276,14 @@ foreach bterm [$block getBTerms] {
     set ok [dict get [list north [expr {[$box yMax] == [$die yMax]}] south [expr {[$box yMin] == [$die yMin]}] \
       east [expr {[$box xMax] == [$die xMax]}] west [expr {[$box xMin] == [$die xMin]}]] $edge]
     set edge "$edge edge"
-  } elseif {[string match par_* $name]} {
+  } elseif {[string match par_* $name] || $name eq "clk"} {
     set edge "notch west inner edge"
-    set ok [expr {abs([$box xMax] - $notch_x) <= $on_line && [$box yMin] >= $notch_y - $on_line}]
+    set ok [expr {[$box xMax] <= $notch_x + $on_line && [$box xMax] >= $notch_x - $inside
+      && [$box yMin] >= $notch_y - $on_line}]
   } elseif {[string match pqo_* $name]} {
     set edge "notch south inner edge"
-    set ok [expr {abs([$box yMax] - $notch_y) <= $on_line && [$box xMin] >= $notch_x - $on_line}]
+    set ok [expr {[$box yMax] <= $notch_y + $on_line && [$box yMax] >= $notch_y - $inside
+      && [$box xMin] >= $notch_x - $on_line}]
   } else {
     set edge "west edge"
     set ok [expr {[$box xMin] == [$die xMin]}]
@@ -290,6 +294,47 @@ foreach bterm [$block getBTerms] {
 }
 report pins/sides [expr {[llength $misplaced] == 0}] \
   "[llength $misplaced] of $counted signal pins off their edge [lrange $misplaced 0 4]"
+
+# Check that no signal pin touches a power strap on its layer, which the
+# router reports as a short (84 P'/Q' pins in run F7)
+set strap_boxes {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict lappend strap_boxes [[$box getTechLayer] getName] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $net_name]
+      }
+    }
+  }
+}
+set on_straps {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {![dict exists $strap_boxes $layer]} {
+        continue
+      }
+      foreach strap [dict get $strap_boxes $layer] {
+        lassign $strap x1 y1 x2 y2 net_name
+        if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+          lappend on_straps "[$bterm getName] on $net_name ($layer)"
+          break
+        }
+      }
+    }
+  }
+}
+report pins/straps [expr {[llength $on_straps] == 0}] \
+  "[llength $on_straps] signal pins touch a power strap [lrange $on_straps 0 4]"
 
 # Check the flow's routing layers
 set top_layer [dict get $target top_layer]

@@ -33,6 +33,7 @@ run_test "reset X bad input" tclsh tests/cases/reset_xsim_unreset_credit.tcl
 run_test "targets rpu_bank" env BLOCK=rpu_bank DATABASE=build/rpu_bank/3_place.odb \
   openroad -exit -no_splash scripts/check_targets.tcl
 run_test "targets bad input" openroad -exit -no_splash tests/cases/check_targets_moved_pin.tcl
+run_test "targets pin on strap" openroad -exit -no_splash tests/cases/check_targets_pin_on_strap.tcl
 
 # SLVT share of the placed bank, and of a bank swapped to SLVT
 run_test "SLVT share rpu_bank" env DATABASES=build/rpu_bank/3_place.odb \

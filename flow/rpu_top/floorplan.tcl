@@ -54,7 +54,9 @@ proc place_partition {name x y orientation} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
-set pitch [expr {$bank_width + $top_channel}]
+# Keep the banks one pitch apart, on the origin step, so that the grid's bump
+# columns fall on every bank's centre line
+set pitch [expr {ceil(($bank_width + $top_channel) / $origin_step) * $origin_step}]
 place_partition u_bank1 $top_edge $top_edge R0
 place_partition u_bank2 [expr {$top_edge + $pitch}] $top_edge R0
 place_partition u_bank3 [expr {$top_edge + 2 * $pitch}] $top_edge R0

@@ -38,13 +38,29 @@ set grid_script rpu_top/grid.tcl
 set m5_pitch 4.32
 set m6_pitch 4.32
 set m7_pitch 4.32
+set m7_width 0.288
+set m7_group_pitch 0.864
+set m7_group_count 4
+set m8_pitch 4.32
+set m8_width 1.16
+set m8_spacing 1.0
+
+# M9 straps, three pairs to each bump column, under the deck's 2 um maximum
+# width. The columns follow the bank pitch (bump_columns.tcl).
+set m9_width 1.8
+
+# Bumps of one net along a column, in um. The flow's own drop estimate
+# takes it as an integer.
 set bump_pitch 40
 
 # SRAM power in W, as the specification assumes, for the drop estimate
 set macro_power {}
 
-# Placement
-set place_density 0.35
+# Placement. The top's cells fill about 18% of its rows. At 0.35 they
+# packed beside their pins and left a 37.6 um plain strip under u_bank0
+# (run T8), 0.28 left 29.7 um (run T9), and 0.22 stopped global placement
+# (GPL-0305).
+set place_density 0.28
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -71,7 +87,7 @@ set route_hold_repair 0
 # 7 violations and then spent over 20 minutes on one tile in one thread.
 set route_end_iteration 12
 
-# No repair rounds on the routed top yet
+# The repair on the routed top is in eco.tcl alone
 set eco_scripts {}
 
 # Fill with every flavour, because a gap takes the implant of its neighbours
