@@ -31,6 +31,7 @@ KLAYOUT_TECH := /opt/orfs/flow/platforms/asap7/KLayout/asap7.lyt
 setting = $(shell echo 'source $(FLOW_DIR)/$(BLOCK)/setup.tcl; puts $$$(1)' | tclsh)
 BLACK_BOXES := $(call setting,black_boxes)
 GRID_SCRIPT := $(FLOW_DIR)/$(call setting,grid_script)
+GRID_FILES := $(wildcard $(FLOW_DIR)/$(BLOCK)/bump_columns.tcl)
 RTL_FILES := $(shell tclsh $(FLOW_DIR)/lib/rtl_files.tcl $(BLOCK) "$(RTL_DIRS)")
 LIBRARY := $(FLOW_DIR)/lib/kit.tcl $(FLOW_DIR)/lib/flow.tcl $(FLOW_DIR)/$(BLOCK)/setup.tcl
 OUTLINE_FILES := $(foreach box,$(call setting,outline_blocks),$(BUILD_ROOT)/$(box)/2_floorplan.outline)
@@ -98,7 +99,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs $(KIT_DIR)/unpacked
 # Floorplan, scan swap and power grid
 $(BUILD_DIR)/2_floorplan.inputs: $(BUILD_DIR)/1_synth.v block-views block-outlines FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/1_synth.v $(BLOCK_VIEW_FILES) $(OUTLINE_FILES) $(SDC_INPUTS) $(STAGES)/floorplan.tcl \
-	  $(LIBRARY) $(FLOW_DIR)/lib/outline.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/*.tcl) $(GRID_SCRIPT) \
+	  $(LIBRARY) $(FLOW_DIR)/lib/outline.tcl $(FLOW_DIR)/$(BLOCK)/floorplan.tcl $(GRID_SCRIPT) $(GRID_FILES) \
 	  scripts/scan_swap.tcl
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.inputs
