@@ -208,6 +208,81 @@ Cases
      - ``+test=errors`` with a repeated new beat meeting a valid old beat at
        the queue heads.
 
+Floorplan and clock changes at the top
+--------------------------------------
+
+The top's floorplan and clock changed after the plan: the clock enters at the
+notch corner with a two-way trunk and padded branches, a 12 um strip under
+the corner has no rows, the ``pqo_`` row is spread over 136 um on tracks
+clear of the grid's straps, the band's top row ends at the corner, the scan
+chains pass the partitions in an order fixed in the RTL, the grid was
+redesigned from the current and the partitions were resized. One reader who
+had no part in these changes read the requirements, the plan and the
+scripts, and reported R17 to R22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R17
+     - serious
+     - The committed bump map still held the 40 um grid's points after the
+       grid changed: of 180 VDD points, 60 lay on VSS straps and 69 on none,
+       so any drop figure from it was meaningless.
+     - The map is written again from the final floorplan database after
+       every grid change, and the script stops when it finds no strap to
+       place on.
+     - ``scripts/bump_map.tcl`` on the floorplan of run T13; ``ir`` of the
+       top's sign-off run.
+   * - R18
+     - serious
+     - The farthest parity links run 288 to 356 um from the parity queue to
+       ``u_bank3``'s pins, against the plan's 240 um, so the top side of the
+       600 ps budget reads 554 to 615 ps by the plan's own figures before
+       OCV on the clock (run T6 missed by 351 ps to ``u_bank3``).
+     - None in the RTL. The links are repaired against extraction on the
+       routed top, and the parity latency keeps the plan's spare cycle
+       (7 of 8) for a register stage if repair cannot close them.
+     - ``slack`` of the top's sign-off run and flat timing at SS.
+   * - R19
+     - serious
+     - The bump field put 16 um pads in columns 18.7 um apart every 20 um,
+       about twice the density of the 40 um pitch still declared, and no
+       document stated it.
+     - The plan and the integration notes state the feed the top needs:
+       columns an eighth of the bank pitch apart on the partitions' centre
+       lines, 16 um pads every 20 um, VDD and VSS alternating, so each net
+       has a pad every 40 um along a column.
+     - Modra-RPU plan, Layers and power; ``ir`` of the top's sign-off run.
+   * - R20
+     - medium
+     - The column pitch was fixed at 18.684 um, an eighth of the old bank
+       pitch. The resized bank's pitch is 154.66 um, so the second and third
+       banks' centre lines would fall 5 to 10 um off a column.
+     - The pitch comes from the placed banks (``bump_columns.tcl``), which
+       now stand on the origin step one pitch apart, and the script stops
+       if the pitch is not uniform.
+     - Floorplan of run T13 (stopped on 154.224 and 154.656 um before the
+       banks were put on one pitch).
+   * - R21
+     - low
+     - The row-free strip under the corner was 12.042 um wide against the
+       12 um limit, because the left edge was floored and the right rounded.
+     - Both ends of the strip are snapped to sites, 12.0 um apart.
+     - Floorplan of run T13.
+   * - R22
+     - low
+     - The plan put the top's flip-flops before and after the partitions in
+       each scan chain, while the RTL and the stitch put them only after
+       ``u_bank1``.
+     - The plan now gives the order that the RTL and the stitch follow.
+     - Scan shift simulation of the final top with its partitions.
+
 The error codes are listed in Modra-RPU interface, section Errors.
 
 Checked and found sound

@@ -398,10 +398,24 @@ north-west logic     5.40, 151.96    -            -           decoder, command q
                                                               completion port, under the scoreboard
 ===================  ==============  ===========  ==========  ===================================================
 
-As built in run P4, the outline is 448.42 by 299.16 um from the placed
-partitions (bank 138.67 by 75.87 um, scoreboard 63.94 by 96.12 um). Top logic
-rows start at 81.27 um above the bank row and reach 197.64 um under the
-scoreboard and 217.89 um under ``u_bank0``.
+At RTL freeze the outline was derived again from the partitions' signed-off
+cell and macro areas, with each partition sized so that it signs off at its
+utilization target rather than starting from it. Clock, hold and repair
+cells added 9.7% to the bank's scan netlist and 12.2% to the scoreboard's
+(runs F5 and F6), so the cores are sized for that growth.
+
+* bank outline 11,612 um² at 53%, scoreboard 6,862 um² at 52%
+* bank 143.8 um wide with the height the south arm leaves, so that
+  W = 3 x 143.8 + 2 x 10.8 + 2 x 5.4 = 463.7 um
+* H = 2W/3 = 309.1 um, and the south arm is 5.4 + 80.8 + 68.3 um
+* the box is 143,300 um², the goal of the outline
+
+As built on the resized partitions (runs F9, F10 and T13), the outline is
+463.54 by 309.15 um (143,303 um²), with the bank 143.64 by 81.00 um at
+52.9% and the scoreboard 66.37 by 103.95 um at 51.7%. The banks stand on a
+154.66 um pitch, so the channels between them are 11.0 um. Top logic rows
+start at 86.40 um above the bank row and reach 199.80 um under the
+scoreboard and 222.75 um under ``u_bank0``.
 
 The junction holds the parity queue, the acceptance logic, the hold and join
 registers and the ``pqo_`` register. The data port logic sits at the band's
@@ -476,8 +490,9 @@ Layers and power
 Level                                   Signals       Power
 ======================================  ============  =============================================
 ``rpu_bank``, ``rpu_scoreboard``        M1 to M6      M1 and M2 rails, M5 and M6 straps, pins on M6
-``rpu_top``                             M1 to M7      M7 straps to the partitions' M6 pins, M8 and
-                                                      M9 from bumps on a regular pitch
+``rpu_top``                             M1 to M7      M1 and M2 rails, M5 and M6 straps, an M7
+                                                      lattice and groups over the partitions, M8
+                                                      and M9 from bump columns
 ======================================  ============  =============================================
 
 M8 and M9 carry only power. The static IR drop is shared between the levels,
@@ -493,6 +508,58 @@ total                            3%            21 mV
 
 The analysis counts 2.5 mW for each delta SRAM (20 mW for a bank) and 1 mW for
 the attribute SRAM, on top of the workload's own cell power.
+
+The top's grid is sized from the current of the workload at the typical
+corner. Each partition counts with the power of its own sign-off run.
+
+===========================  ==========  ============  ==============  ===========
+Load                         Power (mW)  Current (mA)  Density (A/mm²)  Run
+===========================  ==========  ============  ==============  ===========
+``rpu_bank``, each of four   81.8        116.8         11.1            F8
+``rpu_scoreboard``           9.9         14.1          2.3             F6
+top cells                    45.6        65.1          1.2             F7
+whole L                      382.6       546.6         5.4             F7
+===========================  ==========  ============  ==============  ===========
+
+The banks draw 85% of the current from 42% of the area, and the SRAMs take
+72.7 mW of each bank's 81.8 mW. The drop analysis of the sign-off draws a
+partition's whole current at the points of its supply straps on its
+vertical centre line (run F7 took all 116.8 mA of ``u_bank2`` in at
+x = 224.4 um). A real partition spreads its current over its straps, so
+this is the harder case, and the grid is sized for it. A bank's 116.8 mA
+within 10.5 mV (1.5%, leaving a quarter of the share) allows 90 mohm from
+the bumps to its centre line. The grid of run F7, with 1.6 um M8 and M9
+straps at 40 um, left a centre line up to 20 um of M8 from the nearest
+bump, about 150 mV (159 mV measured).
+
+* Bumps. Columns stand an eighth of the bank pitch apart (154.66 / 8 =
+  19.33 um), so that one falls on the centre line of every partition. Along
+  a column, 16 um pads stand every 20 um, VDD and VSS alternating and the
+  phase flipping from one column to the next, so each net has a pad every
+  40 um along a column, about 4.4 mA a pad. No pad stands over the notch.
+  The bump map gives each pad nine feed points on every strap of its net
+  under it.
+* M9. The deck allows at most 2 um, and the sign-off reads 0.40 ohm a
+  square, so each column holds three VDD and VSS pairs of 1.8 um straps on
+  a third of the column pitch (6.44 um). Each net sees 1.39 ohm a square.
+* M8. Straps of 1.16 um on a 4.32 um pair pitch, with the 1.0 um spacing
+  that wide M8 needs, spread the current across the columns (1.49 ohm a
+  square a net).
+* M7. The lattice of 0.288 um straps on a 4.32 um pair pitch crosses every
+  M6 supply strap of every partition and takes 21% of the band's M7 tracks.
+  Over each partition's centre line a group of nine VDD and nine VSS straps
+  stands on a 0.864 um pair pitch. Each M6 strap then has up to nine 4-cut
+  vias within 3.7 um of the centre line, about 42 mohm a bank (4.9 mV),
+  where the lattice alone gave about 14 mV.
+* Cuts. V6 takes a cut pitch of 0.34 by 0.08 um for its spacing rule, V7
+  and V8 0.114 um.
+
+On the routed database of run T6 with this grid in place of its own, the
+sign-off's drop check read 1.12% on VDD (``u_bank0``) and 1.10% on VSS
+(``u_bank2``). A group of 0.544 um straps on 1.44 um read 1.34% in an
+OpenROAD estimate, because its straps stand further from the centre line.
+Inside a bank, the feed every 4.32 um along each M6 strap adds about
+0.6 mV to the bank's own 0.39% (hand estimate).
 
 Clocking and test
 -----------------
