@@ -2,7 +2,7 @@ Modra-RPU integration notes
 ===========================
 
 Modra-RPU reaches your chip as one hard block, ``rpu_top``, built in ASAP7 at
-1.2 GHz. The block is an L of 448.42 by 299.16 um (run T5) whose north-east
+1.2 GHz. The block is an L of 463.54 by 309.15 um (run T13) whose north-east
 quarter is left for the stripe cache. It contains the port queues, the decoder and
 the crossbar, four hardened delta banks (``rpu_bank``, ``u_bank0`` to
 ``u_bank3``), the hardened ordering scoreboard (``rpu_scoreboard``,
@@ -76,8 +76,8 @@ The top's sign-off reads the partitions from the set with
 Floorplan and notch
 -------------------
 
-The notch is the die's north-east quarter, above x = 224.21 um and
-y = 149.58 um. The block draws no shape and puts no bump there, and its
+The notch is the die's north-east quarter, above x = 231.77 um and
+y = 154.58 um. The block draws no shape and puts no bump there, and its
 database blocks the notch for placement, on M1 to M9 and on the pad layer
 (run F7). You place the stripe cache in the notch, facing the ``par_`` pins
 on its west inner edge and the ``pqo_`` pins on its south inner edge.
@@ -94,40 +94,41 @@ on its west inner edge and the ``pqo_`` pins on its south inner edge.
    * - ``dat_new_*``, ``dat_old_*``
      - 536
      - west
-     - y 81.3 to 149.2
+     - y 86.5 to 154.3
      - M4, M6
    * - ``cmd_*``
      - 66
      - west
-     - y 149.5 to 176.0
+     - y 154.7 to 179.7
      - M4, M6
    * - ``cpl_*``
      - 34
      - west
-     - y 176.4 to 189.8
+     - y 180.2 to 192.7
      - M4, M6
    * - ``rst_n``, ``scan_*``
      - 18
      - west
-     - y 190.2 to 197.1
+     - y 193.3 to 199.4
      - M4, M6
    * - ``clk``
      - 1
      - notch, west inner edge
-     - x 223.5, y 150.6
+     - x 231.1, y 155.5
      - M6
    * - ``par_*``
      - 1,035
      - notch, west inner edge
-     - x 223.5, y 151.6 to 217.6
+     - x 231.1, y 156.6 to 222.5
      - M4, M6
    * - ``pqo_*``
      - 1,035
      - notch, south inner edge
-     - (final run)
+     - x 239.9 to 375.7, y 153.9
      - M5, M7
 
-Positions are pin centres from the floorplan of run T5. Bit i of ``par_p``,
+Positions are pin centres from the floorplan of run T13. The notch pins stand
+0.7 um inside its edge, and each stands on a track that no power strap crosses. Bit i of ``par_p``,
 ``par_q``, ``pqo_p`` and ``pqo_q`` stands beside bit i + 256 of the same
 bus. The block routes signals on M1 to M7 and power on M8 and M9 over the
 whole L, so your chip's wires can cross only the notch.
@@ -290,24 +291,29 @@ block                       (final run)   (final run)   3%                 (fina
 Power is that of the workload run at TT, at one sector every 16 cycles, and
 includes 2.5 mW for each delta SRAM and 1 mW for the attribute SRAM.
 
-The bumps stand on the top's M9 straps outside the notch, and each is a
-16 um pad (run F7). The bump map, with every point at which a bump feeds
-its straps, is ``signoff/rpu_top.bumps.toml``.
+The block needs its supply fed from above at the points of
+``signoff/rpu_top.bumps.toml``, as bumps or as the via stacks of your own
+grid. The feed stands in columns on the M9 straps, one on every partition's
+centre line and an eighth of the bank pitch apart (19.33 um). Along a column
+a 16 um pad stands every 20 um, VDD and VSS alternating, with the phase
+flipped from one column to the next. No pad stands over the notch. The drop
+figures hold only for this feed.
 
 ======================  ============  ============
-Bumps                   VDD           VSS
+Feed (run T13)          VDD           VSS
 ======================  ============  ============
-pitch                   (final run)   (final run)
-count                   (final run)   (final run)
+pads                    124           125
+pitch along a column    40 um         40 um
+column pitch            19.33 um      19.33 um
 ======================  ============  ============
 
 Scan
 ----
 
 The block has eight scan chains. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``, both on the west edge. It passes top flip-flops, then a
-segment in ``u_scoreboard``, ``u_bank0``, ``u_bank3``, ``u_bank2`` and
-``u_bank1`` in that order, and top flip-flops again. Hold ``scan_en`` at 1
+``scan_out[k]``, both on the west edge. It passes a segment in
+``u_scoreboard``, ``u_bank0``, ``u_bank3``, ``u_bank2`` and ``u_bank1`` in
+that order, as the RTL connects them, and then the top's own flip-flops. Hold ``scan_en`` at 1
 to shift at 250 MHz, which also opens every clock gate, and at 0 in
 function mode. Every flip-flop passes its bit on inverted, because the scan
 flip-flop has only an inverted output. The order of each chain is in the
