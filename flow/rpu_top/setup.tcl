@@ -56,11 +56,13 @@ set bump_pitch 40
 # SRAM power in W, as the specification assumes, for the drop estimate
 set macro_power {}
 
-# Placement. The top's cells fill about 18% of its rows. At 0.35 they
-# packed beside their pins and left a 37.6 um plain strip under u_bank0
-# (run T8), 0.28 left 29.7 um (run T9), and 0.22 stopped global placement
-# (GPL-0305).
-set place_density 0.28
+# Placement. The top's cells fill about 18% of its rows, and at 0.35 they
+# pack beside their pins and leave a plain strip under u_bank0 (37.6 um in
+# run T8). A density of 0.28 narrowed it to 29.7 um (run T9) but spread the
+# junction's cells along the band, and global routing then began with 4,638
+# overflows at the notch corner against 812 at 0.35 (runs T13 and T14);
+# 0.22 stopped global placement (GPL-0305).
+set place_density 0.35
 set signal_layers M2-M7
 set clock_layers M4-M7
 
