@@ -124,6 +124,7 @@ for {set trial 1} {[dict size $changed] > 0} {incr trial} {
   puts "Route: trial $trial of the repair's routing"
   set failed [catch {exec openroad -no_splash -threads $::env(NUM_THREADS) << "
     read_db $trial_db
+    set_routing_layers -signal $signal_layers -clock $clock_layers
     detailed_route $route_args
     exit
   " >& $output_dir/6_eco_trial_$trial.log}]
