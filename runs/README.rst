@@ -251,6 +251,66 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 23,391
      - 58.5%
 
+   * - F9
+     - rpu_bank
+     - resized, full sign-off, PASS
+     - 4.0
+     - 0.0
+     - 6.0
+     - 0
+     - 0
+     - \-
+     - 52.9%
+   * - F10
+     - rpu_scoreboard
+     - resized, full sign-off, PASS
+     - 11.7
+     - 0.0
+     - 2.4
+     - 0
+     - 0
+     - \-
+     - 51.7%
+   * - T8
+     - rpu_top
+     - clock tree, F5/F6 views
+     - -22.1
+     - -22.1
+     - 3.6
+     - \-
+     - \-
+     - 51,160
+     - 42.0%
+   * - T9
+     - rpu_top
+     - placement at density 0.28
+     - -3.3
+     - -11.2
+     - 17.1
+     - \-
+     - \-
+     - 42,041
+     - 41.4%
+   * - T13
+     - rpu_top
+     - global route, density 0.28, stopped
+     - -57.1 (tree)
+     - -133.8
+     - 5.0
+     - 4,638 (3 passes)
+     - \-
+     - 54,659
+     - 43.2%
+   * - T14
+     - rpu_top
+     - global route, density 0.35
+     - -28.8 (tree)
+     - -52.1
+     - 5.4
+     - 812 (3 passes)
+     - \-
+     - 55,802
+     - 43.2%
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
 fix of each run that failed. Run F8 repeats the sign-off of the bank's F5
@@ -273,3 +333,6 @@ Records:
 * ``f6_scoreboard_signoff.rst``: the scoreboard signed off again after the credit queue change
 * ``t5_t6_top_route.rst``: the top's global routing converges, and its first detailed routing
 * ``f7_top_signoff.rst``: the first full sign-off run of the top
+* ``f9_bank_signoff.rst``: the bank resized for its growth up to sign-off
+* ``f10_scoreboard_signoff.rst``: the scoreboard resized for its growth up to sign-off
+* ``t8_t14_top_rebuild.rst``: the top rebuilt on the resized partitions, its pins, rows, clock and placement density

@@ -1,4 +1,4 @@
-Runs T8 to T13: the top rebuilt on the resized partitions
+Runs T8 to T14: the top rebuilt on the resized partitions
 =========================================================
 
 Runs T8 to T11 took the top of run F7 through placement and its clock tree
@@ -62,7 +62,8 @@ T5     532.7 ps, sd 38.3 ps    (egress +80 ps)           5,672
 T8     532.1 ps, sd 19.7 ps    432                       1,254
 T11    541.2 ps, sd 9.5 ps     7                         9,652
 T12    553.2 ps, sd 10.5 ps    48                        124 (gave up at -21 ps)
-T13    (to come)                                         8,970
+T13    (not read)                                        8,970
+T14    (not read)                                        10,584
 =====  ======================  ========================  ====================
 
 The estimates are read after the tree with placement parasitics and the
@@ -71,3 +72,24 @@ about 6,500 endpoints and -94 to -115 ps at the input ports, whose minimum
 delay counts from a register at the mean arrival, so the count of buffers
 varies with the tree's spread at the fast corner (67 ps between two leaves
 of one data queue branch in T11).
+
+Placement density and global routing
+------------------------------------
+
+Run T13 placed the top at density 0.28 on the resized partitions, and its
+global routing ran over 40 extra passes. A probe of three passes on the
+trees of T13, T14 (the same at 0.35) and T5 read the overflow where it
+stood:
+
+=====  ========  ============================================================
+Run    Overflow  Where
+=====  ========  ============================================================
+T5     253       band east of the strip 192, strip 54
+T13    4,638     band east of the strip 2,850, strip 581, in the notch 1,117
+T14    812       band east of the strip 398, strip 253, in the notch 79
+=====  ========  ============================================================
+
+At 0.28 the junction's cells spread along the band, and the links from
+the parity queue to ``u_bank3`` and the egress crowd the horizontal layers
+east of the corner, so that the router takes tiles inside the notch's
+blockage. The flow is back at 0.35, and T13 was stopped.
