@@ -76,8 +76,11 @@ set scan_enable scan_en
 set hold_margin 6
 set hold_buffer_percent 40
 
-# Routing, repair rounds on the routed design, and fill
-set route_adjustment 0.15
+# Routing, repair rounds on the routed design, and fill. With 0.15 of every
+# layer held back, global routing needed 34 extra passes and detoured the
+# links until setup read -1,293 ps (run T14). With 0.08 it converged in 7
+# passes on 6% less wire, at -251.6 ps before repair (run T15).
+set route_adjustment 0.08
 
 # No hold repair against global-route parasitics. With the incremental
 # router live, it had not finished its first pass over 1,747 endpoints after
