@@ -115,9 +115,11 @@ global_route -end_incremental
 
 # Try the detailed route in a session of its own first. The router can stop
 # on a pin that the wires around a changed net leave without an access point
-# (DRT-1231), and that error ends the session. Each such pin's nets are
-# routed again too, until the trial routes.
+# (DRT-1231), and that error ends the session. It finds pin access before its
+# first pass, so one pass shows it. Each such pin's nets are routed again
+# too, until the trial passes.
 set route_args [list -droute_end_iter 64 -verbose 1]
+set trial_args [list -droute_end_iter 1 -verbose 1]
 for {set trial 1} {[dict size $changed] > 0} {incr trial} {
   set trial_db $output_dir/6_eco_trial.odb
   write_db $trial_db
@@ -125,7 +127,7 @@ for {set trial 1} {[dict size $changed] > 0} {incr trial} {
   set failed [catch {exec openroad -no_splash -threads $::env(NUM_THREADS) << "
     read_db $trial_db
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    detailed_route $route_args
+    detailed_route $trial_args
     exit
   " >& $output_dir/6_eco_trial_$trial.log}]
   set handle [open $output_dir/6_eco_trial_$trial.log]
