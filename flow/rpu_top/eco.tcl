@@ -113,12 +113,16 @@ foreach net [dict values $changed] {
 }
 global_route -end_incremental
 
+# The routing of the repair also goes on with what the route stage left
+# after its 12 passes. It stops after 32, because the last few violations of
+# run T6 held one tile for over 20 minutes a pass.
+#
 # Try the detailed route in a session of its own first. The router can stop
 # on a pin that the wires around a changed net leave without an access point
 # (DRT-1231), and that error ends the session. It finds pin access before its
 # first pass, so one pass shows it. Each such pin's nets are routed again
 # too, until the trial passes.
-set route_args [list -droute_end_iter 64 -verbose 1]
+set route_args [list -droute_end_iter 32 -verbose 1]
 set trial_args [list -droute_end_iter 1 -verbose 1]
 for {set trial 1} {[dict size $changed] > 0} {incr trial} {
   set trial_db $output_dir/6_eco_trial.odb
