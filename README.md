@@ -26,6 +26,7 @@ from a report, a review or a failing test. These came after it:
 |---|---|---|
 | `f0ac570` | ready lines from the banks take one register at the top; port queue slots and heads load whenever free; the parity check takes the input and the store apart | run C3: setup -117.3 ps on `rd_slot` from `u_bank3`, -86.5 ps on `cmd_valid` into queue gate enables, -73.4 ps on `par_entry` into the parity check |
 | `680eea3` | the parity input check tests every entry at once and selects through kept OR gates | run T3: setup -155.5 ps on `par_entry` into the parity check |
+| `0a95a9b` | the top's RTL connects each scan chain from its input through the scoreboard and banks 0, 3, 2 and 1 to its output; the error collector holds no field that a source only loads as a constant | run F7: equiv and rtl found the partitions' scan inputs, which the RTL tied low, rewired by the layout, and `u_errors.er_code` next states that differed, because synthesis replaced the constant-loaded, unreset registers by their constants |
 
 ## Targets and results
 
@@ -70,10 +71,11 @@ package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the project's tests: the bank through global placement, the reset X check, the floorplan and scan target check, SLVT share and scan shift, each with its bad input |
-| `bash .ci/run` | every landing check: bench and mutants at every level, the bank through placement, early sign-off runs, and `make test` (15 minutes on 4 threads) |
+| `make test` | the project's tests: the bank through global placement, the reset X check, the floorplan and scan target check (with pins on power straps), SLVT share and scan shift, each with its bad input |
+| `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (15 minutes on 4 threads, commit `47de388`) |
 | `make finish BLOCK=rpu_bank` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds`, `views`) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and the project's own checks (hours) |
+| `make handoff` | the hand-off set in `build/handoff` from the final databases of every level: the top's GDS and netlists, each partition's LEF, Liberty at three corners, netlists and budgets, SPEF and SDC per mode of every level; it builds no stage |
+| `make signoff` | every level from a clean checkout to GDS, the hand-off set, the sign-off command at each level (the top on the hand-off set), and the project's own checks (hours) |
 | `make model` | the Murphi models of the ordering protocol, outside CI (about 5 minutes) |
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with
