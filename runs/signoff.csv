@@ -49,3 +49,17 @@ rpu_scoreboard,setup_slack_ns,0.011699
 rpu_scoreboard,synth_cells,17015
 rpu_scoreboard,timed_endpoints,18738
 rpu_scoreboard,wire_length_um,141048
+rpu_top,bench_pq_latency_bank0,7
+rpu_top,bench_pq_latency_bank1,7
+rpu_top,bench_pq_latency_bank2,7
+rpu_top,bench_pq_latency_bank3,7
+rpu_top,bench_pq_unpaced_wait_bank0,3
+rpu_top,bench_pq_unpaced_wait_bank1,3
+rpu_top,bench_pq_unpaced_wait_bank2,3
+rpu_top,bench_pq_unpaced_wait_bank3,3
+rpu_top,bench_sector_cycles,16
+rpu_top,bench_sector_cycles_850,16.52
+rpu_top,bench_sector_cycles_lag2,16
+rpu_top,bench_sector_cycles_lag64,16
+rpu_top,bench_sector_cycles_lead16,16
+rpu_top,synth_cells,34371

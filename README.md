@@ -11,13 +11,14 @@ around one crossbar.
 
 ![rpu_top after its clock tree (run T5): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_cts.png)
 
-**The design is not signed off.** Both partitions give SIGNOFF PASS. The top
-is routed and streamed to GDS, and its first full sign-off run (run F7)
-fails: it misses setup by 661 ps on lines that the router sent around the
-bank row, its `pqo_` pins short to the M5 straps, the band's top row east
-of the notch corner has no VSS, the drop on VDD is 22.8%, and the mirrored
-bank stood at the wrong place in its GDS. Every miss stands in
-`signoff/pending`.
+**The design is not signed off.** Both partitions give SIGNOFF PASS at
+their utilization targets (runs F9 and F10). The top was rebuilt on them
+(run T15): its pins keep off the power straps, every row has both rails, the
+grid was redesigned from the current, the clock pads every branch, and a
+repair stage works against the top's own extraction. The top's last full
+sign-off run is still run F7, which failed; its sign-off on run T15 (run
+F11) is in progress, and every miss stands in `signoff/pending` with its
+last figure.
 
 RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
 from a report, a review or a failing test. These came after it:
@@ -37,24 +38,24 @@ typical-only views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F6 |
-| Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F5, F8 |
+| Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | F10 |
+| Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | F9 |
 | Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF FAIL, 18 checks pass; slack, electrical, clocks, routing, grid, IR, DRC, LVS, equiv, rtl, levels and record miss | F7 |
-| Clock, function mode | 833 ps at every corner | bank +6.2 ps setup, +5.2 ps hold (FF); scoreboard +10.4 ps, +6.0 ps; top -4.2 ps after its tree, -661.0 ps setup and -62.0 ps hold when routed and extracted | F5, F6, T5, T6 |
-| Flat timing across levels | clean | setup -848.1 ps, hold -49.9 ps (estimates, 3,771 port drivers unannotated) | F7 |
+| Clock, function mode | 833 ps at every corner | bank +4.0 ps setup, +6.0 ps hold; scoreboard +11.7 ps, +2.4 ps; top -661.0 ps setup, -49.9 ps hold (run F7), -36.3 ps setup after repair against its own extraction (run T15) | F9, F10, F7, T15 |
+| Flat timing across levels | clean | setup -848.1 ps, hold -49.9 ps, every loaded net annotated | T6 with F5, F6 |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.52 with 850 ns | bench `workload` |
 | Parity to P'/Q' latency | at most 8 cycles, equal at every bank | 7 cycles at each of the four banks | bench `latency` |
 | Skewed data streams | full rate | 16.00 cycles (old lagging 2 and 64 beats, leading 16) | bench `skew` |
-| Utilization | bank 53%, scoreboard 52% | floorplans sized at 53% and 52%; 58.5% and 57.9% at sign-off | F5, F6 |
-| Plain channels | at most 12 um | 10.8 um between partitions; a 43.6 um plain strip in the band | T5 |
+| Utilization | bank 53%, scoreboard 52% | 52.9% and 51.7% at sign-off (`scripts/utilization.tcl`) | F9, F10 |
+| Plain channels | at most 12 um | 11.0 um between banks, 10.8 um beside the scoreboard; a 37.6 um plain strip under `u_bank0` | T8 |
 | SLVT share | at most 32% of cells | 2.1% of 162,867 cells over all levels, final | F7 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.39%, scoreboard 0.73%; top 22.78% on VDD, and 239 pins without VSS | F5, F6, F7 |
-| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 26.0 ps, scoreboard 28.4 ps | F5, F6 |
-| Cells | 20,000 / 19,000 / 16,000 planned | 23,391 / 18,964 at sign-off; top 50,218 after its tree | F5, F6, T5 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.35%, scoreboard 0.73%; top 22.78% on VDD (run F7), 1.12% and 1.10% with the new grid on the routed T6 database | F9, F10, F7 |
+| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 24.6 ps, scoreboard 15.8 ps; top 131.7 ps at two lockup latches | F9, F10, F7 |
+| Cells | 20,000 / 19,000 / 16,000 planned | 23,644 / 18,935 at sign-off; top 55,802 after its tree | F9, F10, T14 |
 | Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top routed on M2-M7 (M7 22,823 um), 2 router violations | F5, F6, T6 |
 | Coverage | 90% of lines and branches | 100% of the partitions' lines and branches; 99.7% and 99.6% at the top | F5, F3; top on `1e9861e` |
 | Mutants | 26 of 30, 14 of 20 in control | bank 28 and 17, scoreboard 28 and 17, top 30 and 19 | F5, F6; top on `680eea3` |
-| Power (workload activity) | none set | bank 81.8 mW, scoreboard 9.9 mW | F5, F6 |
+| Power (workload activity) | none set | bank 81.6 mW, scoreboard 9.9 mW; top cells 45.6 mW | F9, F10, F7 |
 | Port budgets | 420 / 300 / 300 / 380 ps | in the SDC; `signoff run --early` passes at every level | CI |
 
 The clock-tree slew is not limited in the SDC (no
@@ -85,25 +86,16 @@ built is [doc/floorplan.rst](doc/floorplan.rst), and the review table is
 
 ## Open
 
-Each item below has its row in `signoff/pending` and its record in
-[runs/f7_top_signoff.rst](runs/f7_top_signoff.rst).
+Each item below has its row in `signoff/pending`.
 
-- The top needs repair against extraction: setup -661 ps and hold -49.9 ps
-  (run F7), worst on the ready line from `u_bank2`, which the router sent
-  around the bank row through the die's edge margin, and on the banks'
-  parity-link mux selects; 2,568 slew violations on detoured nets.
-- The `pqo_` pins short to the M5 power straps (84 shorts), and the band's
-  top row east of the notch corner has no VSS rail: the floorplan must keep
-  the pins off the straps and end that row lower.
-- The top's grid drops 22.8% on VDD against its 2% share.
-- In the GDS of run F7 the mirrored `u_bank0` stood one block height too
-  low, which fails LVS and most of DRC. The stream-out now places it right,
-  but DRC and LVS have not run again.
-- The top's figures are not yet recorded, and its level check has not run
-  since the bank's new sign-off run (F8, SIGNOFF PASS).
-- The partitions' scan inputs fail equiv and rtl as macro inputs, because
-  `[[inserted]]` takes only ports; the scan shift simulation of the final
-  top passes. rtl also finds `u_errors.er_code` different from the RTL.
-- Flat timing on extracted parasitics fails, and 3,771 partition port
-  drivers are left without parasitics in its link.
-- The band under the west half of `u_bank0` is a 43.6 um plain strip.
+- The top's sign-off on run T15 (run F11) has not finished. Its last full
+  sign-off, run F7, failed slack, electrical, clocks, routing, grid, IR,
+  DRC, LVS, equiv, rtl and levels; the cause of each is fixed in the flow or
+  the RTL, and the figures stand until run F11 reads them again.
+- Run T15's repair against its own extraction leaves -36.3 ps on the scan
+  hop from `u_bank0` to `u_bank3`, which func mode times against the
+  partitions' port budgets.
+- Flat timing has not run on the resized partitions and run T15.
+- A 37.6 um plain strip stays under the west part of `u_bank0`. Three
+  attempts (density 0.28, 0.22, and a region for the parity port) narrowed
+  it only at the cost of routing or stopped global placement.
