@@ -5,6 +5,11 @@
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
+# Keep repair off the kit's weakest cells, as every earlier stage does. The
+# finish stage does not set the list, and run T15's repair put 338 HB1xp67
+# on long nets, whose routed slews reached 2.8 ns.
+set_dont_use $dont_use
+
 set block [ord::get_db_block]
 proc net_pins {net} {
   set pins {}
