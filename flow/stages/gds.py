@@ -42,18 +42,25 @@ for gds_file in gds_files:
 with open(def_file) as handle:
     text = handle.read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+block_insts = [inst for inst in top.each_inst() if inst.cell.name in block_cells]
+moves = []
 for name in block_cells:
     for match in re.finditer(rf"- (\S+) {re.escape(name)} \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text):
         x = int(match.group(2)) / units
         y = int(match.group(3)) / units
-        for inst in top.each_inst():
+        for inst in block_insts:
             box = inst.dbbox()
             if inst.cell.name != name or abs(box.left - x) > 1e-3 or abs(box.bottom - y) < 1e-3:
                 continue
             if abs(box.top - y) > 1e-3:
                 continue
-            inst.transform(pya.DTrans(0, y - box.bottom))
-            print(f"GDS: moved {match.group(1)} ({name}) to {x:.3f} {y:.3f}")
+            moves.append((inst, y - box.bottom, match.group(1), name, x, y))
+
+# Move them once every instance has been read, because moving an instance
+# while the cell's instances are walked left the walk without an end
+for inst, shift, inst_name, name, x, y in moves:
+    inst.transform(pya.DTrans(0, shift))
+    print(f"GDS: moved {inst_name} ({name}) to {x:.3f} {y:.3f}")
 
 # Every cell but the fake SRAMs must have a layout
 empty = [
