@@ -9,7 +9,7 @@ hardened delta banks (`rpu_bank`, eight 128 x 64 SRAMs each) and a hardened
 ordering scoreboard (`rpu_scoreboard`, 64 entries and one 64 x 28 SRAM)
 around one crossbar.
 
-![rpu_top after its clock tree (run T5): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_cts.png)
+![rpu_top routed and filled (run T15): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it under the P'/Q' pins, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_final.png)
 
 **The design is not signed off.** Both partitions give SIGNOFF PASS at
 their utilization targets (runs F9 and F10). The top was rebuilt on them
