@@ -278,6 +278,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set out_term [$block findBTerm "scan_out\[$chain\]"]
   if {[$out_term getNet] eq $net && [llength $members] > 0} {
     $out_term disconnect
+
+    # Rename the net that the port leaves, because a net that keeps a port's
+    # name takes that port's parasitics in flat timing (run T15)
+    if {[$net getName] eq [$out_term getName]} {
+      $net rename "scan_chain_${chain}_[[lindex $order end] getName]"
+    }
   }
   set previous ""
   foreach member $members {
