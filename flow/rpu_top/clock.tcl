@@ -26,8 +26,8 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # Hang each scan lockup latch on the clock net of the flop that launches its
-# data. The builder left two latches on an upper net of their branch, 67 um
-# from its driver, with 131.7 ps of clock slew (run F7).
+# data, beside that flop. The builder left two latches on an upper net of
+# their branch, 67 um from its driver, with 131.7 ps of clock slew (run F7).
 proc launching_flop {input} {
   while {1} {
     set driver ""
@@ -60,6 +60,10 @@ foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   $clock_pin disconnect
   $clock_pin connect [[$flop findITerm CLK] getNet]
+
+  # Move the latch beside that flop. Placement had pulled one 157 um away
+  # from its leaf buffer, which gave its clock pin 243.7 ps of slew (run F11).
+  $inst setLocation {*}[$flop getLocation]
 }
 
 # Balance against the platform's clock wire estimate. With the M5 figure
