@@ -321,6 +321,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 9
      - 56,574
      - 43.3%
+   * - F11
+     - rpu_top
+     - full sign-off of T15, FAIL
+     - -1,617.9
+     - \-
+     - -23.4
+     - 0
+     - 9
+     - 56,574
+     - 43.3%
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
 fix of each run that failed. Run F8 repeats the sign-off of the bank's F5
@@ -347,3 +357,4 @@ Records:
 * ``f10_scoreboard_signoff.rst``: the scoreboard resized for its growth up to sign-off
 * ``t8_t14_top_rebuild.rst``: the top rebuilt on the resized partitions, its pins, rows, clock and placement density
 * ``t15_top_route.rst``: the top routed with less held back, and a repair that used the weakest cells
+* ``f11_top_signoff.rst``: the sign-off of the rebuilt top

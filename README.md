@@ -13,12 +13,14 @@ around one crossbar.
 
 **The design is not signed off.** Both partitions give SIGNOFF PASS at
 their utilization targets (runs F9 and F10). The top was rebuilt on them
-(run T15): its pins keep off the power straps, every row has both rails, the
-grid was redesigned from the current, the clock pads every branch, and a
-repair stage works against the top's own extraction. The top's last full
-sign-off run is still run F7, which failed; its sign-off on run T15 (run
-F11) is in progress, and every miss stands in `signoff/pending` with its
-last figure.
+(run T15) and signed off as run F11: its grid now drops 0.89% and 1.09%
+against its 2% share, its port registers stand within 29.8 ps of the mean
+clock arrival, its pins keep off the straps, and equiv and rtl pass. It
+fails on timing and slew, because its repair stage on the routed design
+used the kit's weakest cells (setup -1,617.9 ps), on the clock slew of four
+scan lockup latches, on 9 router violations, and on 8 scan output nets with
+two drivers. Each cause has a fix in the flow that is not yet built, and
+every miss stands in `signoff/pending`.
 
 RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
 from a report, a review or a failing test. These came after it:
@@ -40,23 +42,25 @@ typical-only views, so they are estimates.
 |---|---|---|---|
 | Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | F10 |
 | Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | F9 |
-| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF FAIL, 18 checks pass; slack, electrical, clocks, routing, grid, IR, DRC, LVS, equiv, rtl, levels and record miss | F7 |
-| Clock, function mode | 833 ps at every corner | bank +4.0 ps setup, +6.0 ps hold; scoreboard +11.7 ps, +2.4 ps; top -661.0 ps setup, -49.9 ps hold (run F7), -36.3 ps setup after repair against its own extraction (run T15) | F9, F10, F7, T15 |
-| Flat timing across levels | clean | setup -848.1 ps, hold -49.9 ps, every loaded net annotated | T6 with F5, F6 |
+| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks (lockup latch slew), routing, structure and goals miss; grid, IR, equiv, rtl, levels, power, sdc, exceptions, constrained, crossings, placement, macros, parasitics, corners and gatesim pass | F11 |
+| Clock, function mode | 833 ps at every corner | bank +4.0 ps setup, +6.0 ps hold; scoreboard +11.7 ps, +2.4 ps; top -1,617.9 ps setup, -23.4 ps hold (-36.3 ps setup by the repair's own estimate before its weak buffers were routed) | F9, F10, F11 |
+| Flat timing across levels | clean | stops on 16 scan output nets without complete parasitics on run T15; last figures setup -848.1 ps, hold -49.9 ps | F11, T6 |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.52 with 850 ns | bench `workload` |
 | Parity to P'/Q' latency | at most 8 cycles, equal at every bank | 7 cycles at each of the four banks | bench `latency` |
 | Skewed data streams | full rate | 16.00 cycles (old lagging 2 and 64 beats, leading 16) | bench `skew` |
 | Utilization | bank 53%, scoreboard 52% | 52.9% and 51.7% at sign-off (`scripts/utilization.tcl`) | F9, F10 |
-| Plain channels | at most 12 um | 11.0 um between banks, 10.8 um beside the scoreboard; a 37.6 um plain strip under `u_bank0` | T8 |
-| SLVT share | at most 32% of cells | 2.1% of 162,867 cells over all levels, final | F7 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.35%, scoreboard 0.73%; top 22.78% on VDD (run F7), 1.12% and 1.10% with the new grid on the routed T6 database | F9, F10, F7 |
-| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 24.6 ps, scoreboard 15.8 ps; top 131.7 ps at two lockup latches | F9, F10, F7 |
-| Cells | 20,000 / 19,000 / 16,000 planned | 23,644 / 18,935 at sign-off; top 55,802 after its tree | F9, F10, T14 |
+| Plain channels | at most 12 um | 11.0 um between the partitions; a 33.6 um plain strip under `u_bank0` | T15 |
+| SLVT share | at most 32% of cells | 2.0% of 170,085 cells over all levels, final | T15, F9, F10 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.35%, scoreboard 0.73%; top 0.89% VDD, 1.09% VSS | F9, F10, F11 |
+| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 24.6 ps, scoreboard 15.8 ps; top 243.7 ps at four lockup latches | F9, F10, F11 |
+| Cells | 20,000 / 19,000 / 16,000 planned | 23,644 / 18,935 / 56,574 placed at sign-off, 170,085 over all levels | F9, F10, F11 |
 | Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top routed on M2-M7 (M7 22,823 um), 2 router violations | F5, F6, T6 |
 | Coverage | 90% of lines and branches | 100% of the partitions' lines and branches; 99.7% and 99.6% at the top | F5, F3; top on `1e9861e` |
 | Mutants | 26 of 30, 14 of 20 in control | bank 28 and 17, scoreboard 28 and 17, top 30 and 19 | F5, F6; top on `680eea3` |
-| Power (workload activity) | none set | bank 81.6 mW, scoreboard 9.9 mW; top cells 45.6 mW | F9, F10, F7 |
+| Power (workload activity) | none set | bank 81.6 mW, scoreboard 9.9 mW; whole engine 384.9 mW | F9, F10, F11 |
 | Port budgets | 420 / 300 / 300 / 380 ps | in the SDC; `signoff run --early` passes at every level | CI |
+| Port register skew | 5% of the period (41.65 ps) | top 29.8 ps at SS, 22.7 ps at TT, 19.3 ps at FF | F11 |
+| Outline | at most 143,400 um2 | 463.54 x 309.15 um, 143,303 um2 | F11 |
 
 The clock-tree slew is not limited in the SDC (no
 `set_max_transition -clock_path`), so the project's clock-slew script is not
@@ -88,14 +92,20 @@ built is [doc/floorplan.rst](doc/floorplan.rst), and the review table is
 
 Each item below has its row in `signoff/pending`.
 
-- The top's sign-off on run T15 (run F11) has not finished. Its last full
-  sign-off, run F7, failed slack, electrical, clocks, routing, grid, IR,
-  DRC, LVS, equiv, rtl and levels; the cause of each is fixed in the flow or
-  the RTL, and the figures stand until run F11 reads them again.
-- Run T15's repair against its own extraction leaves -36.3 ps on the scan
-  hop from `u_bank0` to `u_bank3`, which func mode times against the
-  partitions' port budgets.
-- Flat timing has not run on the resized partitions and run T15.
-- A 37.6 um plain strip stays under the west part of `u_bank0`. Three
+- The top's repair stage on the routed design set no dont-use list, so it
+  put 338 of the kit's weakest buffers on long nets: setup -1,617.9 ps,
+  1,243 slew and 323 capacitance violations (run F11). The stage now sets
+  the list; run T16 repeats the finish with it and has not been signed off.
+- Four scan lockup latches see up to 243.7 ps of clock slew, because
+  placement pulled them away from the leaf that clocks them. The tree now
+  moves each beside its launching flop, not yet built.
+- 9 router violations remain after the repair, 5 of them spacing to the
+  notch's obstruction.
+- The chain nets that the scan outputs leave kept the outputs' names, which
+  gives 8 nets two drivers in the netlist and stops flat timing, the top's
+  scan shift and its reset X simulation. The stitch now renames them, not
+  yet built.
+- DRC and LVS of run F11 (see `signoff/pending` for their state).
+- A 33.6 um plain strip stays under the west part of `u_bank0`. Three
   attempts (density 0.28, 0.22, and a region for the parity port) narrowed
   it only at the cost of routing or stopped global placement.
