@@ -237,8 +237,8 @@ scripts, and reported R17 to R22.
      - The map is written again from the final floorplan database after
        every grid change, and the script stops when it finds no strap to
        place on.
-     - ``scripts/bump_map.tcl`` on the floorplan of run T13; ``ir`` of the
-       top's sign-off run.
+     - ``scripts/bump_map.tcl`` on the floorplan of run T13; ``ir`` of run
+       F11 (0.89% on VDD, 1.09% on VSS).
    * - R18
      - serious
      - The farthest parity links run 288 to 356 um from the parity queue to
@@ -248,7 +248,8 @@ scripts, and reported R17 to R22.
      - None in the RTL. The links are repaired against extraction on the
        routed top, and the parity latency keeps the plan's spare cycle
        (7 of 8) for a register stage if repair cannot close them.
-     - ``slack`` of the top's sign-off run and flat timing at SS.
+     - ``slack`` of run F11 and flat timing at SS, both still failing on the
+       repair's weak buffers (run T15), so the case stays open.
    * - R19
      - serious
      - The bump field put 16 um pads in columns 18.7 um apart every 20 um,
@@ -258,7 +259,7 @@ scripts, and reported R17 to R22.
        columns an eighth of the bank pitch apart on the partitions' centre
        lines, 16 um pads every 20 um, VDD and VSS alternating, so each net
        has a pad every 40 um along a column.
-     - Modra-RPU plan, Layers and power; ``ir`` of the top's sign-off run.
+     - Modra-RPU plan, Layers and power; ``ir`` of run F11.
    * - R20
      - medium
      - The column pitch was fixed at 18.684 um, an eighth of the old bank
@@ -281,7 +282,8 @@ scripts, and reported R17 to R22.
        each scan chain, while the RTL and the stitch put them only after
        ``u_bank1``.
      - The plan now gives the order that the RTL and the stitch follow.
-     - Scan shift simulation of the final top with its partitions.
+     - Scan shift simulation of the top of run T15 with its partitions, on a
+       copy with the scan output nets renamed (see ``signoff/pending``).
 
 The error codes are listed in Modra-RPU interface, section Errors.
 
