@@ -105,7 +105,7 @@ Each item below has its row in `signoff/pending`.
   gives 8 nets two drivers in the netlist and stops flat timing, the top's
   scan shift and its reset X simulation. The stitch now renames them, not
   yet built.
-- DRC and LVS of run F11 did not finish before the end of the session; their last results (run F7) came from the misplaced mirrored bank, which the stream-out now places right.
+- DRC of run F11 finds one rule beyond a stock block's, M4.S.1 at the router's M4 spacing violation (2 markers). LVS of run F11 did not finish before the end of the session; its last result (run F7) came from the misplaced mirrored bank, which the stream-out now places right.
 - A 33.6 um plain strip stays under the west part of `u_bank0`. Three
   attempts (density 0.28, 0.22, and a region for the parity port) narrowed
   it only at the cost of routing or stopped global placement.
