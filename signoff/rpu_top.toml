@@ -6,15 +6,17 @@ design = "designs/rpu_top.json"
 patience = 3
 
 # Partition views and GDS. A top built from a snapshot of them is judged
-# against that snapshot: -D views=DIR -D partitions=DIR.
+# against that snapshot: -D views=DIR -D partitions=DIR. A top built in
+# another folder: -D top=DIR.
 [vars]
 views = "build/views"
 partitions = "build"
+top = "build/rpu_top"
 
 [files]
-synth = "build/rpu_top/1_synth.v"
-odb = "build/rpu_top/6_final.odb"
-gds = "build/rpu_top/6_final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 [[mode]]
 name = "func"

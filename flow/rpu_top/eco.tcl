@@ -22,151 +22,216 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Extract the routed top in a session of its own, because extraction drops
-# the router's patches from the database that it runs on
-set spef $output_dir/5_route.spef
-puts "Timing: extracting $output_dir/5_route.odb"
-exec openroad -no_splash -threads $::env(NUM_THREADS) << "
-  read_db $output_dir/5_route.odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $spef
-  exit
-" >& $output_dir/5_route_extract.log
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+# Extract a routed database in a session of its own, because extraction
+# drops the router's patches from the database that it runs on, and read the
+# result at both corners
+proc extract_routed {db spef} {
+  global output_dir rcx_rules
+  puts "Timing: extracting $db"
+  exec openroad -no_splash -threads $::env(NUM_THREADS) << "
+    read_db $db
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef
+    exit
+  " >& [file rootname $spef]_extract.log
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
+
+# Nets that the router's report names in a violation
+proc violation_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS}} {
+      dict set nets $name 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+# One round: repair slew, setup and hold against the extracted parasitics,
+# hold in shift mode too; legalize what changed; route again every changed
+# net and every net in a router violation of the round before
+proc repair_round {round drc_nets} {
+  global output_dir report_dir hold_margin hold_buffer_percent signal_layers clock_layers
+  set block [ord::get_db_block]
+
+  # Note every net's pins and every cell's master and place
+  set nets_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets_before [$net getName] [net_pins $net]
+    }
+  }
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  read_sdc $::env(SHIFT_SDC_FILE)
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  read_sdc $::env(SDC_FILE)
+
+  # Legalize the new and resized cells around the others, which stay put,
+  # with a site of padding so that none takes the pin access of a neighbour
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set free_cells [lmap inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    sta::find_instance [$inst getName]
+  }]
+  if {[llength $free_cells] > 0} {
+    set_placement_padding -instances $free_cells -left 1 -right 1
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Route again every net whose pins changed, or whose cells were resized or
+  # moved, and the nets of the last round's router violations
+  set changed {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+      dict set changed $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach name $drc_nets {
+    # The report writes a name as the database holds it, escapes and all
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed $name $net
+    }
+  }
+  puts "Route: round $round, [dict size $changed] nets to route again, [llength $drc_nets] named in router violations"
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  # Try the detailed route in a session of its own first. The router can
+  # stop on a pin that the wires around a changed net leave without an
+  # access point (DRT-1231), and that error ends the session. It finds pin
+  # access before its first pass, so one pass shows it. Each such pin's nets
+  # are routed again too, until the trial passes.
+  #
+  # The real routing stops after 32 passes, because the last few violations
+  # of run T6 held one tile for over 20 minutes a pass.
+  set route_args [list -droute_end_iter 32 -verbose 1]
+  set trial_args [list -droute_end_iter 1 -verbose 1]
+  for {set trial 1} {[dict size $changed] > 0} {incr trial} {
+    set trial_db $output_dir/6_eco_trial.odb
+    write_db $trial_db
+    set log $output_dir/6_eco_round${round}_trial$trial.log
+    puts "Route: round $round, trial $trial of the repair's routing"
+    set failed [catch {exec openroad -no_splash -threads $::env(NUM_THREADS) << "
+      read_db $trial_db
+      set_routing_layers -signal $signal_layers -clock $clock_layers
+      detailed_route $trial_args
+      exit
+    " >& $log}]
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {!$failed && [llength $pins] == 0} {
+      break
+    }
+    if {[llength $pins] == 0 || $trial == 4} {
+      error "Route: the trial routing of the repair failed, see $log"
+    }
+    global_route -start_incremental
+    foreach {match pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "Route: no cell for the pin $pin that the trial routing named"
+      }
+      puts "Route: $pin has no access point, its cell's nets are routed again"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental
+  }
+  if {[dict size $changed] > 0} {
+    detailed_route -output_drc $report_dir/6_eco_drc.rpt {*}$route_args
+    puts "Route: round $round, [detailed_route_num_drvs] violations after the repair"
+  }
+}
+
+# Repair rounds on the routed top. The first starts from the route stage's
+# extraction. Each later one starts from the extraction of the round before
+# and runs only while that one left setup or hold negative, slew or
+# capacitance violations, or router violations: in run T15 a single round
+# read hold as met before its routing and -23.4 ps after it, and left 9
+# router violations.
+set eco_rounds 3
+set spef $output_dir/5_route.spef
+extract_routed $output_dir/5_route.odb $spef
 
 # Read the constraints again, so that port budgets count from the mean of
 # the extracted tree
 read_sdc $::env(SDC_FILE)
 report_timing_summary 5_route_extracted
-
-# Note every net's pins and every cell's master and place
-set nets_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
-  }
-}
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Repair slew, setup and hold against the extracted parasitics, hold in
-# shift mode too
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-read_sdc $::env(SHIFT_SDC_FILE)
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-read_sdc $::env(SDC_FILE)
-
-# Legalize the new and resized cells around the others, which stay put, with
-# a site of padding so that none takes the pin access of a neighbour
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set free_cells [lmap inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  sta::find_instance [$inst getName]
-}]
-if {[llength $free_cells] > 0} {
-  set_placement_padding -instances $free_cells -left 1 -right 1
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Route again every net whose pins changed, or whose cells were resized or moved
-set changed {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
-    dict set changed $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
+set drc_nets {}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1} {
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    set drc_nets [violation_nets $report_dir/6_eco_drc.rpt]
+    if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && [llength $drc_nets] == 0} {
+      puts "Timing: round [expr {$round - 1}] left no miss, no further round"
+      break
     }
   }
-}
-puts "Route: [dict size $changed] nets to route again after the repair"
-foreach net [dict values $changed] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-
-# The routing of the repair also goes on with what the route stage left
-# after its 12 passes. It stops after 32, because the last few violations of
-# run T6 held one tile for over 20 minutes a pass.
-#
-# Try the detailed route in a session of its own first. The router can stop
-# on a pin that the wires around a changed net leave without an access point
-# (DRT-1231), and that error ends the session. It finds pin access before its
-# first pass, so one pass shows it. Each such pin's nets are routed again
-# too, until the trial passes.
-set route_args [list -droute_end_iter 32 -verbose 1]
-set trial_args [list -droute_end_iter 1 -verbose 1]
-for {set trial 1} {[dict size $changed] > 0} {incr trial} {
-  set trial_db $output_dir/6_eco_trial.odb
-  write_db $trial_db
-  puts "Route: trial $trial of the repair's routing"
-  set failed [catch {exec openroad -no_splash -threads $::env(NUM_THREADS) << "
-    read_db $trial_db
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    detailed_route $trial_args
-    exit
-  " >& $output_dir/6_eco_trial_$trial.log}]
-  set handle [open $output_dir/6_eco_trial_$trial.log]
-  set log [read $handle]
-  close $handle
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {!$failed && [llength $pins] == 0} {
-    break
-  }
-  if {[llength $pins] == 0 || $trial == 4} {
-    error "Route: the trial routing of the repair failed, see $output_dir/6_eco_trial_$trial.log"
-  }
-  global_route -start_incremental
-  foreach {match pin} $pins {
-    set name $pin
-    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "Route: no cell for the pin $name that the trial routing named"
-    }
-    puts "Route: $name has no access point, its cell's nets are routed again"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-}
-if {[dict size $changed] > 0} {
-  detailed_route -output_drc $report_dir/6_eco_drc.rpt {*}$route_args
-  puts "Route: [detailed_route_num_drvs] violations after the repair"
+  repair_round $round $drc_nets
+  set round_db $output_dir/6_eco_round$round.odb
+  write_db $round_db
+  extract_routed $round_db $output_dir/6_eco_round$round.spef
+  report_timing_summary 6_eco_round$round
 }

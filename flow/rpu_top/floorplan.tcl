@@ -76,7 +76,11 @@ set crossing_right [expr {$crossing_left + floor($crossing_width / $site_width) 
 # own partition. The edge margins and the channels between partitions stay
 # plain. The band's top row ends at the notch corner, because east of it the
 # row's upper rail would lie on the notch edge, under the notch's blockage,
-# and its cells would have no ground (run F7).
+# and its cells would have no ground (run F7). Rows beside the notch's west
+# edge end one notch_halo short of it: with cells up to the edge, the router
+# left 5 M2 spacing violations against the notch's obstruction there (run
+# T15).
+set notch_halo 1.026
 set band_bottom [expr {$top_edge + $bank_height}]
 set board_bottom [ord::dbu_to_microns [[[$block findInst u_scoreboard] getBBox] yMin]]
 set board_right [ord::dbu_to_microns [[[$block findInst u_scoreboard] getBBox] xMax]]
@@ -89,7 +93,7 @@ foreach row [$block getRows] {
   set left 0
   set right $width
   if {$top > $half_height - $row_height / 2} {
-    set right $half_width
+    set right [expr {$half_width - $notch_halo}]
   }
   if {$top > min($board_bottom, $bank0_bottom)} {
     if {$top <= $bank0_bottom} {
