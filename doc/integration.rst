@@ -282,8 +282,8 @@ levels adds up to the specification's 3% per rail.
 ==================  ======  ============  ============  =================  ===========
 Level               Copies  Power each    IR drop       Share of the drop  Run
 ==================  ======  ============  ============  =================  ===========
-``rpu_bank``        4       81.8 mW       0.39%         1%                 F5
-``rpu_scoreboard``  1       9.9 mW        0.73%         1%                 F6
+``rpu_bank``        4       81.6 mW       0.35%         1%                 F9
+``rpu_scoreboard``  1       9.9 mW        0.73%         1%                 F10
 ``rpu_top``         1       (final run)   (final run)   2%                 (final run)
 block                       (final run)   (final run)   3%                 (final run)
 ==================  ======  ============  ============  =================  ===========

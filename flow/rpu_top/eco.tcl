@@ -140,6 +140,8 @@ proc repair_round {round drc_nets} {
       dict set changed $name $net
     }
   }
+  # The global route of the changed nets may leave overflow, which the
+  # detailed route below clears or reports as violations
   puts "Route: round $round, [dict size $changed] nets to route again, [llength $drc_nets] named in router violations"
   foreach net [dict values $changed] {
     set wire [$net getWire]
@@ -147,7 +149,7 @@ proc repair_round {round drc_nets} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 
   # Try the detailed route in a session of its own first. The router can
   # stop on a pin that the wires around a changed net leave without an
@@ -194,7 +196,7 @@ proc repair_round {round drc_nets} {
         }
       }
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
   }
   if {[dict size $changed] > 0} {
     detailed_route -output_drc $report_dir/6_eco_drc.rpt {*}$route_args
