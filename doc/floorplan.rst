@@ -41,7 +41,10 @@ north-west partitions and to the notch. It holds the data port logic at its
 west end, the parity queue and acceptance west of the notch corner, and the
 egress registers east of it, under the ``pqo_`` pins. The top row of the
 band ends at the notch corner, because east of it the row's upper rail would
-lie under the notch's blockage.
+lie under the notch's blockage. West of the notch, the rows beside its west
+edge end 1.026 um (19 sites) short of it: with cells up to the edge, the
+router left 5 M2 spacing violations against the notch's obstruction (run
+T15).
 
 Under the notch corner, from x = 225.77 to 237.77 um, the band has no rows.
 Every link between the parity queue and the egress, ``u_bank3`` and the east

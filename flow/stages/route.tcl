@@ -22,26 +22,30 @@ detailed_placement
 check_placement -verbose
 
 # Route the changed nets again. Where the first route only just converged,
-# this rip-up can leave a few overflowing tiles, and without leave the
-# stage stopped there (GRT-0116, run T17). The detailed router clears a few,
-# so the stage goes on with up to route_overflow_limit and stops on more.
+# this rip-up can end with congestion (GRT-0115), and without leave the
+# stage stopped there (GRT-0116, run T17). The incremental router writes no
+# congestion report and gives no count, so the stage goes on and the
+# detailed route's violations show what remained. Where a report is
+# written, more than route_overflow_limit stops the stage.
 set congestion $report_dir/5_route_incremental_congestion.rpt
 file delete -force $congestion
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
-set overflow 0
 if {[file exists $congestion]} {
+  set overflow 0
   set handle [open $congestion]
   foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
     incr overflow $count
   }
   close $handle
-}
-puts "Route: $overflow overflow after the repair's incremental global route"
-if {![info exists route_overflow_limit]} {
-  set route_overflow_limit 100
-}
-if {$overflow > $route_overflow_limit} {
-  error "Route: $overflow overflow after the repair, more than $route_overflow_limit, see $congestion"
+  puts "Route: $overflow overflow after the repair's incremental global route"
+  if {![info exists route_overflow_limit]} {
+    set route_overflow_limit 100
+  }
+  if {$overflow > $route_overflow_limit} {
+    error "Route: $overflow overflow after the repair, more than $route_overflow_limit, see $congestion"
+  }
+} else {
+  puts "Route: the repair's incremental global route wrote no congestion report, so its overflow is not counted"
 }
 
 # Save the globally routed database, then detailed route on the layers that
