@@ -151,42 +151,42 @@ proc repair_round {round drc_nets} {
   }
   global_route -end_incremental -allow_congestion
 
-  # Try the detailed route in a session of its own first. The router can
-  # stop on a pin that the wires around a changed net leave without an
-  # access point (DRT-1231), and that error ends the session. It finds pin
-  # access before its first pass, so one pass shows it. Each such pin's nets
-  # are routed again too, until the trial passes.
+  # The router can stop on a pin that the wires around a changed net leave
+  # without an access point (DRT-1231). A one-pass trial did not find it:
+  # in run T17 the pin of an untouched scan flop lost its access in the
+  # third pass. The router writes the database only at its end, so the
+  # error leaves it as it was: each such pin's cell has its nets' wires
+  # taken off too, and the routing starts again.
   #
-  # The real routing stops after 32 passes, because the last few violations
-  # of run T6 held one tile for over 20 minutes a pass.
-  set route_args [list -droute_end_iter 32 -verbose 1]
-  set trial_args [list -droute_end_iter 1 -verbose 1]
-  for {set trial 1} {[dict size $changed] > 0} {incr trial} {
-    set trial_db $output_dir/6_eco_trial.odb
-    write_db $trial_db
-    set log $output_dir/6_eco_round${round}_trial$trial.log
-    puts "Route: round $round, trial $trial of the repair's routing"
-    set failed [catch {exec openroad -no_splash -threads $::env(NUM_THREADS) << "
-      read_db $trial_db
-      set_routing_layers -signal $signal_layers -clock $clock_layers
-      detailed_route $trial_args
-      exit
-    " >& $log}]
+  # The routing stops after 32 passes, because the last few violations of
+  # run T6 held one tile for over 20 minutes a pass.
+  set route_args [list -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter 32 -verbose 1]
+  for {set attempt 1} {[dict size $changed] > 0} {incr attempt} {
+    set log $output_dir/6_eco_round${round}_route$attempt.log
+    puts "Route: round $round, routing attempt $attempt"
+    utl::teeFileBegin $log
+    set failed [catch {detailed_route {*}$route_args} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      puts "Route: round $round, [detailed_route_num_drvs] violations after the repair"
+      break
+    }
     set handle [open $log]
     set text [read $handle]
     close $handle
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {!$failed && [llength $pins] == 0} {
-      break
-    }
-    if {[llength $pins] == 0 || $trial == 4} {
-      error "Route: the trial routing of the repair failed, see $log"
+    if {[llength $pins] == 0 || $attempt == 4} {
+      error "Route: round $round, the routing stopped ($message), see $log"
     }
     global_route -start_incremental
     foreach {match pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
       if {$inst eq "NULL"} {
-        error "Route: no cell for the pin $pin that the trial routing named"
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "Route: no cell for the pin $pin that the router named"
       }
       puts "Route: $pin has no access point, its cell's nets are routed again"
       foreach iterm [$inst getITerms] {
@@ -198,10 +198,6 @@ proc repair_round {round drc_nets} {
     }
     global_route -end_incremental -allow_congestion
   }
-  if {[dict size $changed] > 0} {
-    detailed_route -output_drc $report_dir/6_eco_drc.rpt {*}$route_args
-    puts "Route: round $round, [detailed_route_num_drvs] violations after the repair"
-  }
 }
 
 # Repair rounds on the routed top. The first starts from the route stage's
@@ -209,8 +205,9 @@ proc repair_round {round drc_nets} {
 # and runs only while that one left setup or hold negative, slew or
 # capacitance violations, or router violations: in run T15 a single round
 # read hold as met before its routing and -23.4 ps after it, and left 9
-# router violations.
-set eco_rounds 3
+# router violations. Each round takes about an hour at 8 threads, so there
+# are at most two.
+set eco_rounds 2
 set spef $output_dir/5_route.spef
 extract_routed $output_dir/5_route.odb $spef
 
