@@ -358,3 +358,4 @@ Records:
 * ``t8_t14_top_rebuild.rst``: the top rebuilt on the resized partitions, its pins, rows, clock and placement density
 * ``t15_top_route.rst``: the top routed with less held back, and a repair that used the weakest cells
 * ``f11_top_signoff.rst``: the sign-off of the rebuilt top
+* ``t17_top_rebuild.rst``: the top rebuilt from synthesis with the stitch, tree, row and repair fixes

@@ -1,0 +1,77 @@
+Run T17: the top rebuilt from synthesis with the flow's fixes
+==============================================================
+
+Run T17 built the top from synthesis with the committed flow at 8 threads,
+on the partitions of runs F9 and F10 (views in ``build/views``), with
+``make BLOCK=rpu_top PARTITION_BUILDS=no NUM_THREADS=8 gds``. Against run
+T15 it adds:
+
+* the stitch names the chain net that each scan output leaves, so that the
+  net on the output port has the output buffer as its only driver;
+* the tree hangs each scan lockup latch on the clock net of its launching
+  flop and moves it beside that flop;
+* the rows beside the notch's west edge end 1.026 um short of it;
+* the route stage goes on when the repair's incremental global route ends
+  with congestion;
+* the repair on the routed top sets the dont-use list and runs in rounds
+  until extraction shows no miss, each round routing again the nets of the
+  last round's router violations.
+
+Stages
+------
+
+======================  =========  ==========  =======  =======  =======  ===========
+Stage                   WNS (ps)   TNS (ps)    Hold     Slew     Cells    Utilization
+======================  =========  ==========  =======  =======  =======  ===========
+floorplan               -68.8      -1,305.9    -7.9     10,144   34,371   41.5%
+placement               -4.0       -7.7        17.1     54       42,002   42.3%
+clock tree              -15.2      -80.4       5.7      59       55,511   43.2%
+route, global estimate  -103.9     -1,573.4    -5.9     718      55,502   43.2%
+route, extracted        -181.0     -14,626.8   -13.9    1,554    55,502   43.2%
+======================  =========  ==========  =======  =======  =======  ===========
+
+The stitch built 8 chains of 4,151 flops through the five partitions, with
+23 lockup latches. On the tree's database each latch stands 0.7 to 4.9 um
+from the leaf buffer that clocks it (run T15: up to 157 um), and the two
+scan output nets read there, ``scan_out[0]`` and ``scan_out[3]``, have the
+output buffer as their one driver.
+
+The tree stage inserted 2,570 hold buffers (run F7: 5,672 at the top). They
+sit on inputs into port registers and on partition inputs, whose hold
+follows from OCV on about 550 ps of clock latency at both ends (5% of it is
+27 ps) with 8 ps of uncertainty.
+
+Routing
+-------
+
+Global routing converged after 10 extra passes (run T15: 7) on 1,379,738 um
+of wire. The repair against global-route parasitics took setup from
+-239.0 ps (``u_bank3/pl_p[239]``) to -64.7 ps. The incremental global
+route of the changed nets then ended with congestion (GRT-0115). The first
+attempt of the stage stopped there (GRT-0116); the stage now goes on and
+leaves what remains to the detailed router, because the incremental router
+writes no congestion report and gives no count.
+
+The second attempt of the stage stopped after its detailed routing on an
+invalid command, because the stage's own script changed on disk while it
+ran and the session read the changed file; its database was lost. The
+third attempt is the run of record: detailed routing went from 37,136
+violations after the first pass to 109 after 12 (run T15: 167).
+
+Extraction of the routed top read setup -181.0 ps, all on the parity links
+into ``u_bank3`` and ``u_bank1``: a select register of the parity queue
+drives 55 loads through one buffer with a slew of 668 ps at the far loads,
+and the mux output drives 45 fF of link to the bank's pin.
+
+Repair on the routed top
+------------------------
+
+Round 1 repaired 820 slew violations with 297 buffers and 238 resized
+cells, brought setup to -11.1 ps by its own estimate (two endpoints, at
+``u_bank3/pl_q[184]``), and inserted 350 hold buffers, then routed the
+2,323 changed nets again. In the first attempt of the finish stage the
+router stopped in its third pass on ``u_data_old.u_queue.gen_store[1].slot_data[94]_reg/SI``,
+a pin of a flop whose nets the repair had not touched, that had no access
+point left (DRT-1231). The one-pass trial of the repair's routing had not
+shown it, so the stage now routes in its own session and starts again with
+that cell's nets taken off.
