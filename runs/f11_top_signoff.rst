@@ -50,3 +50,18 @@ What is still open
 Each cause has a fix in the flow (dont-use list in the repair stage,
 latches beside their flop, chain net renamed in the stitch) that has not
 been built yet. Run T16 repeats the finish of T15 with the dont-use list.
+Run T16 was stopped before its routing ended, and the fixes were built
+together from synthesis in run T17 instead.
+
+LVS of run T15's GDS
+--------------------
+
+F11's LVS run did not end in its session. ``signoff run signoff/rpu_top.toml
+--only lvs -j 2 -D top=DIR`` on a copy of run T15's products ran again later
+and ended in 632 s::
+
+    OPEN  lvs          6 of 7 items passed, 632 s
+            fail shorts: 3 shorts: VSS to net21812, net11517 to net28599, net22010 to u_parity.u_queue.next_data[127]
+
+The three shorts are the router's three listed under routing. Opens, ports
+and wells pass, with the mirrored ``u_bank0`` at its DEF place in the GDS.

@@ -12,15 +12,18 @@ around one crossbar.
 ![rpu_top routed and filled (run T15): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it under the P'/Q' pins, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_final.png)
 
 **The design is not signed off.** Both partitions give SIGNOFF PASS at
-their utilization targets (runs F9 and F10). The top was rebuilt on them
-(run T15) and signed off as run F11: its grid now drops 0.89% and 1.09%
-against its 2% share, its port registers stand within 29.8 ps of the mean
-clock arrival, its pins keep off the straps, and equiv and rtl pass. It
-fails on timing and slew, because its repair stage on the routed design
-used the kit's weakest cells (setup -1,617.9 ps), on the clock slew of four
-scan lockup latches, on 9 router violations, and on 8 scan output nets with
-two drivers. Each cause has a fix in the flow that is not yet built, and
-every miss stands in `signoff/pending`.
+their utilization targets (runs F9 and F10). The last sign-off of the top
+is run F11 (on run T15): its grid drops 0.89% and 1.09% against its 2%
+share, its port registers stand within 29.8 ps of the mean clock arrival,
+its pins keep off the straps, and equiv and rtl pass; it fails on timing and
+slew, because that repair stage used the kit's weakest cells (setup
+-1,617.9 ps), on the clock slew of four scan lockup latches, on 9 router
+violations, and on 8 scan output nets with two drivers. Run T17 rebuilds
+the top from synthesis with the fixes of all four (record
+`runs/t17_top_rebuild.rst`): on its tree every lockup latch stands within
+4.9 um of its leaf, and routing left 109 violations after 12 passes and
+setup -181.0 ps on the far parity links before its repair rounds. Every
+miss stands in `signoff/pending`.
 
 RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
 from a report, a review or a failing test. These came after it:
@@ -95,17 +98,23 @@ Each item below has its row in `signoff/pending`.
 - The top's repair stage on the routed design set no dont-use list, so it
   put 338 of the kit's weakest buffers on long nets: setup -1,617.9 ps,
   1,243 slew and 323 capacitance violations (run F11). The stage now sets
-  the list; run T16 repeats the finish with it and has not been signed off.
-- Four scan lockup latches see up to 243.7 ps of clock slew, because
-  placement pulled them away from the leaf that clocks them. The tree now
-  moves each beside its launching flop, not yet built.
-- 9 router violations remain after the repair, 5 of them spacing to the
-  notch's obstruction.
-- The chain nets that the scan outputs leave kept the outputs' names, which
-  gives 8 nets two drivers in the netlist and stops flat timing, the top's
-  scan shift and its reset X simulation. The stitch now renames them, not
-  yet built.
-- DRC of run F11 finds one rule beyond a stock block's, M4.S.1 at the router's M4 spacing violation (2 markers). LVS of run F11 did not finish before the end of the session; its last result (run F7) came from the misplaced mirrored bank, which the stream-out now places right.
+  the list and repairs in rounds against extraction; run T17 is the first
+  build with it.
+- Four scan lockup latches see up to 243.7 ps of clock slew in run F11,
+  because placement pulled them away from the leaf that clocks them. The
+  tree now moves each beside its launching flop: 0.7 to 4.9 um from its
+  leaf on run T17's tree, not yet signed off.
+- 9 router violations remain after the repair of run T15, 5 of them spacing
+  to the notch's obstruction. The rows now end 1 um short of the notch, and
+  the repair rounds route the nets of violations again (run T17).
+- The chain nets that the scan outputs leave kept the outputs' names in
+  run T15, which gives 8 nets two drivers in the netlist and stops flat
+  timing, the top's scan shift and its reset X simulation. The stitch now
+  renames them; on run T17's tree the two outputs read have one driver.
+- DRC of run F11 finds one rule beyond a stock block's, M4.S.1 at the
+  router's M4 spacing violation (2 markers). LVS of run T15's GDS finds only
+  the router's 3 shorts; opens, ports and wells pass, with the mirrored bank
+  at its place.
 - A 33.6 um plain strip stays under the west part of `u_bank0`. Three
   attempts (density 0.28, 0.22, and a region for the parity port) narrowed
   it only at the cost of routing or stopped global placement.
