@@ -331,6 +331,17 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 9
      - 56,574
      - 43.3%
+   * - T17
+     - rpu_top
+     - synthesis to the first repair round; its routing stopped at 2,131 violations
+     - -181.0 (extracted), -11.1 (repair estimate)
+     - -14,626.8
+     - -13.9
+     - 0 (10 passes); congestion after both incremental routes
+     - 109 (route stage)
+     - 55,502
+     - 43.2%
+
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
 fix of each run that failed. Run F8 repeats the sign-off of the bank's F5

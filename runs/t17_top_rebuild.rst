@@ -68,10 +68,33 @@ Repair on the routed top
 
 Round 1 repaired 820 slew violations with 297 buffers and 238 resized
 cells, brought setup to -11.1 ps by its own estimate (two endpoints, at
-``u_bank3/pl_q[184]``), and inserted 350 hold buffers, then routed the
-2,323 changed nets again. In the first attempt of the finish stage the
-router stopped in its third pass on ``u_data_old.u_queue.gen_store[1].slot_data[94]_reg/SI``,
-a pin of a flop whose nets the repair had not touched, that had no access
-point left (DRT-1231). The one-pass trial of the repair's routing had not
-shown it, so the stage now routes in its own session and starts again with
-that cell's nets taken off.
+``u_bank3/pl_q[184]``), inserted 350 hold buffers, and routed the 2,323
+changed nets again. Its incremental global route ended with congestion
+(GRT-0115), as the route stage's had.
+
+=====================================  ===========================================
+Finish attempt                         Detailed routing of round 1 (violations)
+=====================================  ===========================================
+first, one-pass trial then routing     25,864 after pass 0, 2,857 after pass 1,
+                                       stopped in pass 2 on DRT-1231
+second, routing restarted on DRT-1231  the same stop in pass 2; with that cell's
+                                       nets taken off: 38,901 after pass 0,
+                                       16,861 after pass 1, 2,279 after pass 11,
+                                       2,131 after pass 20
+=====================================  ===========================================
+
+The pin of the first attempt,
+``u_data_old.u_queue.gen_store[1].slot_data[94]_reg/SI``, belongs to a flop
+whose nets the repair had not touched. The one-pass trial of the repair's
+routing had not shown it, so the stage now routes in its own session and
+starts again with that cell's nets taken off; the second attempt shows that
+the restart works. Its routing then fell by under 10 violations a pass at
+7 minutes a pass, and was stopped after pass 20 as not converging. Run T17
+therefore has no final database, GDS or sign-off; run F11 (on run T15)
+stays the last sign-off of the top.
+
+The restarted routing began with 13,000 more violations after its first
+pass than the first attempt's, so the router's stop left its mark on the
+database or on the incremental global route that followed. The stall
+itself follows the congestion that both incremental global routes of the
+run reported and could not count.

@@ -18,12 +18,15 @@ share, its port registers stand within 29.8 ps of the mean clock arrival,
 its pins keep off the straps, and equiv and rtl pass; it fails on timing and
 slew, because that repair stage used the kit's weakest cells (setup
 -1,617.9 ps), on the clock slew of four scan lockup latches, on 9 router
-violations, and on 8 scan output nets with two drivers. Run T17 rebuilds
+violations, and on 8 scan output nets with two drivers. Run T17 rebuilt
 the top from synthesis with the fixes of all four (record
 `runs/t17_top_rebuild.rst`): on its tree every lockup latch stands within
-4.9 um of its leaf, and routing left 109 violations after 12 passes and
-setup -181.0 ps on the far parity links before its repair rounds. Every
-miss stands in `signoff/pending`.
+4.9 um of its leaf, routing left 109 violations after 12 passes, and its
+first repair round took the extracted setup of the far parity links from
+-181.0 ps to -11.1 ps by its own estimate, but the routing of that round
+did not converge (2,131 violations after 20 passes, after an incremental
+global route that ended with congestion), so T17 has no final database.
+Every miss stands in `signoff/pending`.
 
 RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
 from a report, a review or a failing test. These came after it:
@@ -99,7 +102,7 @@ Each item below has its row in `signoff/pending`.
   put 338 of the kit's weakest buffers on long nets: setup -1,617.9 ps,
   1,243 slew and 323 capacitance violations (run F11). The stage now sets
   the list and repairs in rounds against extraction; run T17 is the first
-  build with it.
+  build with it, and its routing did not converge (run T17).
 - Four scan lockup latches see up to 243.7 ps of clock slew in run F11,
   because placement pulled them away from the leaf that clocks them. The
   tree now moves each beside its launching flop: 0.7 to 4.9 um from its
