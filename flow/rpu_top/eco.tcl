@@ -151,6 +151,28 @@ proc repair_round {round drc_nets} {
   }
   global_route -end_incremental -allow_congestion
 
+  # Route the same nets globally again, over the routed others, with the
+  # full congestion passes. In run T17 the incremental global route ended
+  # with congestion (GRT-0115) and the detailed routing of its changes
+  # stalled at 2,131 violations; a global route of the same 2,323 nets after
+  # it converged with no overflow (scripts/eco_congestion.tcl on run T17's
+  # route). The router writes its congestion report only when overflow
+  # remains, as the route stage's converged routes show.
+  set congestion $report_dir/6_eco_round${round}_congestion.rpt
+  file delete -force $congestion
+  global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion
+  if {[file exists $congestion]} {
+    set overflow 0
+    set handle [open $congestion]
+    foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+      incr overflow $count
+    }
+    close $handle
+    puts "Route: round $round, $overflow overflow after its global route, see $congestion"
+  } else {
+    puts "Route: round $round, no overflow after its global route"
+  }
+
   # The router can stop on a pin that the wires around a changed net leave
   # without an access point (DRT-1231). A one-pass trial did not find it:
   # in run T17 the pin of an untouched scan flop lost its access in the
