@@ -98,3 +98,20 @@ pass than the first attempt's, so the router's stop left its mark on the
 database or on the incremental global route that followed. The stall
 itself follows the congestion that both incremental global routes of the
 run reported and could not count.
+
+Congestion probe
+----------------
+
+``scripts/eco_congestion.tcl`` repeats round 1's repair on run T17's
+routed database (1,039 new or resized cells), ends its incremental global
+route as the stage does, and then routes the same nets globally again over
+the routed others, with 50 congestion passes. That global route took all of
+its extra passes and ended with no overflow on 2,323 nets (8.5 minutes)::
+
+    Total          7440906        402401            5.41%             0 /  0 /  0
+    [INFO GRT-0014] Routed nets: 2323
+
+The probe's first version stopped at its end, because the router writes no
+congestion report when no overflow remains; the script now says so. The
+repair rounds now route the changed nets globally that way before their
+detailed routing. The third finish attempt of run T17 runs with it.
