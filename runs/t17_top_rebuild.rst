@@ -105,8 +105,8 @@ Congestion probe
 ``scripts/eco_congestion.tcl`` repeats round 1's repair on run T17's
 routed database (1,039 new or resized cells), ends its incremental global
 route as the stage does, and then routes the same nets globally again over
-the routed others, with 50 congestion passes. That global route took all of
-its extra passes and ended with no overflow on 2,323 nets (8.5 minutes)::
+the routed others, with 50 congestion passes. That global route needed 31 extra
+passes and ended with no overflow on 2,323 nets (8.5 minutes)::
 
     Total          7440906        402401            5.41%             0 /  0 /  0
     [INFO GRT-0014] Routed nets: 2323
