@@ -249,7 +249,9 @@ scripts, and reported R17 to R22.
        routed top, and the parity latency keeps the plan's spare cycle
        (7 of 8) for a register stage if repair cannot close them.
      - ``slack`` of run F11 and flat timing at SS, both still failing on the
-       repair's weak buffers (run T15), so the case stays open.
+       repair's weak buffers (run T15), so the case stays open. In run T17
+       the extracted links read -181.0 ps and the first repair round's own
+       estimate -11.1 ps, but that round's routing did not converge.
    * - R19
      - serious
      - The bump field put 16 um pads in columns 18.7 um apart every 20 um,
