@@ -114,4 +114,16 @@ passes and ended with no overflow on 2,323 nets (8.5 minutes)::
 The probe's first version stopped at its end, because the router writes no
 congestion report when no overflow remains; the script now says so. The
 repair rounds now route the changed nets globally that way before their
-detailed routing. The third finish attempt of run T17 runs with it.
+detailed routing.
+
+Third finish attempt
+--------------------
+
+With that global route, round 1 of the third finish attempt left 7
+overflow, each one net over a tile of no capacity in the band at y = 112
+to 116 um, x = 218 to 245 um, where every link crosses it under the notch
+corner (``6_eco_round1_congestion.rpt``). Its detailed routing read 27,121
+violations after pass 0 and 1,921 after pass 1 (first attempt: 25,864 and
+2,857), and then stopped in pass 2 on the same pin without access as
+before, so the stage took that cell's nets off and started again. The
+restart read 34,752 violations after pass 0, again more than before it.
