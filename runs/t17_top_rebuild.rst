@@ -126,4 +126,8 @@ corner (``6_eco_round1_congestion.rpt``). Its detailed routing read 27,121
 violations after pass 0 and 1,921 after pass 1 (first attempt: 25,864 and
 2,857), and then stopped in pass 2 on the same pin without access as
 before, so the stage took that cell's nets off and started again. The
-restart read 34,752 violations after pass 0, again more than before it.
+restart read 34,752 violations after pass 0 and 13,620 after pass 1,
+again far more than before it (1,921). Both restarts began worse than the
+routing that the router's stop interrupted, so the restart's own
+incremental global route, which has no full congestion passes, is the next
+suspect, and the pin's lost access is the cause to remove.
