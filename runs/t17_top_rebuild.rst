@@ -130,4 +130,5 @@ restart read 34,752 violations after pass 0 and 13,620 after pass 1,
 again far more than before it (1,921). Both restarts began worse than the
 routing that the router's stop interrupted, so the restart's own
 incremental global route, which has no full congestion passes, is the next
-suspect, and the pin's lost access is the cause to remove.
+suspect, and the pin's lost access is the cause to remove. The third
+attempt was stopped there, in pass 2 of its restart.
