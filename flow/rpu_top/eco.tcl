@@ -60,8 +60,9 @@ proc violation_nets {report} {
 # One round: repair slew, setup and hold against the extracted parasitics,
 # hold in shift mode too; legalize what changed; route again every changed
 # net and every net in a router violation of the round before
-proc repair_round {round drc_nets} {
+proc repair_round {round drc_nets full} {
   global output_dir report_dir hold_margin hold_buffer_percent signal_layers clock_layers
+  global route_adjustment eco_setup_margin
   set block [ord::get_db_block]
 
   # Note every net's pins and every cell's master and place
@@ -78,7 +79,7 @@ proc repair_round {round drc_nets} {
 
   global_route -start_incremental
   repair_design
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   read_sdc $::env(SHIFT_SDC_FILE)
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -140,27 +141,45 @@ proc repair_round {round drc_nets} {
       dict set changed $name $net
     }
   }
-  # The global route of the changed nets may leave overflow, which the
-  # detailed route below clears or reports as violations
-  puts "Route: round $round, [dict size $changed] nets to route again, [llength $drc_nets] named in router violations"
-  foreach net [dict values $changed] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  puts "Route: round $round, [dict size $changed] nets changed, [llength $drc_nets] named in router violations"
+  if {$full} {
+    # Route the whole design again from its placement, as the route stage
+    # does, with the route stage's layer adjustment. In run T17 the
+    # incremental global route of the 2,323 changed nets ended with
+    # congestion (GRT-0115) and their detailed routing stalled at 2,131
+    # violations after 20 passes; a full global route of the changed nets
+    # over the kept wires left 7 overflow and new guides for wires laid on
+    # the old ones, and its routing began at 27,121 violations and lost a
+    # pin's access in the third pass (DRT-1231). The route stage's routing
+    # of the same placement from its placement converged to 109 violations
+    # in 12 passes.
+    global_route -end_incremental -allow_congestion
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
     }
+    puts "Route: round $round, the wires of all $destroyed routed nets taken off"
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+    set congestion $report_dir/6_eco_round${round}_congestion.rpt
+    file delete -force $congestion
+    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion
+  } else {
+    # Route the changed nets again over the others
+    foreach net [dict values $changed] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set congestion $report_dir/6_eco_round${round}_congestion.rpt
+    file delete -force $congestion
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion
   }
-  global_route -end_incremental -allow_congestion
-
-  # Route the same nets globally again, over the routed others, with the
-  # full congestion passes. In run T17 the incremental global route ended
-  # with congestion (GRT-0115) and the detailed routing of its changes
-  # stalled at 2,131 violations; a global route of the same 2,323 nets after
-  # it converged with no overflow (scripts/eco_congestion.tcl on run T17's
-  # route). The router writes its congestion report only when overflow
-  # remains, as the route stage's converged routes show.
-  set congestion $report_dir/6_eco_round${round}_congestion.rpt
-  file delete -force $congestion
-  global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion
+  # The router writes its congestion report only when overflow remains, as
+  # the route stage's converged routes show
   if {[file exists $congestion]} {
     set overflow 0
     set handle [open $congestion]
@@ -170,7 +189,7 @@ proc repair_round {round drc_nets} {
     close $handle
     puts "Route: round $round, $overflow overflow after its global route, see $congestion"
   } else {
-    puts "Route: round $round, no overflow after its global route"
+    puts "Route: round $round, no congestion report after its global route, so no overflow"
   }
 
   # The router can stop on a pin that the wires around a changed net leave
@@ -183,7 +202,7 @@ proc repair_round {round drc_nets} {
   # The routing stops after 32 passes, because the last few violations of
   # run T6 held one tile for over 20 minutes a pass.
   set route_args [list -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter 32 -verbose 1]
-  for {set attempt 1} {[dict size $changed] > 0} {incr attempt} {
+  for {set attempt 1} {$full || [dict size $changed] > 0} {incr attempt} {
     set log $output_dir/6_eco_round${round}_route$attempt.log
     puts "Route: round $round, routing attempt $attempt"
     utl::teeFileBegin $log
@@ -230,6 +249,9 @@ proc repair_round {round drc_nets} {
 # router violations. Each round takes about an hour at 8 threads, so there
 # are at most two.
 set eco_rounds 2
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 10
+}
 set spef $output_dir/5_route.spef
 extract_routed $output_dir/5_route.odb $spef
 
@@ -250,7 +272,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       break
     }
   }
-  repair_round $round $drc_nets
+  repair_round $round $drc_nets [expr {$round == 1}]
   set round_db $output_dir/6_eco_round$round.odb
   write_db $round_db
   extract_routed $round_db $output_dir/6_eco_round$round.spef
