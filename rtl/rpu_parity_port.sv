@@ -231,6 +231,9 @@ module rpu_parity_port
   end
 
   // drive each bank's parity link
+  localparam int SEL_W = 32;
+  localparam int SEL_COPIES = HALF_W / SEL_W;
+
   for (genvar index = 0; index < BANKS; index++) begin : gen_bank
     logic take;
 
@@ -248,8 +251,33 @@ module rpu_parity_port
     assign pl_half[index] = upper[index];
     assign pl_slot[index] = upper[index] ? hold_slot : head_entry[ENTRY_W-1:BANK_W];
     assign pl_beat[index] = upper[index] ? hold_beat : head_beat;
-    assign pl_p[index] = (hold_p & {HALF_W{upper[index]}}) | (head_p[HALF_W-1:0] & {HALF_W{!upper[index]}});
-    assign pl_q[index] = (hold_q & {HALF_W{upper[index]}}) | (head_q[HALF_W-1:0] & {HALF_W{!upper[index]}});
+
+    // Each slice of a link half takes its select from a copy of upper of
+    // its own, so that no register drives the selects of a whole link:
+    // one register for all 512 drove them along the far bank's pins, and
+    // extraction read setup -203.5 ps on that net (run T17). Synthesis
+    // keeps the registers that end in _copy apart.
+    for (genvar slice = 0; slice < SEL_COPIES; slice++) begin : gen_slice
+      logic upper_p_copy;
+      logic upper_q_copy;
+
+      always_ff @(posedge clk) begin
+        if (!local_rst_n) begin
+          upper_p_copy <= 1'b0;
+          upper_q_copy <= 1'b0;
+        end else begin
+          upper_p_copy <= take;
+          upper_q_copy <= take;
+        end
+      end
+
+      assign pl_p[index][slice * SEL_W +: SEL_W] =
+        (hold_p[slice * SEL_W +: SEL_W] & {SEL_W{upper_p_copy}}) |
+        (head_p[slice * SEL_W +: SEL_W] & {SEL_W{!upper_p_copy}});
+      assign pl_q[index][slice * SEL_W +: SEL_W] =
+        (hold_q[slice * SEL_W +: SEL_W] & {SEL_W{upper_q_copy}}) |
+        (head_q[slice * SEL_W +: SEL_W] & {SEL_W{!upper_q_copy}});
+    end
   end
 
   // Delay the egress credit by as many registers as the reset takes to reach this

@@ -44,6 +44,11 @@ hierarchy -check -top $design
 # Keep the clock gates that the RTL instantiates
 setattr -set keep 1 t:ICG*
 
+# Keep apart the copies of a register that the RTL names *_copy, each of
+# which drives its own loads; generic synthesis merges equal registers
+yosys proc
+setattr -set keep 1 w:*_copy {%ci1:+$dff[Q]} {t:$dff} %i
+
 # Generic synthesis, without ABC and without the kit's adder map
 synth -top $design -flatten -noabc
 
