@@ -245,9 +245,13 @@ scripts, and reported R17 to R22.
        ``u_bank3``'s pins, against the plan's 240 um, so the top side of the
        600 ps budget reads 554 to 615 ps by the plan's own figures before
        OCV on the clock (run T6 missed by 351 ps to ``u_bank3``).
-     - None in the RTL. The links are repaired against extraction on the
-       routed top, and the parity latency keeps the plan's spare cycle
-       (7 of 8) for a register stage if repair cannot close them.
+     - The links are repaired against extraction on the routed top, and
+       the parity latency keeps the plan's spare cycle (7 of 8) for a
+       register stage if repair cannot close them. After run T17 showed
+       the select of each link as the cause (one register drove all 512
+       selects along the far bank's pins), each 32-bit slice of a link half
+       takes its select from its own copy of that register (commit
+       ``d3406c4``, built in run T18).
      - ``slack`` of run F11 and flat timing at SS, both still failing on the
        repair's weak buffers (run T15), so the case stays open. In run T17
        the extracted links read -181.0 ps and the first repair round's own

@@ -246,9 +246,12 @@ proc repair_round {round drc_nets full} {
 # and runs only while that one left setup or hold negative, slew or
 # capacitance violations, or router violations: in run T15 a single round
 # read hold as met before its routing and -23.4 ps after it, and left 9
-# router violations. Each round takes about an hour at 8 threads, so there
-# are at most two.
-set eco_rounds 2
+# router violations. The first round's routing of the whole top took 87
+# minutes at 12 threads in run T17 (32 passes, 11 violations left), and the
+# incremental routing of its second round (1,605 nets) took 5 to 7 minutes
+# a pass and stood at 64 violations after 7 passes, so the stage runs one
+# round, and what it leaves is listed.
+set eco_rounds 1
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 10
 }

@@ -36,6 +36,7 @@ from a report, a review or a failing test. These came after it:
 | `f0ac570` | ready lines from the banks take one register at the top; port queue slots and heads load whenever free; the parity check takes the input and the store apart | run C3: setup -117.3 ps on `rd_slot` from `u_bank3`, -86.5 ps on `cmd_valid` into queue gate enables, -73.4 ps on `par_entry` into the parity check |
 | `680eea3` | the parity input check tests every entry at once and selects through kept OR gates | run T3: setup -155.5 ps on `par_entry` into the parity check |
 | `0a95a9b` | the top's RTL connects each scan chain from its input through the scoreboard and banks 0, 3, 2 and 1 to its output; the error collector holds no field that a source only loads as a constant | run F7: equiv and rtl found the partitions' scan inputs, which the RTL tied low, rewired by the layout, and `u_errors.er_code` next states that differed, because synthesis replaced the constant-loaded, unreset registers by their constants |
+| `d3406c4` | each 32-bit slice of a parity link half takes its select from its own copy of the upper-half register (64 copies in all), which synthesis keeps apart | run T17: extraction read setup -203.5 ps on the link selects into `u_bank3`, because one register per bank drove all 512 selects of its link along the far bank's pins (slew 448 ps after the repair's buffers) |
 
 ## Targets and results
 
