@@ -333,13 +333,13 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 43.3%
    * - T17
      - rpu_top
-     - synthesis to the first repair round; its routing stopped at 2,131 violations
-     - -181.0 (extracted), -11.1 (repair estimate)
-     - -14,626.8
-     - -13.9
-     - 0 (10 passes); congestion after both incremental routes
-     - 109 (route stage)
-     - 55,502
+     - synthesis, route, a first repair round with the whole top routed again (fourth finish attempt); stopped in the second round
+     - -203.5 (extracted after the first round; -181.0 before it)
+     - -22,835.2
+     - -13.0
+     - 0 (10 passes); 0 in the repair's global route
+     - 11 after the first round (109 after the route stage)
+     - 56,141 nets
      - 43.2%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``

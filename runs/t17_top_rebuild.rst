@@ -132,3 +132,52 @@ routing that the router's stop interrupted, so the restart's own
 incremental global route, which has no full congestion passes, is the next
 suspect, and the pin's lost access is the cause to remove. The third
 attempt was stopped there, in pass 2 of its restart.
+
+Fourth finish attempt: the whole top routed again
+--------------------------------------------------
+
+The fourth attempt (commit ``fda5e49``, 12 threads) repaired as before
+(820 slew violations, 297 buffers, 238 resized cells; setup by the repair's
+own estimate -105.5 ps after the slew repair and -15.6 ps after the setup
+repair with 10 ps of margin; 351 hold buffers), then took the wires off all
+56,141 routed nets and routed the top again from its placement with the
+route stage's layer adjustment of 0.08. Global routing ended with no
+overflow, and detailed routing ran its 32 passes in 87 minutes (peak
+20.3 GB) without losing a pin's access:
+
+=====  ==========
+Pass   Violations
+=====  ==========
+0      43,813
+1      18,017
+2      16,106
+12     110
+16     54
+24     21
+31     11
+=====  ==========
+
+Extraction of that routing read setup -203.5 ps (TNS -22,835.2 ps), hold
+-13.0 ps and 647 slew violations: the repair's estimate had been far too
+kind, since the new buffers' nets had no parasitics in its view (EST-0027).
+The worst paths all start at ``u_parity.upper[3]_reg`` and end at
+``u_bank3/pl_q`` and ``pl_p`` (``u_parity.upper[1]_reg`` to ``u_bank1``
+next). The register's Q reaches the muxes of all 512 link bits through a
+buffer tree that the repair could not rebuild (``makeBufferedNet failed``,
+RSZ-0075): 448 ps of slew at one buffer's input and 299 ps at the mux,
+850 ps from the clock pin to the bank's pin::
+
+    558.0 ^ u_parity.upper[3]_reg/CLK (SDFHx1_ASAP7_75t_L)
+    651.4 v u_parity.upper[3]_reg/QN
+    940.0 v place13511/A (BUFx16f_ASAP7_75t_SL)    slew 448.1
+   1148.1 v _25690_/A1 (AO21x2_ASAP7_75t_SL)       slew 299.4
+   1404.6 v u_bank3/pl_q[190] (rpu_bank)
+
+The second round repaired 416 slew violations (103 buffers, 33 resized) and
+reached -97.8 ps by its own estimate, so no repair round on this netlist
+would close the links. Its incremental routing of 1,605 nets read 24,337
+violations after pass 0 and 64 after pass 6, at 5 to 7 minutes a pass
+beside another run, and was stopped there. The cause is in the RTL: one
+register per bank selects the upper or lower half for all 512 bits of the
+bank's link. Commit ``d3406c4`` gives each 32-bit slice of a link half its
+own copy of that register, and run T18 rebuilds the top with it.
