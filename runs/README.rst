@@ -370,3 +370,4 @@ Records:
 * ``t15_top_route.rst``: the top routed with less held back, and a repair that used the weakest cells
 * ``f11_top_signoff.rst``: the sign-off of the rebuilt top
 * ``t17_top_rebuild.rst``: the top rebuilt from synthesis with the stitch, tree, row and repair fixes
+* ``t18_top_rebuild.rst``: the top rebuilt with a select copy per link slice, and the estimate against extraction
