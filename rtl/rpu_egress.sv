@@ -59,23 +59,57 @@ module rpu_egress
     end
   end
 
-  // select the lower and the upper half by bank, one-hot
+  // select the lower and the upper half by bank, one-hot. Each 32-bit slice
+  // of each half takes its bank select from registers of its own, decoded a
+  // stage early from the entry that moves into the stage that it selects
+  // for: one decode of the entry drove the selects of all 512 bits, and
+  // extraction read setup -150.0 ps on it (run T18). Synthesis keeps the
+  // registers that end in _copy apart.
+  localparam int SEL_W = 32;
+  localparam int SEL_COPIES = HALF_W / SEL_W;
+
   logic [HALF_W-1:0] lower_p;
   logic [HALF_W-1:0] lower_q;
   logic [HALF_W-1:0] upper_p;
   logic [HALF_W-1:0] upper_q;
 
-  always_comb begin
-    lower_p = '0;
-    lower_q = '0;
-    upper_p = '0;
-    upper_q = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      lower_p = lower_p | (rl_p[bank] & {HALF_W{stage_entry[LOWER_STAGE][BANK_W-1:0] == BANK_W'(bank)}});
-      lower_q = lower_q | (rl_q[bank] & {HALF_W{stage_entry[LOWER_STAGE][BANK_W-1:0] == BANK_W'(bank)}});
-      upper_p = upper_p | (rl_p[bank] & {HALF_W{stage_entry[STAGES][BANK_W-1:0] == BANK_W'(bank)}});
-      upper_q = upper_q | (rl_q[bank] & {HALF_W{stage_entry[STAGES][BANK_W-1:0] == BANK_W'(bank)}});
+  for (genvar slice = 0; slice < SEL_COPIES; slice++) begin : gen_slice
+    logic [BANKS-1:0] lower_p_copy;
+    logic [BANKS-1:0] lower_q_copy;
+    logic [BANKS-1:0] upper_p_copy;
+    logic [BANKS-1:0] upper_q_copy;
+
+    always_ff @(posedge clk) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        lower_p_copy[bank] <= stage_entry[LOWER_STAGE-1][BANK_W-1:0] == BANK_W'(bank);
+        lower_q_copy[bank] <= stage_entry[LOWER_STAGE-1][BANK_W-1:0] == BANK_W'(bank);
+        upper_p_copy[bank] <= stage_entry[STAGES-1][BANK_W-1:0] == BANK_W'(bank);
+        upper_q_copy[bank] <= stage_entry[STAGES-1][BANK_W-1:0] == BANK_W'(bank);
+      end
     end
+
+    logic [SEL_W-1:0] lower_p_slice;
+    logic [SEL_W-1:0] lower_q_slice;
+    logic [SEL_W-1:0] upper_p_slice;
+    logic [SEL_W-1:0] upper_q_slice;
+
+    always_comb begin
+      lower_p_slice = '0;
+      lower_q_slice = '0;
+      upper_p_slice = '0;
+      upper_q_slice = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        lower_p_slice = lower_p_slice | (rl_p[bank][slice * SEL_W +: SEL_W] & {SEL_W{lower_p_copy[bank]}});
+        lower_q_slice = lower_q_slice | (rl_q[bank][slice * SEL_W +: SEL_W] & {SEL_W{lower_q_copy[bank]}});
+        upper_p_slice = upper_p_slice | (rl_p[bank][slice * SEL_W +: SEL_W] & {SEL_W{upper_p_copy[bank]}});
+        upper_q_slice = upper_q_slice | (rl_q[bank][slice * SEL_W +: SEL_W] & {SEL_W{upper_q_copy[bank]}});
+      end
+    end
+
+    assign lower_p[slice * SEL_W +: SEL_W] = lower_p_slice;
+    assign lower_q[slice * SEL_W +: SEL_W] = lower_q_slice;
+    assign upper_p[slice * SEL_W +: SEL_W] = upper_p_slice;
+    assign upper_q[slice * SEL_W +: SEL_W] = upper_q_slice;
   end
 
   // join the lower half
