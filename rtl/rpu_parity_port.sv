@@ -173,10 +173,12 @@ module rpu_parity_port
   end
 
   // accept the head, or drop it
-  logic [BANKS-1:0] upper;
+  // Held as upper_copy, with the slices' copies below, so that synthesis
+  // keeps it apart from them rather than merging it into one of them
+  logic [BANKS-1:0] upper_copy;
   logic [EGRESS_W-1:0] egress_credits;
 
-  assign accept = head_valid && head_ok && !upper[head_bank] && egress_credits != '0;
+  assign accept = head_valid && head_ok && !upper_copy[head_bank] && egress_credits != '0;
   assign pop = accept || error_valid;
   assign accept_entry = head_entry;
   assign accept_beat = head_beat;
@@ -241,16 +243,16 @@ module rpu_parity_port
 
     always_ff @(posedge clk) begin
       if (!local_rst_n) begin
-        upper[index] <= 1'b0;
+        upper_copy[index] <= 1'b0;
       end else begin
-        upper[index] <= take;
+        upper_copy[index] <= take;
       end
     end
 
-    assign pl_valid[index] = take || upper[index];
-    assign pl_half[index] = upper[index];
-    assign pl_slot[index] = upper[index] ? hold_slot : head_entry[ENTRY_W-1:BANK_W];
-    assign pl_beat[index] = upper[index] ? hold_beat : head_beat;
+    assign pl_valid[index] = take || upper_copy[index];
+    assign pl_half[index] = upper_copy[index];
+    assign pl_slot[index] = upper_copy[index] ? hold_slot : head_entry[ENTRY_W-1:BANK_W];
+    assign pl_beat[index] = upper_copy[index] ? hold_beat : head_beat;
 
     // Each slice of a link half takes its select from a copy of upper of
     // its own, so that no register drives the selects of a whole link:

@@ -62,7 +62,7 @@ proc violation_nets {report} {
 # net and every net in a router violation of the round before
 proc repair_round {round drc_nets full} {
   global output_dir report_dir hold_margin hold_buffer_percent signal_layers clock_layers
-  global route_adjustment eco_setup_margin
+  global route_adjustment eco_setup_margin repair_design_args
   set block [ord::get_db_block]
 
   # Note every net's pins and every cell's master and place
@@ -78,7 +78,7 @@ proc repair_round {round drc_nets full} {
   }
 
   global_route -start_incremental
-  repair_design
+  repair_design {*}$repair_design_args
   repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   read_sdc $::env(SHIFT_SDC_FILE)

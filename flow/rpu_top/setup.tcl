@@ -76,6 +76,14 @@ set scan_enable scan_en
 set hold_margin 6
 set hold_buffer_percent 40
 
+# Slew repair buffers every wire longer than 200 um. The estimate
+# understates long wires (extracted wire capacitance 1.20 times the
+# estimate at the median on nets over 10 fF, far slews twice its figure,
+# run T18), and a parity link mux drove 300 um of link to a bank pin
+# unbuffered, with 445 ps of slew and 359 ps of wire delay after
+# extraction.
+set repair_design_args {-max_wire_length 200}
+
 # Routing, repair rounds on the routed design, and fill. With 0.15 of every
 # layer held back, global routing needed 34 extra passes and detoured the
 # links until setup read -1,293 ps (run T14). With 0.08 it converged in 7

@@ -22,7 +22,10 @@ global_placement -skip_initial_place -density $place_density -timing_driven -rou
 # scan enables would stay on one unbuffered net.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable]
-repair_design
+if {![info exists repair_design_args]} {
+  set repair_design_args {}
+}
+repair_design {*}$repair_design_args
 read_sdc $::env(SDC_FILE)
 
 # Legalize
@@ -36,7 +39,7 @@ check_placement -verbose
 # long nets
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_design
+repair_design {*}$repair_design_args
 detailed_placement
 check_placement -verbose
 
