@@ -49,3 +49,38 @@ doubles. The repair before routing works against those figures, and the
 repair on the routed top gives its new buffers' nets no wire at all
 (EST-0027). Calibrating the estimate to extraction is the next step of the
 top's timing closure.
+
+Finish
+------
+
+The finish (commit ``f6ceb27``, 14 threads) repaired against the route
+stage's extraction: 912 slew violations with 375 buffers and 124 resized
+cells, setup to +10.2 ps by its own estimate (10 ps of margin), and 516 hold
+buffers. It then took the wires off all 54,656 routed nets and routed the
+top again: no overflow, and detailed routing went from 42,168 violations
+after pass 0 to 67 after pass 12, 8 after pass 16 and **0 after pass 30**
+(51 minutes, peak 23.5 GB). Extraction of the result:
+
+==============================  =====================================
+Figure                          Run T18, final
+==============================  =====================================
+setup, SS                       -150.0 ps (TNS -4,004.4 ps)
+hold, FF                        -6.5 ps
+slew violations                 934
+router violations               0
+cells                           54,861 standard cells, 5 macros
+utilization                     43.2%, SLVT 2.4%
+==============================  =====================================
+
+The repair fixed the link selects and then read its own new buffers'
+nets as free of wire again (EST-0027): the egress select kept -150.0 ps,
+and 934 pins stay over the slew limit, among them link muxes that drive
+about 300 um of link to a bank's pin with no buffer (445 ps of slew and
+359 ps of wire delay in flat timing). Two fixes follow for run T19:
+
+* the egress gives each 32-bit slice of each result half its bank select
+  from registers of its own, decoded a stage early (commit ``efcd0c0``);
+* slew repair buffers every wire over 200 um, in placement and on the
+  routed top (``repair_design -max_wire_length 200``), and the parity
+  port's own select register is held apart from its slice copies, since
+  synthesis had merged it into one of them (commit ``a47bb5c``).
