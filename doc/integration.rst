@@ -11,8 +11,10 @@ interface. These notes give what you need to place, clock, reset, power,
 time and test the block.
 
 Limits and protocol figures are those of Modra-RPU interface and Modra-RPU
-plan. Measured figures name the run that gave them (see the run records),
-and a figure given as "(final run)" is taken from the final databases.
+plan. Measured figures name the run that gave them (see the run records).
+The top's figures below come from run F12 on run T18, which does not sign off
+(setup -150.0 ps and 898 slew violations, see the README); they stand for
+the final database until one signs off.
 
 Hand-off set
 ------------
@@ -144,8 +146,8 @@ together with the top's own.
 ==========================================  ============  ============  ============
 Mean arrival at the block's registers       SS            TT            FF
 ==========================================  ============  ============  ============
-mode ``func``                               (final run)   (final run)   (final run)
-mode ``shift``                              (final run)   (final run)   (final run)
+mode ``func``                               486.2 ps      367.8 ps      301.3 ps
+mode ``shift``                              486.2 ps      367.8 ps      301.3 ps
 ==========================================  ============  ============  ============
 
 The timer finds a different mean in each mode, and every port budget counts
@@ -236,7 +238,8 @@ arrival, and an output can change right after it.
 
 In the hand-off SDC, each delay has a ``-reference_pin`` on the register
 whose clock arrival lies nearest the mean at every corner. On the final
-database this register is (final run).
+database of run T18 this register is
+``u_data_old.u_queue.gen_store[0].slot_data[18]_reg``.
 
 Each partition has one set of budgets for every placement, also counted
 from the mean arrival at its own registers. You need them only to time a
@@ -284,9 +287,12 @@ Level               Copies  Power each    IR drop       Share of the drop  Run
 ==================  ======  ============  ============  =================  ===========
 ``rpu_bank``        4       81.6 mW       0.35%         1%                 F9
 ``rpu_scoreboard``  1       9.9 mW        0.73%         1%                 F10
-``rpu_top``         1       (final run)   (final run)   2%                 (final run)
-block                       (final run)   (final run)   3%                 (final run)
+``rpu_top``         1       47.1 mW       1.09%         2%                 F12
+block                       383.4 mW      1.82%         3%                 F9, F10, F12
 ==================  ======  ============  ============  =================  ===========
+
+The top's drop is its worse rail (VSS; VDD 0.89%), and the block's is the
+sum of the worst partition's and the top's.
 
 Power is that of the workload run at TT, at one sector every 16 cycles, and
 includes 2.5 mW for each delta SRAM and 1 mW for the attribute SRAM.

@@ -341,6 +341,26 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 11 after the first round (109 after the route stage)
      - 56,141 nets
      - 43.2%
+   * - T18
+     - rpu_top
+     - synthesis to GDS with a select copy per link slice; one repair round with the whole top routed again
+     - -150.0 (extracted, final; -121.8 after the route stage)
+     - -4,004.4
+     - -6.5
+     - 0 (5 passes); 0 in the repair's global route
+     - 0 (30 passes of the repair's routing)
+     - 54,861
+     - 43.2%
+   * - F12
+     - rpu_top
+     - full sign-off of T18 on the hand-off set, FAIL (rtl, slack, electrical, levels)
+     - -150.0
+     - -4,004.4
+     - -6.5
+     - 0
+     - 0; DRC and LVS pass
+     - 54,861
+     - 43.2%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -371,3 +391,4 @@ Records:
 * ``f11_top_signoff.rst``: the sign-off of the rebuilt top
 * ``t17_top_rebuild.rst``: the top rebuilt from synthesis with the stitch, tree, row and repair fixes
 * ``t18_top_rebuild.rst``: the top rebuilt with a select copy per link slice, and the estimate against extraction
+* ``f12_top_signoff.rst``: the sign-off of run T18, with routing, DRC, LVS, clocks and structure passing
