@@ -366,7 +366,10 @@ The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
 fix of each run that failed. Run F8 repeats the sign-off of the bank's F5
 database against the RTL file list after the shared queue change, and has
-no record of its own.
+no record of its own; runs F13 (bank) and F14 (scoreboard) repeat the
+sign-off of the F9 and F10 databases after the top's RTL changes of run
+T18, both SIGNOFF PASS with 27 checks, and are described in the F12
+record.
 
 Records:
 

@@ -50,8 +50,9 @@ What is still open
   not; the check compared the next build's RTL, not T18's.
 * levels: both partitions' sign-off reports are older than the RTL
   changes of the parity port and the egress, files that the partitions'
-  configurations read. The partitions are being signed off again on their
-  unchanged databases (runs F13 and F14).
+  configurations read. The partitions were signed off again on their
+  unchanged databases afterwards: SIGNOFF PASS with 27 checks each (runs
+  F13 for the bank and F14 for the scoreboard, with ``--record``).
 
 Flat timing on run T18 (``scripts/flat_timing.tcl``, all nets annotated)
 reads func setup -172.5 ps at SS and hold -6.5 ps at FF, and passes in

@@ -13,7 +13,7 @@ around one crossbar.
 
 **The design is not signed off.** Both partitions give SIGNOFF PASS at
 their utilization targets (runs F9 and F10, and again on the same
-databases after the top's RTL changes, runs F13 and F14, running). The last
+databases after the top's RTL changes, runs F13 and F14). The last
 sign-off of the top is run F12, on run T18 (record
 `runs/f12_top_signoff.rst`): routing (0 router violations), DRC, LVS,
 clocks (clock-pin slew 41.5 ps, port skew 29.6 ps), structure, IR (0.89%
@@ -111,8 +111,9 @@ Each item below has its row in `signoff/pending`.
   10 fF, `scripts/estimate_vs_extraction.tcl`), so they left 300 um wires
   unbuffered. Run T19 buffers every wire over 200 um.
 - Run F12's rtl and levels checks compared the RTL of the next build (the
-  egress select copies); the partitions are being signed off again on their
-  unchanged databases (runs F13 and F14).
+  egress select copies); the partitions were signed off again on their
+  unchanged databases afterwards, SIGNOFF PASS with 27 checks each (runs
+  F13 and F14).
 - A 41.5 um plain strip stays under the west part of `u_bank0` (run T18;
   33.6 um in run T15). Three attempts (density 0.28, 0.22, and a region for
   the parity port) narrowed it only at the cost of routing or stopped
