@@ -254,8 +254,13 @@ scripts, and reported R17 to R22.
        ``d3406c4``, built in run T18).
      - ``slack`` of run F11 and flat timing at SS, both still failing on the
        repair's weak buffers (run T15), so the case stays open. In run T17
-       the extracted links read -181.0 ps and the first repair round's own
-       estimate -11.1 ps, but that round's routing did not converge.
+       the extracted links read -181.0 ps and, after a repair round and a
+       full reroute, -203.5 ps. With the select copies (run T18, signed off
+       as run F12) the links left the top's worst paths (top-level setup
+       -150.0 ps on the egress select), but flat timing still reads
+       -165.5 ps from a select copy to ``u_bank3``'s link registers, on a
+       link mux that drives about 300 um of link unbuffered; run T19
+       buffers every wire over 200 um. The case stays open.
    * - R19
      - serious
      - The bump field put 16 um pads in columns 18.7 um apart every 20 um,
