@@ -62,7 +62,7 @@ proc violation_nets {report} {
 # net and every net in a router violation of the round before
 proc repair_round {round drc_nets full} {
   global output_dir report_dir hold_margin hold_buffer_percent signal_layers clock_layers
-  global route_adjustment eco_setup_margin repair_design_args
+  global route_adjustment eco_setup_margin eco_hold_margin repair_design_args
   set block [ord::get_db_block]
 
   # Note every net's pins and every cell's master and place
@@ -80,9 +80,9 @@ proc repair_round {round drc_nets full} {
   global_route -start_incremental
   repair_design {*}$repair_design_args
   repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   read_sdc $::env(SHIFT_SDC_FILE)
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   read_sdc $::env(SDC_FILE)
 
   # Legalize the new and resized cells around the others, which stay put,
@@ -254,6 +254,13 @@ proc repair_round {round drc_nets full} {
 set eco_rounds 1
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 10
+}
+# The routing of the whole top after the repair moves hold as well: in run
+# T18 the repair met hold with the level's 6 ps of margin, and the routed
+# result read -6.5 ps at FF on scan inputs. The routed top's repair keeps
+# 15 ps of hold margin, the 6 ps and the 12.5 ps that the routing took.
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 15
 }
 set spef $output_dir/5_route.spef
 extract_routed $output_dir/5_route.odb $spef
