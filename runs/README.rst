@@ -395,3 +395,4 @@ Records:
 * ``t17_top_rebuild.rst``: the top rebuilt from synthesis with the stitch, tree, row and repair fixes
 * ``t18_top_rebuild.rst``: the top rebuilt with a select copy per link slice, and the estimate against extraction
 * ``f12_top_signoff.rst``: the sign-off of run T18, with routing, DRC, LVS, clocks and structure passing
+* ``t19_top_rebuild.rst``: the top with egress select copies and long wires buffered
