@@ -32,3 +32,16 @@ violations by the estimate, 1,535 extracted). The link beyond each mux is
 now buffered (three wire buffers to the pin on the worst path). Hold at the routed top read
 -46.7 ps, against -13.0 ps in run T18, and the finish's repair inserted
 7,855 hold buffers at its 15 ps margin.
+
+Finish
+------
+
+The finish repaired 823 slew violations against the route stage's
+extraction (240 buffers, 169 resized cells), setup to +11.9 ps by its own
+estimate, and hold with 7,855 buffers at its 15 ps margin; 14,943 nets
+changed. It then routed the whole top again with no global-route overflow.
+Its detailed routing converged more slowly than run T18's, through the
+added hold buffers: 2,093 violations after pass 5 (run T18: 695) and 189
+after pass 14. The session ended during that routing, so run T19 has no
+final database yet; the route stage's database (``5_route.odb``) stands in
+the build cache, and the finish runs again from it.
