@@ -361,6 +361,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 0; DRC and LVS pass
      - 54,861
      - 43.2%
+   * - T19
+     - rpu_top
+     - synthesis to the finish's routing (189 violations after pass 14 at the session's end), egress select copies and wires over 200 um buffered
+     - -137.5 (extracted after the route stage)
+     - -3,685.9
+     - -46.7
+     - 0 (11 passes); 0 in the repair's global route
+     - 171 after the route stage
+     - 57,160
+     - 43.5%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the

@@ -42,6 +42,6 @@ estimate, and hold with 7,855 buffers at its 15 ps margin; 14,943 nets
 changed. It then routed the whole top again with no global-route overflow.
 Its detailed routing converged more slowly than run T18's, through the
 added hold buffers: 2,093 violations after pass 5 (run T18: 695) and 189
-after pass 14. The session ended during that routing, so run T19 has no
+after pass 14, and was still routing at the end of the session, so run T19 has no
 final database yet; the route stage's database (``5_route.odb``) stands in
 the build cache, and the finish runs again from it.
