@@ -33,7 +33,8 @@ BLACK_BOXES := $(call setting,black_boxes)
 GRID_SCRIPT := $(FLOW_DIR)/$(call setting,grid_script)
 GRID_FILES := $(wildcard $(FLOW_DIR)/$(BLOCK)/bump_columns.tcl)
 RTL_FILES := $(shell tclsh $(FLOW_DIR)/lib/rtl_files.tcl $(BLOCK) "$(RTL_DIRS)")
-LIBRARY := $(FLOW_DIR)/lib/kit.tcl $(FLOW_DIR)/lib/flow.tcl $(FLOW_DIR)/$(BLOCK)/setup.tcl
+LIBRARY := $(FLOW_DIR)/lib/kit.tcl $(FLOW_DIR)/lib/flow.tcl $(FLOW_DIR)/$(BLOCK)/setup.tcl \
+  $(wildcard $(FLOW_DIR)/$(BLOCK)/rc.tcl)
 OUTLINE_FILES := $(foreach box,$(call setting,outline_blocks),$(BUILD_ROOT)/$(box)/2_floorplan.outline)
 ECO_SCRIPTS := $(foreach script,$(shell echo 'source $(FLOW_DIR)/$(BLOCK)/setup.tcl; \
   if {[info exists eco_scripts]} {puts $$eco_scripts}' | tclsh),$(FLOW_DIR)/$(script))

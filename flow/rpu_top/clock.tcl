@@ -66,10 +66,11 @@ foreach inst [$block getInsts] {
   $inst setLocation {*}[$flop getLocation]
 }
 
-# Balance against the platform's clock wire estimate. With the M5 figure
-# the padding read the egress branches within 5 ps of the rest, where
-# extraction put them 98.6 ps after the mean arrival (run F7) and the
-# platform figure 80 ps (run T5).
+# Balance against the level's calibrated clock wire figure (rc.tcl). Run
+# T19 balanced against the platform's average of 51 ohm/um, and extraction
+# then put the parity queue's head registers 53 ps after its slot
+# registers, which the figure had shown level; 870 of the 978 hold misses at
+# FF after routing were slot-to-head paths there.
 source $rc_script
 
 # Add a clock buffer at a point, driven from a net, and return its output net

@@ -84,6 +84,15 @@ set hold_buffer_percent 40
 # extraction.
 set repair_design_args {-max_wire_length 200}
 
+# Wire figures of every estimate before extraction: the platform's, with
+# signal capacitance a quarter higher and clock wires at M5's figure with a
+# quarter more capacitance, as measured against the extraction of run T19
+# (rc.tcl gives the figures and their measurement)
+set rc_script [file join [file dirname [file normalize [info script]]] rc.tcl]
+set signal_cap_scale 1.25
+set clock_layer M5
+set clock_cap_scale 1.25
+
 # Routing, repair rounds on the routed design, and fill. With 0.15 of every
 # layer held back, global routing needed 34 extra passes and detoured the
 # links until setup read -1,293 ps (run T14). With 0.08 it converged in 7
