@@ -105,6 +105,12 @@ set route_adjustment 0.08
 # design instead.
 set route_hold_repair 0
 
+# No setup repair against global-route parasitics. In run T20 the
+# incremental router stopped that repair after 1,420 moves with an edge's
+# usage below zero (GRT-0228, usage 65535), at -65.3 ps by its estimate;
+# the repair on the routed top works against extraction instead.
+set route_setup_repair 0
+
 # Stop detailed routing after 12 passes. From its 41st pass run T6 held 3 to
 # 7 violations and then spent over 20 minutes on one tile in one thread.
 set route_end_iteration 12

@@ -11,10 +11,16 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -guide_file $output_dir/route.guide -congestion_iterations 50 \
   -congestion_report_file $report_dir/5_route_congestion.rpt -verbose
 
-# Repair against global-route parasitics, and route the changes again
+# Repair against global-route parasitics, and route the changes again. A
+# level can leave setup to the repair on its routed design
+# (route_setup_repair 0).
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+if {![info exists route_setup_repair] || $route_setup_repair} {
+  repair_timing -setup -repair_tns 100
+} else {
+  puts "Route: no setup repair against global-route parasitics at this level"
+}
 if {![info exists route_hold_repair] || $route_hold_repair} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 }
