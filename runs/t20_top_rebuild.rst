@@ -82,3 +82,40 @@ The comment in ``flow/rpu_top/rc.tcl`` quotes 28.6 ps and 13.6 ps rms from
 a first comparison that carried each candidate's clock figure into the
 next; the committed script sets the platform's figures before each
 candidate, and its figures are the ones above (worst errors the same).
+
+First attempt (commit ``ba0ad97``)
+----------------------------------
+
+Synthesis gave the same netlist as run T19 (34,643 cells, byte for byte).
+With the calibrated figures:
+
+==============================  ================================  ================================
+Stage                           Run T19                           Run T20, first attempt
+==============================  ================================  ================================
+placement                       setup -4.9 ps, 47 slew            setup -7.4 ps, 135 slew
+clock tree, estimate            free registers 465 ps, gated      free registers 488 ps, gated
+                                479 ps, latest branch 500 ps      479 ps, latest branch 518 ps
+clock tree, hold repair         6,599 endpoints, worst -110.7 ps, 6,003 endpoints, worst -85.1 ps,
+                                1,870 buffers                     7,060 buffers
+clock tree, setup               -27.8 ps                          -127.9 ps (6 endpoints)
+global route                    0 overflow, 11 extra passes       0 overflow, 9 extra passes
+route-stage estimate            -160.7 ps before repair           -104.0 ps before repair
+==============================  ================================  ================================
+
+The setup miss after the tree is one scan hop: a lockup latch beside the
+last register of a chain segment under the egress join gate drives the
+first register of the next segment, ``u_data_new.u_credit.credit_reg/SI``,
+over a long wire (slew 490 ps at its buffer's input). The hold repair now
+sees the parity queue's slots and head level with each other; its worst
+endpoints are slot registers loaded from the banks' links.
+
+The route stage's setup repair then stopped after 1,420 moves, at -65.3 ps
+by its estimate, when the incremental router found an edge whose usage had
+gone below zero::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (129, 343) usage=65535 limit=3300
+
+Runs T18 and T19 made the same kinds of moves there without this. The top
+now leaves setup at the route stage to the repair on its routed design,
+which works against extraction (commit ``20b4839``),
+and run T20 was built again from synthesis with that setting.
