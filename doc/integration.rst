@@ -12,9 +12,9 @@ time and test the block.
 
 Limits and protocol figures are those of Modra-RPU interface and Modra-RPU
 plan. Measured figures name the run that gave them (see the run records).
-The top's figures below come from run F12 on run T18, which does not sign off
-(setup -150.0 ps and 898 slew violations, see the README); they stand for
-the final database until one signs off.
+The top's figures below come from run F16 on run T20, which does not sign
+off (setup -132.0 ps, 452 slew violations and 5 router violations, see the
+README); they stand for the final database until one signs off.
 
 Hand-off set
 ------------
@@ -146,8 +146,8 @@ together with the top's own.
 ==========================================  ============  ============  ============
 Mean arrival at the block's registers       SS            TT            FF
 ==========================================  ============  ============  ============
-mode ``func``                               486.2 ps      367.8 ps      301.3 ps
-mode ``shift``                              486.2 ps      367.8 ps      301.3 ps
+mode ``func``                               476.6 ps      360.2 ps      294.8 ps
+mode ``shift``                              476.6 ps      360.2 ps      294.8 ps
 ==========================================  ============  ============  ============
 
 The timer finds a different mean in each mode, and every port budget counts
@@ -238,8 +238,8 @@ arrival, and an output can change right after it.
 
 In the hand-off SDC, each delay has a ``-reference_pin`` on the register
 whose clock arrival lies nearest the mean at every corner. On the final
-database of run T18 this register is
-``u_data_old.u_queue.gen_store[0].slot_data[18]_reg``.
+database of run T20 this register is
+``u_parity.u_queue.gen_store[0].slot_data[381]_reg``.
 
 Each partition has one set of budgets for every placement, also counted
 from the mean arrival at its own registers. You need them only to time a
@@ -287,8 +287,8 @@ Level               Copies  Power each    IR drop       Share of the drop  Run
 ==================  ======  ============  ============  =================  ===========
 ``rpu_bank``        4       81.6 mW       0.35%         1%                 F9
 ``rpu_scoreboard``  1       9.9 mW        0.73%         1%                 F10
-``rpu_top``         1       47.1 mW       1.09%         2%                 F12
-block                       383.4 mW      1.82%         3%                 F9, F10, F12
+``rpu_top``         1       50.2 mW       1.09%         2%                 F16
+block                       386.6 mW      1.82%         3%                 F9, F10, F16
 ==================  ======  ============  ============  =================  ===========
 
 The top's drop is its worse rail (VSS; VDD 0.89%), and the block's is the

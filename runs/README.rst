@@ -371,6 +371,46 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 171 after the route stage
      - 57,160
      - 43.5%
+   * - R1
+     - rpu_bank, rpu_scoreboard
+     - synthesis to views again with the committed flow: every database and view equal to those of F9 and F10
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - F15
+     - rpu_top
+     - sign-off of T19 (finish at 32 passes) without function checks and decks, FAIL (routing, slack, clocks, electrical; goals without the bench)
+     - -114.0
+     - -2,206
+     - -5.6
+     - 0
+     - 11
+     - 65,256
+     - 43.9%
+   * - T20
+     - rpu_top
+     - synthesis to the route stage with estimates calibrated to extraction and no setup repair at the route stage
+     - -111.3 (extracted after the route stage)
+     - -2,158.7
+     - -12.4
+     - 0 (9 passes)
+     - 91 after the route stage
+     - 55,587
+     - 43.5%
+   * - F16
+     - rpu_top
+     - sign-off of T20 (finish at 32 passes) without function checks and decks, FAIL (routing, slack, electrical); hold passes at every corner
+     - -132.0
+     - -1,032
+     - 1.2
+     - 0
+     - 5
+     - 60,848
+     - 43.7%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -406,3 +446,7 @@ Records:
 * ``t18_top_rebuild.rst``: the top rebuilt with a select copy per link slice, and the estimate against extraction
 * ``f12_top_signoff.rst``: the sign-off of run T18, with routing, DRC, LVS, clocks and structure passing
 * ``t19_top_rebuild.rst``: the top with egress select copies and long wires buffered
+* ``r1_partition_rebuild.rst``: both partitions built again from the committed flow, equal to the signed-off ones
+* ``f15_top_signoff.rst``: the sign-off of run T19, without the decks
+* ``t20_top_rebuild.rst``: the top with its estimates calibrated to extraction
+* ``f16_top_signoff.rst``: the sign-off of run T20, without the decks

@@ -89,18 +89,18 @@ First attempt (commit ``ba0ad97``)
 Synthesis gave the same netlist as run T19 (34,643 cells, byte for byte).
 With the calibrated figures:
 
-==============================  ================================  ================================
-Stage                           Run T19                           Run T20, first attempt
-==============================  ================================  ================================
-placement                       setup -4.9 ps, 47 slew            setup -7.4 ps, 135 slew
-clock tree, estimate            free registers 465 ps, gated      free registers 488 ps, gated
-                                479 ps, latest branch 500 ps      479 ps, latest branch 518 ps
-clock tree, hold repair         6,599 endpoints, worst -110.7 ps, 6,003 endpoints, worst -85.1 ps,
-                                1,870 buffers                     7,060 buffers
-clock tree, setup               -27.8 ps                          -127.9 ps (6 endpoints)
-global route                    0 overflow, 11 extra passes       0 overflow, 9 extra passes
-route-stage estimate            -160.7 ps before repair           -104.0 ps before repair
-==============================  ================================  ================================
+========================  ==================================  ==================================
+Stage                     Run T19                             Run T20, first attempt
+========================  ==================================  ==================================
+placement                 setup -4.9 ps, 47 slew              setup -7.4 ps, 135 slew
+clock tree, estimate      free registers 465 ps, gated 479    free registers 488 ps, gated 479
+                          ps, latest branch 500 ps            ps, latest branch 518 ps
+clock tree, hold repair   6,599 endpoints, worst -110.7 ps,   6,003 endpoints, worst -85.1 ps,
+                          1,870 buffers                       7,060 buffers
+clock tree, setup         -27.8 ps                            -127.9 ps (6 endpoints)
+global route              0 overflow, 11 extra passes         0 overflow, 9 extra passes
+route-stage estimate      -160.7 ps before repair             -104.0 ps before repair
+========================  ==================================  ==================================
 
 The setup miss after the tree is one scan hop: a lockup latch beside the
 last register of a chain segment under the egress join gate drives the
@@ -119,3 +119,44 @@ Runs T18 and T19 made the same kinds of moves there without this. The top
 now leaves setup at the route stage to the repair on its routed design,
 which works against extraction (commit ``20b4839``),
 and run T20 was built again from synthesis with that setting.
+
+Second attempt (commit ``20b4839``)
+-----------------------------------
+
+The same stages again to the tree (their reports equal the first
+attempt's), then the route stage without a setup repair, at 6 threads; the
+finish at 8 threads.
+
+============================  ==================================  ==================================
+Stage                         Run T19                             Run T20
+============================  ==================================  ==================================
+route-stage estimate          +0.1 ps after its repair            -104.0 ps (no repair), hold -7.7
+                                                                  ps, 912 slew
+detailed route, 12 passes     171 violations                      91 violations
+extracted after route         setup -137.5 ps, TNS -3,685.9 ps,   setup -111.3 ps, TNS -2,158.7 ps,
+                              hold -46.7 ps, 1,535 slew           hold -12.4 ps, 809 slew
+finish: repair                823 slew, 30 setup endpoints,       473 slew, 63 setup endpoints,
+                              7,855 hold buffers                  5,160 hold buffers
+finish: routing, 32 passes    11 violations                       5 violations
+extracted after the finish    setup -114.0 ps, hold -5.6 ps, 543  setup -132.0 ps, TNS -1,033.7 ps,
+                              slew                                hold +2.7 ps, 452 slew
+cells after the finish        65,256                              60,848
+============================  ==================================  ==================================
+
+With calibrated figures the route stage's estimate read -104.0 ps, and
+extraction -111.3 ps: the estimate now misses by 7 ps where run T19's
+missed by 138 ps, and hold after the route stage is -12.4 ps against
+-46.7 ps, without a route-stage repair.
+
+The finish still makes the worst path worse (-111.3 to -132.0 ps) while
+it halves the total: the worst path after it runs from the link select
+copy ``u_parity.gen_bank[3].gen_slice[5].upper_p_copy_reg`` through a
+buffer that the finish added for slew (``load_slew30191``, 16 loads,
+39.7 fF, 334 ps of slew at the far mux) and an ``AO21x2`` that drives
+28.4 fF of link unbuffered (182 ps slew) to ``u_bank3/pl_p[164]``. The
+finish repairs against the route stage's extraction, and the nets of the
+buffers that it adds have no parasitics there (EST-0027), so it reads
+them as free of wire. That is the cause left to remove: the repair on the
+routed top needs an estimate for its own new nets (placement parasitics
+with the calibrated figures for those nets alone), or a second round
+against a new extraction.

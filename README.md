@@ -9,22 +9,25 @@ hardened delta banks (`rpu_bank`, eight 128 x 64 SRAMs each) and a hardened
 ordering scoreboard (`rpu_scoreboard`, 64 entries and one 64 x 28 SRAM)
 around one crossbar.
 
-![rpu_top routed and filled (run T18): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it under the P'/Q' pins, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_final.png)
+![rpu_top routed and filled (run T20): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it under the P'/Q' pins, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_final.png)
 
 **The design is not signed off.** Both partitions give SIGNOFF PASS at
 their utilization targets (runs F9 and F10, and again on the same
-databases after the top's RTL changes, runs F13 and F14). The last
-sign-off of the top is run F12, on run T18 (record
-`runs/f12_top_signoff.rst`): routing (0 router violations), DRC, LVS,
-clocks (clock-pin slew 41.5 ps, port skew 29.6 ps), structure, IR (0.89%
-VDD, 1.09% VSS), grid, equiv, power and the bench pass; it fails on setup
-(-150.0 ps at SS on the egress select, which one decode of the entry
-drives for all 512 bits), hold (-6.5 ps at FF), slew (898 pins, worst
-533 ps, link muxes that drive about 300 um of link unbuffered), and on rtl
-and levels, which compared the RTL of the next build. Flat timing reads
--172.5 ps on a scoreboard-to-bank feedthrough with 594 ps of wire delay.
-Run T19, with the egress select copied per slice and every wire over
-200 um buffered, is being built. Every miss stands in `signoff/pending`.
+databases after the top's RTL changes, runs F13 and F14); built again from
+the committed flow they come out equal byte for byte (run R1). The last
+sign-off of the top is run F16, on run T20 (records
+`runs/t20_top_rebuild.rst` and `runs/f16_top_signoff.rst`), without the
+function checks and the decks: rtl, equiv, levels, structure, clocks
+(clock-pin slew 34.1 ps, port skew 39.6 ps at SS), IR (0.89% VDD, 1.09%
+VSS), power (386.6 mW), grid and the timing set-up checks pass, and hold
+passes at every corner; it fails on setup (-132.0 ps at SS, 36 endpoints),
+slew (452 pins, worst 506 ps) and routing (5 router violations, 4 of them
+shorts). Run T20 calibrates every estimate before extraction to the
+extraction of the routed top, which brought the route stage's estimate to
+within 7 ps of extraction and hold after routing from -46.7 ps to -12.4 ps;
+what is left comes from the repair on the routed top, which reads the nets
+of the buffers that it adds as free of wire. Flat timing reads -177.2 ps
+with hold clean. Every miss stands in `signoff/pending`.
 
 RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
 from a report, a review or a failing test. These came after it:
@@ -40,7 +43,10 @@ from a report, a review or a failing test. These came after it:
 ## Targets and results
 
 Figures come from the runs named in
-[runs/README.rst](runs/README.rst). Timing is at SS, 0.63 V, 100 C with 5%
+[runs/README.rst](runs/README.rst). The top's figures (runs T20 and F16)
+come from the flow and RTL of commit `20b4839`; the partitions' (F9, F10)
+from databases that the flow of that commit builds again unchanged (run
+R1). Timing is at SS, 0.63 V, 100 C with 5%
 OCV and the uncertainties below, and paths through the SRAMs rest on their
 typical-only views, so they are estimates.
 
@@ -48,25 +54,25 @@ typical-only views, so they are estimates.
 |---|---|---|---|
 | Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | F10 |
 | Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | F9 |
-| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, and rtl and levels (both against the RTL of the next build); routing, DRC, LVS, clocks, structure, goals, grid, IR, equiv, power, sdc, exceptions, constrained, crossings, placement, macros, parasitics, corners, gatesim, bench, coverage and mutants pass (25 checks) | F12 |
-| Clock, function mode | 833 ps at every corner | bank +4.0 ps setup, +6.0 ps hold; scoreboard +11.7 ps, +2.4 ps; top -150.0 ps setup at SS (+64.3 TT, +172.1 FF), -6.5 ps hold at FF | F9, F10, F12 |
-| Flat timing across levels | clean | every net annotated; func setup -172.5 ps at SS, hold -6.5 ps at FF; shift mode passes (hold +25.3 ps SS, +6.3 ps FF) | T18 |
+| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, routing; rtl, equiv, levels, structure, crossings, clocks, grid, IR, power, sdc, exceptions, constrained, placement, macros, parasitics and corners pass (17 checks; function checks and decks not in this run) | F16 |
+| Clock, function mode | 833 ps at every corner | bank +4.0 ps setup, +6.0 ps hold; scoreboard +11.7 ps, +2.4 ps; top -132.0 ps setup at SS (+62.9 TT, +126.6 FF), hold +1.2 ps at FF (+14.5 TT, +21.8 SS) | F9, F10, F16 |
+| Flat timing across levels | clean | every net annotated; func setup -177.2 ps at SS, hold +0.5 ps at FF; shift mode passes (hold +25.3 ps SS, +6.3 ps FF) | T20 |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.52 with 850 ns | bench `workload` |
 | Parity to P'/Q' latency | at most 8 cycles, equal at every bank | 7 cycles at each of the four banks | bench `latency` |
 | Skewed data streams | full rate | 16.00 cycles (old lagging 2 and 64 beats, leading 16) | bench `skew` |
 | Utilization | bank 53%, scoreboard 52% | 52.9% and 51.7% at sign-off (`scripts/utilization.tcl`) | F9, F10 |
-| Plain channels | at most 12 um | 11.0 um between the partitions; a 41.5 um plain strip under `u_bank0` | T18 |
-| SLVT share | at most 32% of cells | 1.9% of 168,372 cells over all levels, final | T18, F9, F10 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.35%, scoreboard 0.73%; top 0.89% VDD, 1.09% VSS | F9, F10, F12 |
-| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 24.6 ps, scoreboard 15.8 ps, top 41.5 ps | F9, F10, F12 |
-| Cells | 20,000 / 19,000 / 16,000 planned | 23,644 / 18,935 / 54,861 placed at sign-off | F9, F10, F12 |
-| Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top routed on M2-M7 (M7 16,041 um), 0 router violations | F5, F6, F12 |
+| Plain channels | at most 12 um | 11.0 um between the partitions; a 47.4 um plain strip under `u_bank0` | T20 |
+| SLVT share | at most 32% of cells | 1.6% of 174,359 cells over all levels, final | T20, F9, F10 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.35%, scoreboard 0.73%; top 0.89% VDD, 1.09% VSS | F9, F10, F16 |
+| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 24.6 ps, scoreboard 15.8 ps, top 34.1 ps | F9, F10, F16 |
+| Cells | 20,000 / 19,000 / 16,000 planned | 23,644 / 18,935 / 60,848 placed at sign-off | F9, F10, F16 |
+| Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top routed on M2-M7 (M7 12,166 um), 5 router violations | F5, F6, F16 |
 | Coverage | 90% of lines and branches | 100% of the partitions' lines and branches; 99.7% and 99.2% at the top | F5, F3; top F12 (RTL of `efcd0c0`) |
 | Mutants | 26 of 30, 14 of 20 in control | bank 28 and 17, scoreboard 28 and 17, top 30 and 19 | F5, F6; top F12 (RTL of `efcd0c0`) |
-| Power (workload activity) | none set | bank 81.6 mW, scoreboard 9.9 mW, top's own 47.1 mW; whole engine 383.4 mW | F9, F10, F12 |
+| Power (workload activity) | none set | bank 81.6 mW, scoreboard 9.9 mW, top's own 50.2 mW; whole engine 386.6 mW | F9, F10, F16 |
 | Port budgets | 420 / 300 / 300 / 380 ps | in the SDC; `signoff run --early` passes at every level | CI |
-| Port register skew | 5% of the period (41.65 ps) | top 29.6 ps at SS, 23.2 ps at TT, 20.2 ps at FF | F12 |
-| Outline | at most 143,400 um2 | 463.54 x 309.15 um, 143,302 um2 | F12 |
+| Port register skew | 5% of the period (41.65 ps) | top 39.6 ps at SS, 29.9 ps at TT, 24.0 ps at FF | F16 |
+| Outline | at most 143,400 um2 | 463.54 x 309.15 um, 143,302 um2 | F16 |
 
 The clock-tree slew is not limited in the SDC (no
 `set_max_transition -clock_path`), so the project's clock-slew script is not
@@ -83,7 +89,7 @@ package `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | the project's tests: the bank through global placement, the reset X check, the floorplan and scan target check (with pins on power straps), SLVT share and scan shift, each with its bad input |
-| `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (about 20 minutes on 4 threads, commit `0b04533`: 10 passed) |
+| `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (about 20 to 30 minutes on 4 threads; commit `d6792a5`: 10 passed, 0 failed) |
 | `make finish BLOCK=rpu_bank` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds`, `views`) |
 | `make handoff` | the hand-off set in `build/handoff` from the final databases of every level: the top's GDS and netlists, each partition's LEF, Liberty at three corners, netlists and budgets, SPEF and SDC per mode of every level; it builds no stage |
 | `make signoff` | every level from a clean checkout to GDS, the hand-off set, the sign-off command at each level (the top on the hand-off set), and the project's own checks (hours) |
@@ -98,25 +104,22 @@ built is [doc/floorplan.rst](doc/floorplan.rst), and the review table is
 
 Each item below has its row in `signoff/pending`.
 
-- Setup -150.0 ps and hold -6.5 ps at the top (run F12 on run T18). The
-  parity link selects, which led every earlier run, now come from a copy
-  per 32-bit slice; the egress select still drives all 512 result bits from
-  one decode, and the repair on the routed top reads its new buffers' nets
-  as free of wire, so its estimate (+10.2 ps) was far kinder than the
-  extraction. Run T19 copies the egress select per slice too.
-- 898 pins over the slew limit (worst 533 ps) and a flat-timing feedthrough
-  from the scoreboard to `u_bank3` with 594 ps of wire delay: the estimate
-  that placement and repair work against understates long wires (extracted
-  wire capacitance 1.20 times the estimate at the median on nets over
-  10 fF, `scripts/estimate_vs_extraction.tcl`), so they left 300 um wires
-  unbuffered. Run T19 buffers every wire over 200 um.
-- Run F12's rtl and levels checks compared the RTL of the next build (the
-  egress select copies); the partitions were signed off again on their
-  unchanged databases afterwards, SIGNOFF PASS with 27 checks each (runs
-  F13 and F14).
-- A 41.5 um plain strip stays under the west part of `u_bank0` (run T18;
-  33.6 um in run T15). Three attempts (density 0.28, 0.22, and a region for
-  the parity port) narrowed it only at the cost of routing or stopped
-  global placement.
-- The release run (one `make signoff` from a clean checkout) has not been
-  made, since the top does not sign off.
+- Setup -132.0 ps at SS on 36 endpoints and 452 pins over the slew limit
+  at the top (run F16 on run T20), and flat timing -177.2 ps. Hold passes
+  at every corner. The estimates that placement, the tree and the route
+  stage work against now match extraction (run T20: the route stage read
+  -104.0 ps, extraction -111.3 ps), so what remains comes from the repair
+  on the routed top: it works against the route stage's extraction, and
+  the nets of the buffers that it adds have no parasitics there, so it
+  reads them as free of wire (-111.3 ps before it, -132.0 ps after it,
+  worst through one of its own slew buffers). Giving those nets the
+  calibrated estimate, or a second round against a new extraction, is the
+  next step.
+- 5 router violations, 4 of them shorts, after the routed top's full
+  reroute with 5,160 hold buffers at its 15 ps margin (run T20; run T18
+  routed to 0). LVS of run T20 is expected to fail on the shorts.
+- A 47.4 um plain strip stays under the west part of `u_bank0` (run T20;
+  33.6 um in runs T15 and T19). Three attempts (density 0.28, 0.22, and a
+  region for the parity port) narrowed it only at the cost of routing or
+  stopped global placement.
+
