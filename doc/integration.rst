@@ -150,8 +150,11 @@ mode ``func``                               476.6 ps      360.2 ps      294.8 ps
 mode ``shift``                              476.6 ps      360.2 ps      294.8 ps
 ==========================================  ============  ============  ============
 
-The timer finds a different mean in each mode, and every port budget counts
-from the mean of its own mode. Deliver the edge to the ``clk`` pin earlier
+The table gives the sign-off command's figures (run F16). ``make
+handoff`` reads the same means in mode ``func`` and 484.6, 364.4 and
+297.5 ps in mode ``shift``, in which every clock gate is open. The timer
+finds a different mean in each mode, and every port budget counts from the
+mean of its own mode. Deliver the edge to the ``clk`` pin earlier
 than to the registers on your side of each port, by the mean arrival in the
 table, so that both ends of every port path are clocked together.
 
@@ -239,7 +242,8 @@ arrival, and an output can change right after it.
 In the hand-off SDC, each delay has a ``-reference_pin`` on the register
 whose clock arrival lies nearest the mean at every corner. On the final
 database of run T20 this register is
-``u_parity.u_queue.gen_store[0].slot_data[381]_reg``.
+``u_parity.u_queue.gen_store[0].slot_data[381]_reg`` in mode ``func`` and
+``u_decoder.coefficient[9][0]_reg`` in mode ``shift`` (``make handoff``).
 
 Each partition has one set of budgets for every placement, also counted
 from the mean arrival at its own registers. You need them only to time a

@@ -411,6 +411,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 5
      - 60,848
      - 43.7%
+   * - V1
+     - all
+     - release run of 1.0: make signoff from a clean clone of fb82303; bank and scoreboard PASS, top OPEN (routing, lvs, slack, electrical), DRC passes; flat timing and channel width fail
+     - -132.0
+     - -1,032
+     - 1.2
+     - 0
+     - 5
+     - 60,848
+     - 43.7%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -450,3 +460,4 @@ Records:
 * ``f15_top_signoff.rst``: the sign-off of run T19, without the decks
 * ``t20_top_rebuild.rst``: the top with its estimates calibrated to extraction
 * ``f16_top_signoff.rst``: the sign-off of run T20, without the decks
+* ``v1_release_1_0.rst``: the release run of 1.0

@@ -27,7 +27,10 @@ extraction of the routed top, which brought the route stage's estimate to
 within 7 ps of extraction and hold after routing from -46.7 ps to -12.4 ps;
 what is left comes from the repair on the routed top, which reads the nets
 of the buffers that it adds as free of wire. Flat timing reads -177.2 ps
-with hold clean. Every miss stands in `signoff/pending`.
+with hold clean. The release run V1 (`make signoff` from a clean
+checkout, below) ran every check on the same databases: the partitions
+SIGNOFF PASS, the top SIGNOFF OPEN with DRC passing and LVS finding the
+router's shorts. Every miss stands in `signoff/pending`.
 
 RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
 from a report, a review or a failing test. These came after it:
@@ -52,9 +55,9 @@ typical-only views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | F10 |
-| Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | F9 |
-| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, routing; rtl, equiv, levels, structure, crossings, clocks, grid, IR, power, sdc, exceptions, constrained, placement, macros, parasitics and corners pass (17 checks; function checks and decks not in this run) | F16 |
+| Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F10, V1 |
+| Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F9, V1 |
+| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, routing, lvs (all in `signoff/pending`); DRC, rtl, equiv, levels, structure, crossings, clocks, grid, IR, power, bench, coverage, mutants, gatesim, goals, record and the rest pass (26 checks) | V1 (F16) |
 | Clock, function mode | 833 ps at every corner | bank +4.0 ps setup, +6.0 ps hold; scoreboard +11.7 ps, +2.4 ps; top -132.0 ps setup at SS (+62.9 TT, +126.6 FF), hold +1.2 ps at FF (+14.5 TT, +21.8 SS) | F9, F10, F16 |
 | Flat timing across levels | clean | every net annotated; func setup -177.2 ps at SS, hold +0.5 ps at FF; shift mode passes (hold +25.3 ps SS, +6.3 ps FF) | T20 |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.52 with 850 ns | bench `workload` |
@@ -67,8 +70,8 @@ typical-only views, so they are estimates.
 | Clock-pin slew (sign-off) | at most 60 ps at TT | bank 24.6 ps, scoreboard 15.8 ps, top 34.1 ps | F9, F10, F16 |
 | Cells | 20,000 / 19,000 / 16,000 planned | 23,644 / 18,935 / 60,848 placed at sign-off | F9, F10, F16 |
 | Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top routed on M2-M7 (M7 12,166 um), 5 router violations | F5, F6, F16 |
-| Coverage | 90% of lines and branches | 100% of the partitions' lines and branches; 99.7% and 99.2% at the top | F5, F3; top F12 (RTL of `efcd0c0`) |
-| Mutants | 26 of 30, 14 of 20 in control | bank 28 and 17, scoreboard 28 and 17, top 30 and 19 | F5, F6; top F12 (RTL of `efcd0c0`) |
+| Coverage | 90% of lines and branches | 100% of the partitions' lines and branches; 99.7% and 99.2% at the top | F5, F3; top V1 |
+| Mutants | 26 of 30, 14 of 20 in control | bank 28 and 17, scoreboard 28 and 17, top 30 and 19 | F5, F6; top V1 |
 | Power (workload activity) | none set | bank 81.6 mW, scoreboard 9.9 mW, top's own 50.2 mW; whole engine 386.6 mW | F9, F10, F16 |
 | Port budgets | 420 / 300 / 300 / 380 ps | in the SDC; `signoff run --early` passes at every level | CI |
 | Port register skew | 5% of the period (41.65 ps) | top 39.6 ps at SS, 29.9 ps at TT, 24.0 ps at FF | F16 |
@@ -77,6 +80,19 @@ typical-only views, so they are estimates.
 The clock-tree slew is not limited in the SDC (no
 `set_max_transition -clock_path`), so the project's clock-slew script is not
 part of the sign-off; the sign-off command's own clock-pin slew check applies.
+
+## Release 1.0
+
+Release 1.0 is commit `fb82303`. It holds the RTL, benches, models,
+constraints, flow and scripts that build every level to GDS, the hand-off
+set (`make handoff`) and the sign-off configurations; `make signoff` from a
+clean checkout of that commit was run once in full as run V1 (record
+`runs/v1_release_1_0.rst`, 82 minutes with the build cache linked):
+`rpu_bank` and `rpu_scoreboard` SIGNOFF PASS, `rpu_top` SIGNOFF OPEN
+(slack, electrical, routing and LVS, each in `signoff/pending`), the
+project's scripts pass but flat timing and channel width, and every figure
+equals the table above. What is open is the list below. The released
+design is not signed off at the top.
 
 ## Using it
 
@@ -117,7 +133,8 @@ Each item below has its row in `signoff/pending`.
   next step.
 - 5 router violations, 4 of them shorts, after the routed top's full
   reroute with 5,160 hold buffers at its 15 ps margin (run T20; run T18
-  routed to 0). LVS of run T20 is expected to fail on the shorts.
+  routed to 0). LVS of run T20 finds 3 shorted net groups (release run
+  V1); DRC passes.
 - A 47.4 um plain strip stays under the west part of `u_bank0` (run T20;
   33.6 um in runs T15 and T19). Three attempts (density 0.28, 0.22, and a
   region for the parity port) narrowed it only at the cost of routing or
