@@ -236,6 +236,11 @@ and the partitions slightly under theirs. The planned sizes are corrected to
 these counts. The top's count is within the 1.5 times its sign-off setting
 that synthesis may hold.
 
+As built at release 1.0 (run V1), synthesis gives 18,465 cells for the
+bank, 17,016 for the scoreboard and 34,643 for the top, and the final
+databases place 23,644, 18,935 and 60,848 cells with scan, tree, hold and
+repair buffers: 174,359 over the whole block with four banks.
+
 The flip-flop counts follow from the registers above. A bank holds its data
 queue (1,064), the parity path from link register to result register (2,332),
 the delta former (about 770), the seen bits (512), the coefficients (128)
@@ -520,6 +525,10 @@ Load                         Power (mW)  Current (mA)  Density (A/mm²)  Run
 top cells                    45.6        65.1          1.2             F7
 whole L                      382.6       546.6         5.4             F7
 ===========================  ==========  ============  ==============  ===========
+
+As built (run F16 on run T20) the top's own cells draw 50.2 mW and the
+whole L 386.6 mW, 1% above the current that the grid was sized for; the
+drop reads 0.89% on VDD and 1.09% on VSS against the top's 2% share.
 
 The banks draw 85% of the current from 42% of the area, and the SRAMs take
 72.7 mW of each bank's 81.8 mW. The drop analysis of the sign-off draws a
