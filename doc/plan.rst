@@ -517,14 +517,14 @@ the attribute SRAM, on top of the workload's own cell power.
 The top's grid is sized from the current of the workload at the typical
 corner. Each partition counts with the power of its own sign-off run.
 
-===========================  ==========  ============  ==============  ===========
-Load                         Power (mW)  Current (mA)  Density (A/mm²)  Run
-===========================  ==========  ============  ==============  ===========
-``rpu_bank``, each of four   81.8        116.8         11.1            F8
-``rpu_scoreboard``           9.9         14.1          2.3             F6
-top cells                    45.6        65.1          1.2             F7
-whole L                      382.6       546.6         5.4             F7
-===========================  ==========  ============  ==============  ===========
+===========================  ==========  ============  ===============  ===========
+Load                         Power (mW)  Current (mA)  Density (A/mm²)   Run
+===========================  ==========  ============  ===============  ===========
+``rpu_bank``, each of four   81.8        116.8         11.1             F8
+``rpu_scoreboard``           9.9         14.1          2.3              F6
+top cells                    45.6        65.1          1.2              F7
+whole L                      382.6       546.6         5.4              F7
+===========================  ==========  ============  ===============  ===========
 
 As built (run F16 on run T20) the top's own cells draw 50.2 mW and the
 whole L 386.6 mW, 1% above the current that the grid was sized for; the
