@@ -139,4 +139,7 @@ Each item below has its row in `signoff/pending`.
   33.6 um in runs T15 and T19). Three attempts (density 0.28, 0.22, and a
   region for the parity port) narrowed it only at the cost of routing or
   stopped global placement.
+- The kit's unpacking step is keyed on file dates, not content, so
+  `make signoff` from a clean checkout synthesizes every level again (run
+  V1: equal netlists, so no later stage ran again; about 3 minutes).
 
