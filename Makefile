@@ -38,6 +38,12 @@ LIBRARY := $(FLOW_DIR)/lib/kit.tcl $(FLOW_DIR)/lib/flow.tcl $(FLOW_DIR)/$(BLOCK)
 OUTLINE_FILES := $(foreach box,$(call setting,outline_blocks),$(BUILD_ROOT)/$(box)/2_floorplan.outline)
 ECO_SCRIPTS := $(foreach script,$(shell echo 'source $(FLOW_DIR)/$(BLOCK)/setup.tcl; \
   if {[info exists eco_scripts]} {puts $$eco_scripts}' | tclsh),$(FLOW_DIR)/$(script))
+# A level with a reroute script routes again after a repair against
+# extraction, and its finish starts from that stage
+REROUTE_SCRIPT := $(wildcard $(FLOW_DIR)/$(BLOCK)/reroute.tcl)
+ROUTED_FILES := $(wildcard $(FLOW_DIR)/$(BLOCK)/routed.tcl)
+REROUTE_FILES := $(REROUTE_SCRIPT) $(ROUTED_FILES)
+ROUTED := $(if $(REROUTE_SCRIPT),5_reroute,5_route)
 BLOCK_VIEW_FILES := $(foreach box,$(BLACK_BOXES),$(VIEWS_DIR)/$(box)/$(box).lef \
   $(foreach corner,slow typical fast,$(VIEWS_DIR)/$(box)/$(box)_$(corner).lib))
 
@@ -62,7 +68,7 @@ define openroad_stage
 	  || echo "Picture: not drawn, see $(BUILD_DIR)/$(2)_picture.log"
 endef
 
-.PHONY: synth floorplan place cts route finish gds check-place ci-place views block-views block-outlines \
+.PHONY: synth floorplan place cts route reroute finish gds check-place ci-place views block-views block-outlines \
   block-gds clean-block FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -70,6 +76,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+reroute: $(BUILD_DIR)/$(ROUTED).odb
 finish: $(BUILD_DIR)/6_final.odb
 check-place: $(BUILD_DIR)/3_place.check
 
@@ -144,10 +151,19 @@ $(BUILD_DIR)/5_route.inputs: $(BUILD_DIR)/4_cts.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
 	$(call openroad_stage,route,5_route)
 
+# Repair against extraction and the whole level routed again, at a level
+# with a reroute script (the top)
+$(BUILD_DIR)/5_reroute.inputs: $(BUILD_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/5_route.odb $(BLOCK_VIEW_FILES) $(SDC_INPUTS) $(STAGES)/reroute.tcl \
+	  $(LIBRARY) $(REROUTE_FILES)
+
+$(BUILD_DIR)/5_reroute.odb: $(BUILD_DIR)/5_reroute.inputs
+	$(call openroad_stage,reroute,5_reroute)
+
 # Fill, ECO and final reports
-$(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/5_route.odb $(BLOCK_VIEW_FILES) $(SDC_INPUTS) $(STAGES)/finish.tcl \
-	  $(LIBRARY) $(FLOW_DIR)/$(BLOCK)/eco.tcl $(ECO_SCRIPTS)
+$(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/$(ROUTED).odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/$(ROUTED).odb $(BLOCK_VIEW_FILES) $(SDC_INPUTS) $(STAGES)/finish.tcl \
+	  $(LIBRARY) $(FLOW_DIR)/$(BLOCK)/eco.tcl $(ECO_SCRIPTS) $(ROUTED_FILES)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.inputs
 	$(call openroad_stage,finish,6_final)

@@ -6,7 +6,9 @@
 # changes, so make reruns a stage on new content and never on a new date.
 stamp=$1
 shift
-new=$stamp.new
+# A name of this process's own, since two makes of different levels may
+# stamp the kit's unpacking at once
+new=$stamp.new.$$
 : > "$new"
 for input in "$@"; do
   case $input in

@@ -1,7 +1,13 @@
 # Finish stage
 
 source $::env(FLOW_DIR)/lib/flow.tcl
-open_stage $output_dir/5_route.odb {slow fast}
+# A level that repairs against extraction and routes again in a stage of
+# its own (reroute.tcl among its settings) finishes that stage's database
+set routed 5_route
+if {[file exists $::env(FLOW_DIR)/$design/reroute.tcl]} {
+  set routed 5_reroute
+}
+open_stage $output_dir/$routed.odb {slow fast}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
