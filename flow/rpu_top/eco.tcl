@@ -4,35 +4,230 @@
 # routed the whole top again; its own extraction still reads setup misses on
 # the far parity links, whose segments extract at 1.5 times the estimate's
 # capacitance (run T21). This change works against that extraction and
-# keeps the routing: setup is repaired by threshold-voltage swaps alone,
-# which keep every cell's footprint, pins and place, so no wire moves; hold
-# and slew are repaired with buffers, and only the nets that those change
-# are routed again, with the nets of the reroute's router violations.
+# keeps the routing wherever it can. Cells are swapped in place for another
+# threshold-voltage flavour of the same footprint, pins and place, so that
+# no wire moves: SLVT for setup and for the drivers of pins over the slew
+# limit, RVT for the cells on short hold paths. Only what the swaps leave
+# takes a larger drive or a buffer, and only the nets that those change are
+# routed again, with the nets of the reroute's router violations. In run
+# T22, which repaired slew and hold with the resizer's buffers, 194 nets
+# changed and their incremental routing began at 6,082 violations; in a
+# probe of this order on the same database, 14 nets changed.
 
 source [file join [file dirname [file normalize [info script]]] routed.tcl]
 
 set_dont_use $dont_use
 
 # Setup margin of the swaps, over the extraction that they are judged on.
-# The nets of the few hold and slew buffers are estimated, and the
+# The nets of the few new or resized cells are estimated, and the
 # sign-off's own extraction has read within a few ps of the flow's (run F16
 # on run T20: -132.0 ps both).
 set eco_setup_margin 25
 
-# Hold margin of the buffers. The reroute's extraction read 4 endpoints
-# under zero at FF, the worst -4.7 ps, and 40 under 5 ps; the short routes
-# of a few changed nets move hold by a few ps.
+# Hold margin of the swaps and buffers. The reroute's extraction read 4
+# endpoints under zero at FF, the worst -4.7 ps, and 55 under 5 ps; the
+# short routes of a few changed nets move hold by a few ps.
 set eco_hold_margin 5
 
-# Slew repair buffers every wire over 120 um, as the reroute did
+# Slew repair, where swaps and drives leave a pin over the limit, buffers
+# every wire over 120 um, as the reroute did
 set eco_max_wire_length 120
+
+# Estimate every net again and read the reroute's extraction over it. The
+# cells that this change swaps itself (replace_cell) leave the estimator
+# out of step with the timer, and the resizer then stops (EST-0104).
+proc reload_parasitics {} {
+  global output_dir
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $output_dir/5_reroute.spef
+  }
+}
+
+# Drivers of the pins over the slew limit, a dictionary of name and cell
+proc slew_drivers {report} {
+  report_check_types -max_slew -violators > $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "Timing: no pin $name of the slew report"
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  return $drivers
+}
+
+proc is_dont_use {name} {
+  foreach pattern $::dont_use {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The next larger drive of a cell in its family and flavour (BUFx3 to
+# BUFx4, AO21x1 to AO21x2), by area, with the same pins; or NULL
+proc next_drive {master} {
+  if {![regexp {^([A-Za-z0-9]+)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} [$master getName] match family flavour]} {
+    return NULL
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set best NULL
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_${flavour}\$" $name] || [is_dont_use $name]
+          || [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      set other_area [expr {double([$other getWidth]) * [$other getHeight]}]
+      if {$other_area > $area && ($best eq "NULL" || $other_area < $best_area)} {
+        set best $other
+        set best_area $other_area
+      }
+    }
+  }
+  return $best
+}
+
+# Mend the slew that the repair leaves. The driver of each pin over the
+# limit is swapped in place for the flavour of its cell with the given tag
+# where that flavour has the same footprint, or else takes the next larger
+# drive of its family, which is legalized and routed again; a few rounds,
+# since a faster driver moves the slews behind it
+proc mend_slew {tag} {
+  global report_dir
+  set swaps 0
+  set sizes 0
+  for {set round 1} {$round <= 4 && [sta::max_slew_violation_count] > 0} {incr round} {
+    set drivers [slew_drivers $report_dir/6_eco_slew_round$round.txt]
+    set swapped 0
+    set sized 0
+    foreach {name cell} $drivers {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [$inst getMaster]
+      set target NULL
+      if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] match base flavour] && $flavour ne $tag} {
+        set target [[ord::get_db] findMaster $base$tag]
+        if {$target ne "NULL" && ![same_master [$master getName] $target 1]} {
+          set target NULL
+        }
+      }
+      if {$target ne "NULL"} {
+        incr swapped
+      } else {
+        set target [next_drive $master]
+        if {$target eq "NULL"} {
+          continue
+        }
+        incr sized
+      }
+      replace_cell $cell [lindex [get_lib_cells */[$target getName]] 0]
+    }
+    puts "Timing: slew round $round, [dict size $drivers] drivers of pins over the limit, $swapped swapped to $tag in place, $sized given a larger drive"
+    incr swaps $swapped
+    incr sizes $sized
+    if {$swapped + $sized == 0} {
+      break
+    }
+  }
+  return [list $swaps $sizes]
+}
+
+# Hold by threshold-voltage swaps in place: on the worst hold path of each
+# endpoint under the margin at the fast corner, the cell whose output has the
+# most setup slack at the slow corner, if that is over the setup margin by
+# the given reserve, is swapped for its RVT flavour of the same footprint.
+# No cell is added, so no wire moves. Returns the number of swaps.
+proc swap_hold {margin reserve setup_margin} {
+  set swaps 0
+  set tried {}
+  for {set round 1} {$round <= 4} {incr round} {
+    # The output pins of each short path, read before any other timing
+    # query: a query of setup slack moves the timer's path tables and
+    # leaves the hold paths dangling (a crash in PathExpanded::expand)
+    set path_pins {}
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      set pins {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          lappend pins $pin
+        }
+      }
+      lappend path_pins $pins
+    }
+    if {[llength $path_pins] == 0} {
+      break
+    }
+    set chosen {}
+    foreach pins $path_pins {
+      set best NULL
+      foreach pin $pins {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[dict exists $tried $name]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || ![regexp {^(.*_ASAP7_75t_)(L|SL)$} [[$inst getMaster] getName] match base]} {
+          continue
+        }
+        set slower [[ord::get_db] findMaster ${base}R]
+        if {$slower eq "NULL" || ![same_master [[$inst getMaster] getName] $slower 1]} {
+          continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack > $setup_margin + $reserve && ($best eq "NULL" || $slack > $best_slack)} {
+          set best $name
+          set best_cell $cell
+          set best_slack $slack
+          set best_master $slower
+        }
+      }
+      if {$best ne "NULL"} {
+        dict set tried $best 1
+        dict set chosen $best [list $best_cell $best_master]
+      }
+    }
+    # Swap only after every path is read: a swap moves the timer too
+    set count 0
+    foreach {name choice} $chosen {
+      lassign $choice cell master
+      replace_cell $cell [lindex [get_lib_cells */[$master getName]] 0]
+      incr count
+    }
+    puts "Timing: hold round $round, [llength $path_pins] endpoints under $margin ps, $count cells swapped to RVT in place"
+    incr swaps $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $swaps
+}
 
 # Estimate first, so that a net that the change adds is not read free of
 # wire (EST-0027), and the reroute's extraction over it for every other net
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $output_dir/5_reroute.spef
-}
+reload_parasitics
 read_sdc $::env(SDC_FILE)
 report_timing_summary 6_eco_start
 
@@ -45,15 +240,38 @@ set cells_before [note_cells]
 global_route -start_incremental
 
 # Slew: the reroute's extraction read 44 pins over the limit, worst 475 ps
-# at a link mux output; these are buffered or sized, and routed again
-repair_design -max_wire_length $eco_max_wire_length
+# at a link mux output. Each routed net that changes costs routing: in run
+# T22 the resizer's 18 slew buffers, 14 resized cells and 56 hold buffers
+# changed 194 nets, whose incremental routing began at 6,082 violations. So
+# the driver of each pin over the limit is first swapped in place for the
+# SLVT flavour of its cell, or takes the next larger drive of its family
+# (mend_slew); the resizer buffers only what that leaves. A probe on the
+# reroute: the resizer alone left 11 pins, since it buffers by its own
+# estimate of the wire, which reads the extracted link segments too kind;
+# the swaps then took 10 of them under the limit and a larger drive the
+# last, a BUFx3 that drives the input of a BUFx16f.
+mend_slew SL
+reload_parasitics
+if {[sta::max_slew_violation_count] > 0} {
+  repair_design -max_wire_length $eco_max_wire_length
+  mend_slew SL
+  reload_parasitics
+}
 report_timing_summary 6_eco_slew
 
 # Setup by threshold-voltage swaps alone
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap
 report_timing_summary 6_eco_swapped
 
-# Hold in both modes, then setup by swaps again over the hold buffers
+# Hold in both modes: first by swapping cells on the short paths to RVT in
+# place, where setup allows; the resizer's buffers take only what is left.
+# Then setup by swaps again.
+set hold_swaps [swap_hold $eco_hold_margin 15 $eco_setup_margin]
+read_sdc $::env(SHIFT_SDC_FILE)
+incr hold_swaps [swap_hold $eco_hold_margin 15 $eco_setup_margin]
+read_sdc $::env(SDC_FILE)
+puts "Timing: $hold_swaps cells swapped to RVT for hold"
+reload_parasitics
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 read_sdc $::env(SHIFT_SDC_FILE)
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
