@@ -62,7 +62,7 @@ T14).
 
 .. figure:: images/rpu_top_final.png
 
-   ``rpu_top`` as routed and filled in run T20: the bank row, the band with
+   ``rpu_top`` as routed and filled in run T23: the bank row, the band with
    the cell-free strip under the notch corner and the egress registers east
    of it under the ``pqo_`` row, and the north-west partitions.
 

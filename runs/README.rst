@@ -431,6 +431,26 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 17
      - 64,688
      - 44.4%
+   * - T22
+     - rpu_top
+     - finish in two stages on T21's first round: setup by SLVT swaps in place (+19.6 ps before routing), slew and hold by the resizer's buffers (194 nets routed again over the routed top); the congested incremental route detoured a new slew buffer's net (517.9 ps of wire)
+     - -455.6 (extracted after the change)
+     - -2,590.0
+     - 4.4
+     - GRT-0115
+     - 4
+     - 63,517
+     - 44.4%
+   * - T23
+     - rpu_top
+     - the same change with swaps for slew (SLVT drivers, larger drives) and hold (RVT in place) before any buffer: 302 cells swapped in place, 4 resized, 2 hold buffers, 14 nets routed again; 0 slew pins
+     - 16.8 (extracted after the fill)
+     - 0
+     - 4.7
+     - 0
+     - 4 (2 shorts)
+     - 63,445
+     - 44.4%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -472,3 +492,4 @@ Records:
 * ``f16_top_signoff.rst``: the sign-off of run T20, without the decks
 * ``v1_release_1_0.rst``: the release run of 1.0
 * ``t21_top_finish.rst``: the routed top's repair with estimates on the nets that it changes
+* ``t22_t23_top_eco.rst``: the top's reroute stage, and a change on it that keeps the wires

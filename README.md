@@ -9,35 +9,30 @@ hardened delta banks (`rpu_bank`, eight 128 x 64 SRAMs each) and a hardened
 ordering scoreboard (`rpu_scoreboard`, 64 entries and one 64 x 28 SRAM)
 around one crossbar.
 
-![rpu_top routed and filled (run T20): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it under the P'/Q' pins, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_final.png)
+![rpu_top routed and filled (run T23): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it under the P'/Q' pins, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_final.png)
 
 **The design is not signed off.** Both partitions give SIGNOFF PASS at
 their utilization targets (runs F9 and F10, and again on the same
 databases after the top's RTL changes, runs F13 and F14); built again from
-the committed flow they come out equal byte for byte (run R1). The last
-sign-off of the top is run F16, on run T20 (records
-`runs/t20_top_rebuild.rst` and `runs/f16_top_signoff.rst`), without the
-function checks and the decks: rtl, equiv, levels, structure, clocks
-(clock-pin slew 34.1 ps, port skew 39.6 ps at SS), IR (0.89% VDD, 1.09%
-VSS), power (386.6 mW), grid and the timing set-up checks pass, and hold
-passes at every corner; it fails on setup (-132.0 ps at SS, 36 endpoints),
-slew (452 pins, worst 506 ps) and routing (5 router violations, 4 of them
-shorts). Run T20 calibrates every estimate before extraction to the
-extraction of the routed top, which brought the route stage's estimate to
-within 7 ps of extraction and hold after routing from -46.7 ps to -12.4 ps;
-what was left came from the repair on the routed top, which read the nets
-of the buffers that it added as free of wire. Flat timing reads -177.2 ps
-with hold clean. Run T21 (record `runs/t21_top_finish.rst`) ran that
-repair again on T20's routed database with the calibrated estimate on
-every net that it changes and repeaters every 120 um: after its first
-round the flow's extraction reads setup -89.0 ps, hold -4.7 ps, 44 slew
-pins and 14 router violations (T20: -132.0 ps, 452, 5); its second round
-rerouted its changed nets through a congested corner, read -1,238.8 ps on
-detoured nets, and was kept as the final database, so T21 is not signed
-off and the hand-off set stays T20's. The release run V1 (`make signoff` from a clean
-checkout, below) ran every check on the same databases: the partitions
-SIGNOFF PASS, the top SIGNOFF OPEN with DRC passing and LVS finding the
-router's shorts. Every miss stands in `signoff/pending`.
+the committed flow they come out equal byte for byte (run R1, and their
+finish again after commit `e48594e`). The top's finish now runs in two
+stages: a reroute stage repairs against the route stage's extraction and
+routes the whole top again (run T21's first round), and an engineering
+change on its database swaps cells in place for another threshold-voltage
+flavour of the same footprint, so that no wire moves: SLVT for setup and
+for slew drivers, RVT for short hold paths, and a larger drive or a buffer
+only where a swap is not enough. Run T23 (record
+`runs/t22_t23_top_eco.rst`) took the top by the flow's extraction from
+-89.0 ps to +16.8 ps of setup at SS, hold from -4.7 ps to +4.7 ps at FF
+and slew from 44 pins to 0, with 302 cells swapped in place, 4 resized and
+2 hold buffers, so that only 14 nets were routed again. Its router left 4
+violations, 2 of them shorts, which keep routing and LVS open. Run T22, the
+same change with the resizer's buffers for slew and hold, changed 194 nets,
+whose incremental route detoured a new net to -455.6 ps. The sign-off of
+run T23, run F17, had not finished at this commit. The project's own
+scripts on run T23: flat timing -49.8 ps in function mode (run T20:
+-177.2 ps), shift mode clean; SLVT 1.8% over all levels; the plain strip
+under `u_bank0` 33.6 um. Every miss stands in `signoff/pending`.
 
 RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
 from a report, a review or a failing test. These came after it:
@@ -112,8 +107,8 @@ package `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | the project's tests: the bank through global placement, the reset X check, the floorplan and scan target check (with pins on power straps), SLVT share and scan shift, each with its bad input |
-| `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (about 20 to 30 minutes on 4 threads; commit `bca8f90`: 10 passed, 0 failed, 1,151 s with an empty environment and HOME) |
-| `make finish BLOCK=rpu_bank` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds`, `views`) |
+| `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (about 20 to 30 minutes on 4 threads; commit `cd520a3`: 10 passed, 0 failed, about 1,230 s with an empty environment and HOME) |
+| `make finish BLOCK=rpu_bank` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `reroute`, `finish`, `gds`, `views`); the top's `reroute` repairs against the route stage's extraction and routes the whole top again, and its `finish` starts from that |
 | `make handoff` | the hand-off set in `build/handoff` from the final databases of every level: the top's GDS and netlists, each partition's LEF, Liberty at three corners, netlists and budgets, SPEF and SDC per mode of every level; it builds no stage |
 | `make signoff` | every level from a clean checkout to GDS, the hand-off set, the sign-off command at each level (the top on the hand-off set), and the project's own checks (hours) |
 | `make model` | the Murphi models of the ordering protocol, outside CI (about 5 minutes) |
@@ -127,29 +122,26 @@ built is [doc/floorplan.rst](doc/floorplan.rst), and the review table is
 
 Each item below has its row in `signoff/pending`.
 
-- Setup -132.0 ps at SS on 36 endpoints and 452 pins over the slew limit
-  at the top (run F16 on run T20), and flat timing -177.2 ps. Hold passes
-  at every corner. The estimates that placement, the tree and the route
-  stage work against match extraction at the median (run T20: the route
-  stage read -104.0 ps, extraction -111.3 ps). The repair on the routed
-  top now estimates every net that it changes (run T21), which took the
-  slew misses after its first round to 44 and setup to -89.0 ps by the
-  flow's extraction; what remains is the parity link segments between
-  repeaters, which run as a dense bus on the lower layers and read 1.5
-  times the estimate's capacitance and 2 to 3 times its wire delay. Next:
-  route the top again with the resistance-aware global router (a probe on
-  T21's first round read -28.1 ps by the global-route estimate against
-  -104.6 ps without it), or give the link bus its own wire figure in the
-  repair; and keep the better of two repair rounds, since T21's second
-  round, whose incremental global route ended congested (GRT-0115),
-  detoured its nets to -1,238.8 ps and the stage kept it.
-- 5 router violations, 4 of them shorts, after the routed top's full
-  reroute with 5,160 hold buffers at its 15 ps margin (run T20; run T18
-  routed to 0). LVS of run T20 finds 3 shorted net groups (release run
-  V1); DRC passes. Run T21's first round left 14 after 32 passes with 287
-  hold buffers in place of T20's 5,160, and its second round 17.
-- A 47.4 um plain strip stays under the west part of `u_bank0` (run T20;
-  33.6 um in runs T15 and T19, and after run T21's first round). Three attempts (density 0.28, 0.22, and a
+- 4 router violations, 2 of them shorts (one net to VSS on M4, two
+  signal nets on M2), in the band west of the notch corner after run T23's
+  change on the rerouted top; LVS finds the shorts. Runs T20, T21 and T22
+  left 5, 14 and 4 in the same band; run T18 routed to 0. After any change
+  on the routed top, the router's first pass works over the whole design
+  (6,649 violations after pass 0 with 14 nets changed) and its last
+  violations take about as long as a full reroute (2 h 28 min in run T23),
+  so each attempt costs most of a session. The cause of that first pass was
+  not found: the guides in the database stay the same through an
+  incremental global route without changes (probe on run T21's first
+  round).
+- Flat timing in function mode: setup -49.8 ps at SS on 159 endpoints,
+  most on the parity links into the banks, and hold -0.8 ps at FF on 12
+  (run T23; run T20: -177.2 ps). The top alone reads at least +16.8 ps at
+  every bank pin against the banks' views, so the views give the banks'
+  input paths (two input hold buffers and the wire from the pin) at least
+  66 ps less than flat timing does; the budgets or those input paths are
+  next. Shift mode passes.
+- A 33.6 um plain strip stays under the west part of `u_bank0` (runs
+  T15, T19, T21's first round and T23; 47.4 um in run T20). Three attempts (density 0.28, 0.22, and a
   region for the parity port) narrowed it only at the cost of routing or
   stopped global placement.
 
