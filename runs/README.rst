@@ -451,6 +451,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 4 (2 shorts)
      - 63,445
      - 44.4%
+   * - F17
+     - rpu_top
+     - sign-off of T23 with every check, FAIL (drc) and OPEN (routing, lvs), all from the router's 4 violations; slack, electrical, clocks, IR, power and 21 more pass
+     - 16.8
+     - 0
+     - 2.3
+     - 0
+     - 4
+     - 63,445
+     - 44.4%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -493,3 +503,4 @@ Records:
 * ``v1_release_1_0.rst``: the release run of 1.0
 * ``t21_top_finish.rst``: the routed top's repair with estimates on the nets that it changes
 * ``t22_t23_top_eco.rst``: the top's reroute stage, and a change on it that keeps the wires
+* ``f17_top_signoff.rst``: the sign-off of run T23, every check

@@ -65,8 +65,10 @@ Probes on run T21's first round, without routing:
   driver to SLVT in place took 10 under the limit, and the last, a BUFx3
   that drives the input of a BUFx16f, needed a larger drive.
 - Hold: of the 55 endpoints under 5 ps at FF, every one had a cell on its
-  path (mostly the launching scan flop, LVT) with more than 40 ps of setup
-  slack; swapping it to RVT in place raised them all.
+  path with more than 40 ps of setup slack; swapping it to RVT in place
+  raised them all. In run T23 all 56 cells so swapped are launching scan
+  flops (SDFHx1, LVT to RVT), since the other cells on those paths are RVT
+  already (59% of the top's cells).
 
 Run T22: the resizer's buffers for slew and hold
 ------------------------------------------------

@@ -29,10 +29,13 @@ and slew from 44 pins to 0, with 302 cells swapped in place, 4 resized and
 violations, 2 of them shorts, which keep routing and LVS open. Run T22, the
 same change with the resizer's buffers for slew and hold, changed 194 nets,
 whose incremental route detoured a new net to -455.6 ps. The sign-off of
-run T23, run F17, had not finished at this commit. The project's own
+run T23 is run F17 (record `runs/f17_top_signoff.rst`, every check): 26
+checks pass, among them slack (every corner and mode), electrical, clocks,
+IR, power, rtl, equiv, gatesim, bench and levels; routing, LVS and DRC fail
+on the router's violations, each in `signoff/pending`. The project's own
 scripts on run T23: flat timing -49.8 ps in function mode (run T20:
--177.2 ps), shift mode clean; SLVT 1.8% over all levels; the plain strip
-under `u_bank0` 33.6 um. Every miss stands in `signoff/pending`.
+-177.2 ps), shift mode clean; scan shift and reset X pass; SLVT 1.8% over
+all levels; the plain strip under `u_bank0` 33.6 um.
 
 RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
 from a report, a review or a failing test. These came after it:
@@ -48,10 +51,10 @@ from a report, a review or a failing test. These came after it:
 ## Targets and results
 
 Figures come from the runs named in
-[runs/README.rst](runs/README.rst). The top's figures (runs T20 and F16)
-come from the flow and RTL of commit `20b4839`; the partitions' (F9, F10)
-from databases that the flow of that commit builds again unchanged (run
-R1). Timing is at SS, 0.63 V, 100 C with 5%
+[runs/README.rst](runs/README.rst). The top's figures (runs T23 and F17)
+come from the flow of commit `cd520a3` and the RTL of commit `20b4839`;
+the partitions' (F9, F10) from databases that the flow builds again
+unchanged (run R1, and their finish again after commit `e48594e`). Timing is at SS, 0.63 V, 100 C with 5%
 OCV and the uncertainties below, and paths through the SRAMs rest on their
 typical-only views, so they are estimates.
 
@@ -59,25 +62,25 @@ typical-only views, so they are estimates.
 |---|---|---|---|
 | Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F10, V1 |
 | Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F9, V1 |
-| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, routing, lvs (all in `signoff/pending`); DRC, rtl, equiv, levels, structure, crossings, clocks, grid, IR, power, bench, coverage, mutants, gatesim, goals, record and the rest pass (26 checks) | V1 (F16) |
-| Clock, function mode | 833 ps at every corner | bank +4.0 ps setup, +6.0 ps hold; scoreboard +11.7 ps, +2.4 ps; top -132.0 ps setup at SS (+62.9 TT, +126.6 FF), hold +1.2 ps at FF (+14.5 TT, +21.8 SS) | F9, F10, F16 |
-| Flat timing across levels | clean | every net annotated; func setup -177.2 ps at SS, hold +0.5 ps at FF; shift mode passes (hold +25.3 ps SS, +6.3 ps FF) | T20 |
+| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF FAIL in the run, OPEN with the DRC row added after it: routing, lvs, drc, all from the router's 4 violations (in `signoff/pending`); slack, electrical, rtl, equiv, levels, structure, crossings, clocks, grid, IR, power, bench, coverage, mutants, gatesim, goals and the rest pass (26 checks) | F17 |
+| Clock, function mode | 833 ps at every corner | bank +4.0 ps setup, +6.0 ps hold; scoreboard +11.7 ps, +2.4 ps; top +16.8 ps setup at SS (+129.4 TT, +169.2 FF), hold +2.3 ps at FF (+12.4 TT, +16.3 SS) | F9, F10, F17 |
+| Flat timing across levels | clean | every net annotated; func setup -49.8 ps at SS (159 endpoints), hold -0.8 ps at FF (12 endpoints); shift mode passes (hold +25.3 ps SS, +6.3 ps FF) | T23 |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.52 with 850 ns | bench `workload` |
 | Parity to P'/Q' latency | at most 8 cycles, equal at every bank | 7 cycles at each of the four banks | bench `latency` |
 | Skewed data streams | full rate | 16.00 cycles (old lagging 2 and 64 beats, leading 16) | bench `skew` |
 | Utilization | bank 53%, scoreboard 52% | 52.9% and 51.7% at sign-off (`scripts/utilization.tcl`) | F9, F10 |
-| Plain channels | at most 12 um | 11.0 um between the partitions; a 47.4 um plain strip under `u_bank0` | T20 |
-| SLVT share | at most 32% of cells | 1.6% of 174,359 cells over all levels, final | T20, F9, F10 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.35%, scoreboard 0.73%; top 0.89% VDD, 1.09% VSS | F9, F10, F16 |
-| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 24.6 ps, scoreboard 15.8 ps, top 34.1 ps | F9, F10, F16 |
-| Cells | 20,000 / 19,000 / 16,000 planned | 23,644 / 18,935 / 60,848 placed at sign-off | F9, F10, F16 |
-| Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top routed on M2-M7 (M7 12,166 um), 5 router violations | F5, F6, F16 |
+| Plain channels | at most 12 um | 11.0 um between the partitions; a 33.6 um plain strip under `u_bank0` | T23 |
+| SLVT share | at most 32% of cells | 1.8% of 176,956 cells over all levels, final | T23, F9, F10 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.35%, scoreboard 0.73%; top 0.89% VDD, 1.09% VSS | F9, F10, F17 |
+| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 24.6 ps, scoreboard 15.8 ps, top 34.5 ps | F9, F10, F17 |
+| Cells | 20,000 / 19,000 / 16,000 planned | 23,644 / 18,935 / 63,445 placed at sign-off | F9, F10, T23 |
+| Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top routed on M2-M7, 4 router violations | F5, F6, F17 |
 | Coverage | 90% of lines and branches | 100% of the partitions' lines and branches; 99.7% and 99.2% at the top | F5, F3; top V1 |
 | Mutants | 26 of 30, 14 of 20 in control | bank 28 and 17, scoreboard 28 and 17, top 30 and 19 | F5, F6; top V1 |
-| Power (workload activity) | none set | bank 81.6 mW, scoreboard 9.9 mW, top's own 50.2 mW; whole engine 386.6 mW | F9, F10, F16 |
+| Power (workload activity) | none set | bank 81.6 mW, scoreboard 9.9 mW, top's own 54.5 mW; whole engine 390.8 mW | F9, F10, F17 |
 | Port budgets | 420 / 300 / 300 / 380 ps | in the SDC; `signoff run --early` passes at every level | CI |
-| Port register skew | 5% of the period (41.65 ps) | top 39.6 ps at SS, 29.9 ps at TT, 24.0 ps at FF | F16 |
-| Outline | at most 143,400 um2 | 463.54 x 309.15 um, 143,302 um2 | F16 |
+| Port register skew | 5% of the period (41.65 ps) | top 41.6 ps at SS, 32.0 ps at TT, 28.1 ps at FF | F17 |
+| Outline | at most 143,400 um2 | 463.54 x 309.15 um, 143,302 um2 | F17 |
 
 The clock-tree slew is not limited in the SDC (no
 `set_max_transition -clock_path`), so the project's clock-slew script is not
@@ -93,8 +96,10 @@ clean checkout of that commit was run once in full as run V1 (record
 `rpu_bank` and `rpu_scoreboard` SIGNOFF PASS, `rpu_top` SIGNOFF OPEN
 (slack, electrical, routing and LVS, each in `signoff/pending`), the
 project's scripts pass but flat timing and channel width, and every figure
-equals the table above. What is open is the list below. The released
-design is not signed off at the top.
+equalled the README's table at that commit (run T20's top). The released
+design is not signed off at the top. The top of the build cache is now run
+T23 (table above); the hand-off set of `make handoff` comes from it, and
+no release has been made of it.
 
 ## Using it
 
@@ -124,7 +129,8 @@ Each item below has its row in `signoff/pending`.
 
 - 4 router violations, 2 of them shorts (one net to VSS on M4, two
   signal nets on M2), in the band west of the notch corner after run T23's
-  change on the rerouted top; LVS finds the shorts. Runs T20, T21 and T22
+  change on the rerouted top; LVS finds the 2 shorts and DRC the M4
+  spacing violation (run F17). Runs T20, T21 and T22
   left 5, 14 and 4 in the same band; run T18 routed to 0. After any change
   on the routed top, the router's first pass works over the whole design
   (6,649 violations after pass 0 with 14 nets changed) and its last
