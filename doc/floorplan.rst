@@ -55,7 +55,7 @@ between ``u_bank2`` and the notch, not between two partitions.
 The top's cells are placed at a density of 0.35. They pack beside their
 pins, and the west part of the junction under ``u_bank0`` keeps a plain
 strip between ``u_bank1`` and ``u_bank0``: 37.6 um in run T8, 33.6 um in
-runs T15 and T19, 41.5 um in run T18 and 47.4 um in run T20, against the
+runs T15, T19 and T23, 41.5 um in run T18 and 47.4 um in run T20, against the
 specification's 12 um. A lower
 density narrowed it but crowded global routing at the corner (runs T9, T13,
 T14).

@@ -12,9 +12,10 @@ time and test the block.
 
 Limits and protocol figures are those of Modra-RPU interface and Modra-RPU
 plan. Measured figures name the run that gave them (see the run records).
-The top's figures below come from run F16 on run T20, which does not sign
-off (setup -132.0 ps, 452 slew violations and 5 router violations, see the
-README); they stand for the final database until one signs off.
+The top's figures below come from run F17 on run T23, which does not sign
+off: its timing, slew, clocks and drop pass, and 4 router violations (2
+shorts) fail routing, LVS and DRC (see the README); they stand for the
+final database until one signs off.
 
 Hand-off set
 ------------
@@ -146,13 +147,15 @@ together with the top's own.
 ==========================================  ============  ============  ============
 Mean arrival at the block's registers       SS            TT            FF
 ==========================================  ============  ============  ============
-mode ``func``                               476.6 ps      360.2 ps      294.8 ps
-mode ``shift``                              476.6 ps      360.2 ps      294.8 ps
+mode ``func``                               467.7 ps      352.3 ps      287.5 ps
+mode ``shift``                              467.7 ps      352.3 ps      287.5 ps
 ==========================================  ============  ============  ============
 
-The table gives the sign-off command's figures (run F16). ``make
-handoff`` reads the same means in mode ``func`` and 484.6, 364.4 and
-297.5 ps in mode ``shift``, in which every clock gate is open. The timer
+The table gives the sign-off command's figures (run F17; run F16 on run
+T20 read 476.6, 360.2 and 294.8 ps; the reroute stage of run T23's
+database routed the clock nets anew with every other net). ``make handoff`` reads the same means in mode ``func``
+and 480.4, 361.2 and 294.5 ps in mode ``shift``, in which every clock gate
+is open. The timer
 finds a different mean in each mode, and every port budget counts from the
 mean of its own mode. Deliver the edge to the ``clk`` pin earlier
 than to the registers on your side of each port, by the mean arrival in the
@@ -241,9 +244,9 @@ arrival, and an output can change right after it.
 
 In the hand-off SDC, each delay has a ``-reference_pin`` on the register
 whose clock arrival lies nearest the mean at every corner. On the final
-database of run T20 this register is
-``u_parity.u_queue.gen_store[0].slot_data[381]_reg`` in mode ``func`` and
-``u_decoder.coefficient[9][0]_reg`` in mode ``shift`` (``make handoff``).
+database of run T23 this register is ``u_parity.hold_p[10]_reg`` in mode
+``func`` and ``u_decoder.coefficient[0][6]_reg`` in mode ``shift`` (``make
+handoff``).
 
 Each partition has one set of budgets for every placement, also counted
 from the mean arrival at its own registers. You need them only to time a
@@ -291,8 +294,8 @@ Level               Copies  Power each    IR drop       Share of the drop  Run
 ==================  ======  ============  ============  =================  ===========
 ``rpu_bank``        4       81.6 mW       0.35%         1%                 F9
 ``rpu_scoreboard``  1       9.9 mW        0.73%         1%                 F10
-``rpu_top``         1       50.2 mW       1.09%         2%                 F16
-block                       386.6 mW      1.82%         3%                 F9, F10, F16
+``rpu_top``         1       54.5 mW       1.09%         2%                 F17
+block                       390.8 mW      1.82%         3%                 F9, F10, F17
 ==================  ======  ============  ============  =================  ===========
 
 The top's drop is its worse rail (VSS; VDD 0.89%), and the block's is the
