@@ -104,7 +104,10 @@ path, of the cell with the most setup slack where that exceeds the setup
 margin by 15 ps (``swap_hold``), in both modes, and the resizer's buffers
 for the rest. Run as the finish stage, with the environment that make
 gives it, in ``build/rpu_top_t23`` beside run T22 (``build/t23_run.sh`` in
-the build cache, 8 threads).
+the build cache, 8 threads). The folder then became ``build/rpu_top``, make's
+rule wrote the finish stage's input stamp (it differs from run T22's only
+in ``flow/rpu_top/eco.tcl``, commit ``cd520a3``), the database's date was
+set after it, and ``make gds`` ran the stream-out.
 
 - slew: 32 drivers swapped to SLVT in place, 5 larger drives on 3 cells, 0
   pins left, no buffer;
