@@ -135,7 +135,7 @@ Each item below has its row in `signoff/pending`.
   on the routed top, the router's first pass works over the whole design
   (6,649 violations after pass 0 with 14 nets changed) and its last
   violations take about as long as a full reroute (2 h 28 min in run T23),
-  so each attempt costs most of a session. The cause of that first pass was
+  so each attempt costs about three hours. The cause of that first pass was
   not found: the guides in the database stay the same through an
   incremental global route without changes (probe on run T21's first
   round).
