@@ -82,7 +82,7 @@ BLOCK=rpu_top PARTITION_BUILDS=no NUM_THREADS=10 gds`` in
 
 The incremental global route of the 194 nets ended with congestion
 (GRT-0115). The detailed route began at 6,082 violations (the first pass
-works over the whole top, 48 minutes of processor time) and ended after 32
+works over the whole top, 42 minutes of processor time) and ended after 32
 passes with 4, 2 h 43 min in all (10 threads), with one tile held for about 20
 minutes in one thread in several passes. Extracted after routing: setup
 -455.6 ps (TNS -2,590.0 ps), hold +4.4 ps, 22 slew pins. The worst path
@@ -160,6 +160,9 @@ What the runs show
 - The detailed router's first pass after any change on the routed top
   works over the whole design (6,082 and 6,649 violations after pass 0
   with 194 and 14 nets changed), and the last few violations take about
-  as long as a full reroute: 2 h 43 min and 2 h 28 min; run T21's full reroute took 2 h 45 min. Why the router
-  re-examines untouched wires (the incremental global route's guides for
-  nets that it did not change, or the router's own state) was not found.
+  as long as a full reroute: 2 h 43 min and 2 h 28 min, where run T21's
+  full reroute took 2 h 45 min. Why the router re-examines untouched wires
+  was not found: the routing guides in the database stay the same through
+  an incremental global route without changes (probe on run T21's first
+  round, all 65,833 nets), so the new guides of unchanged nets are not the
+  cause.
