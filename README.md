@@ -112,7 +112,7 @@ package `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | the project's tests: the bank through global placement, the reset X check, the floorplan and scan target check (with pins on power straps), SLVT share and scan shift, each with its bad input |
-| `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (about 20 to 30 minutes on 4 threads; commit `4e157bb`: 10 passed, 0 failed, about 1,200 s with an empty environment and HOME; later commits change documents, pending rows and run records) |
+| `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (about 20 to 30 minutes on 4 threads; commit `4e157bb`: 10 passed, 0 failed, about 950 s with an empty environment and HOME; later commits change documents, pending rows and run records) |
 | `make finish BLOCK=rpu_bank` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `reroute`, `finish`, `gds`, `views`); the top's `reroute` repairs against the route stage's extraction and routes the whole top again, and its `finish` starts from that |
 | `make handoff` | the hand-off set in `build/handoff` from the final databases of every level: the top's GDS and netlists, each partition's LEF, Liberty at three corners, netlists and budgets, SPEF and SDC per mode of every level; it builds no stage |
 | `make signoff` | every level from a clean checkout to GDS, the hand-off set, the sign-off command at each level (the top on the hand-off set), and the project's own checks (hours) |
