@@ -161,8 +161,17 @@ What the runs show
   works over the whole design (6,082 and 6,649 violations after pass 0
   with 194 and 14 nets changed), and the last few violations take about
   as long as a full reroute: 2 h 43 min and 2 h 28 min, where run T21's
-  full reroute took 2 h 45 min. Why the router re-examines untouched wires
-  was not found: the routing guides in the database stay the same through
-  an incremental global route without changes (probe on run T21's first
-  round, all 65,833 nets), so the new guides of unchanged nets are not the
-  cause.
+  full reroute took 2 h 45 min.
+
+Probes on run T21's first round after run F17 (8 threads, one pass each)
+find the cause. Routed again with nothing changed (incremental global
+route, detailed route), the first pass finds only the 14 violations that
+were there. With 300 RVT cells swapped to SLVT in place, written to the
+database, and routed in a new session, it again finds only those 14. The
+routing guides in the database stay the same through the swaps and the
+incremental global route (all 65,833 nets). So the rework of runs T22 and
+T23 comes from making the swaps in the session that routes: the router
+there takes the nets of the swapped cells (766 nets for 300 cells) as
+changed. The change should write its database after the swaps and the
+legalization, and route the changed nets and the nets of the reroute's
+violations in a session of its own; that is not built yet.

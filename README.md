@@ -131,14 +131,15 @@ Each item below has its row in `signoff/pending`.
   signal nets on M2), in the band west of the notch corner after run T23's
   change on the rerouted top; LVS finds the 2 shorts and DRC the M4
   spacing violation (run F17). Runs T20, T21 and T22
-  left 5, 14 and 4 in the same band; run T18 routed to 0. After any change
-  on the routed top, the router's first pass works over the whole design
-  (6,649 violations after pass 0 with 14 nets changed) and its last
-  violations take about as long as a full reroute (2 h 28 min in run T23),
-  so each attempt costs about three hours. The cause of that first pass was
-  not found: the guides in the database stay the same through an
-  incremental global route without changes (probe on run T21's first
-  round).
+  left 5, 14 and 4 in the same band; run T18 routed to 0. In run T23 the
+  router's first pass reworked far more than the 14 changed nets (6,649
+  violations after pass 0) and its last violations took as long as a full
+  reroute (2 h 28 min). Probes on run T21's first round show why: routed
+  again with nothing changed, or after 300 swaps made in an earlier session
+  and written to the database, its first pass finds only the 14 violations
+  that were there. The rework comes from making the swaps in the session
+  that routes; the next step routes the changed nets and the violations'
+  nets in a session of their own.
 - Flat timing in function mode: setup -49.8 ps at SS on 159 endpoints,
   most on the parity links into the banks, and hold -0.8 ps at FF on 12
   (run T23; run T20: -177.2 ps). The top alone reads at least +16.8 ps at
