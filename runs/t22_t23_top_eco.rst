@@ -170,8 +170,8 @@ were there. With 300 RVT cells swapped to SLVT in place, written to the
 database, and routed in a new session, it again finds only those 14. The
 routing guides in the database stay the same through the swaps and the
 incremental global route (all 65,833 nets). So the rework of runs T22 and
-T23 comes from making the swaps in the session that routes: the router
-there takes the nets of the swapped cells (766 nets for 300 cells) as
-changed. The change should write its database after the swaps and the
+T23 comes from making the swaps in the session that routes; that the
+router there takes the nets of the swapped cells (766 nets for 300 cells)
+as changed is likely but was not measured. The change should write its database after the swaps and the
 legalization, and route the changed nets and the nets of the reroute's
 violations in a session of its own; that is not built yet.
