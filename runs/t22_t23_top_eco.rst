@@ -175,3 +175,11 @@ router there takes the nets of the swapped cells (766 nets for 300 cells)
 as changed is likely but was not measured. The change should write its database after the swaps and the
 legalization, and route the changed nets and the nets of the reroute's
 violations in a session of its own; that is not built yet.
+
+A last probe rerouted the 5 nets of run T23's 4 violations on its
+``6_eco.odb`` in a session of its own (8 threads): the first pass found 119
+violations, the router came down to 4 after 5 passes and stopped after 11
+(1,359 s) with 4 at the same places (the M4 short of ``net31680`` to VSS,
+an M2 short near x = 238.5 um, an M4 spacing to VSS and the M2 spacing to
+an obstruction). Those spots need their cells or pins moved, not another
+routing round.

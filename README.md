@@ -138,8 +138,9 @@ Each item below has its row in `signoff/pending`.
   again with nothing changed, or after 300 swaps made in an earlier session
   and written to the database, its first pass finds only the 14 violations
   that were there. The rework comes from making the swaps in the session
-  that routes; the next step routes the changed nets and the violations'
-  nets in a session of their own.
+  that routes. The 4 violations themselves stay: their 5 nets, rerouted on
+  run T23's database in a session of their own, came back to 4 at the same
+  places after 11 passes (23 min), two of them on M4 beside VSS straps.
 - Flat timing in function mode: setup -49.8 ps at SS on 159 endpoints,
   most on the parity links into the banks, and hold -0.8 ps at FF on 12
   (run T23; run T20: -177.2 ps). The top alone reads at least +16.8 ps at
