@@ -44,6 +44,12 @@ REROUTE_SCRIPT := $(wildcard $(FLOW_DIR)/$(BLOCK)/reroute.tcl)
 ROUTED_FILES := $(wildcard $(FLOW_DIR)/$(BLOCK)/routed.tcl)
 REROUTE_FILES := $(REROUTE_SCRIPT) $(ROUTED_FILES)
 ROUTED := $(if $(REROUTE_SCRIPT),5_reroute,5_route)
+# A level with an eco_route script makes its engineering change and routes
+# it in stages of their own, and its finish starts from their database
+ECO_ROUTE_SCRIPT := $(wildcard $(FLOW_DIR)/$(BLOCK)/eco_route.tcl)
+ECO_FILES := $(FLOW_DIR)/$(BLOCK)/eco.tcl $(ECO_SCRIPTS) $(ROUTED_FILES)
+FINISH_FROM := $(if $(ECO_ROUTE_SCRIPT),6_eco,$(ROUTED))
+FINISH_FILES := $(if $(ECO_ROUTE_SCRIPT),$(ROUTED_FILES),$(ECO_FILES))
 BLOCK_VIEW_FILES := $(foreach box,$(BLACK_BOXES),$(VIEWS_DIR)/$(box)/$(box).lef \
   $(foreach corner,slow typical fast,$(VIEWS_DIR)/$(box)/$(box)_$(corner).lib))
 
@@ -68,7 +74,7 @@ define openroad_stage
 	  || echo "Picture: not drawn, see $(BUILD_DIR)/$(2)_picture.log"
 endef
 
-.PHONY: synth floorplan place cts route reroute finish gds check-place ci-place views block-views block-outlines \
+.PHONY: synth floorplan place cts route reroute eco finish gds check-place ci-place views block-views block-outlines \
   block-gds clean-block FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -77,6 +83,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 reroute: $(BUILD_DIR)/$(ROUTED).odb
+eco: $(BUILD_DIR)/$(FINISH_FROM).odb
 finish: $(BUILD_DIR)/6_final.odb
 check-place: $(BUILD_DIR)/3_place.check
 
@@ -160,10 +167,35 @@ $(BUILD_DIR)/5_reroute.inputs: $(BUILD_DIR)/5_route.odb FORCE
 $(BUILD_DIR)/5_reroute.odb: $(BUILD_DIR)/5_reroute.inputs
 	$(call openroad_stage,reroute,5_reroute)
 
-# Fill, ECO and final reports
-$(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/$(ROUTED).odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/$(ROUTED).odb $(BLOCK_VIEW_FILES) $(SDC_INPUTS) $(STAGES)/finish.tcl \
-	  $(LIBRARY) $(FLOW_DIR)/$(BLOCK)/eco.tcl $(ECO_SCRIPTS) $(ROUTED_FILES)
+# Engineering change and its routing in stages of their own, at a level
+# with an eco_route script (the top)
+$(BUILD_DIR)/6_eco_cells.inputs: $(BUILD_DIR)/$(ROUTED).odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/$(ROUTED).odb $(BLOCK_VIEW_FILES) $(SDC_INPUTS) $(STAGES)/eco.tcl \
+	  $(LIBRARY) $(ECO_FILES)
+
+$(BUILD_DIR)/6_eco_cells.odb: $(BUILD_DIR)/6_eco_cells.inputs
+	$(call openroad_stage,eco,6_eco_cells)
+
+$(BUILD_DIR)/6_eco_routed.inputs: $(BUILD_DIR)/6_eco_cells.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/6_eco_cells.odb $(BUILD_DIR)/6_eco_nets.txt $(BLOCK_VIEW_FILES) $(SDC_INPUTS) \
+	  $(STAGES)/eco_route.tcl $(LIBRARY) $(ECO_ROUTE_SCRIPT) $(ROUTED_FILES)
+
+$(BUILD_DIR)/6_eco_routed.odb: $(BUILD_DIR)/6_eco_routed.inputs
+	$(call openroad_stage,eco_route,6_eco_routed)
+
+# Router violations that the change's routing leaves, mended in a stage of
+# their own
+$(BUILD_DIR)/6_eco.inputs: $(BUILD_DIR)/6_eco_routed.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/6_eco_routed.odb $(BUILD_DIR)/reports/6_eco_routed_violations.txt $(BLOCK_VIEW_FILES) $(SDC_INPUTS) \
+	  $(STAGES)/mend.tcl $(LIBRARY) $(FLOW_DIR)/$(BLOCK)/mend.tcl $(ROUTED_FILES)
+
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.inputs
+	$(call openroad_stage,mend,6_eco)
+
+# Fill, ECO (where no stage of its own makes it) and final reports
+$(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/$(FINISH_FROM).odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/$(FINISH_FROM).odb $(BLOCK_VIEW_FILES) $(SDC_INPUTS) $(STAGES)/finish.tcl \
+	  $(LIBRARY) $(FINISH_FILES)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.inputs
 	$(call openroad_stage,finish,6_final)

@@ -9,7 +9,8 @@
 # no wire moves: SLVT for setup and for the drivers of pins over the slew
 # limit, RVT for the cells on short hold paths. Only what the swaps leave
 # takes a larger drive or a buffer, and only the nets that those change are
-# routed again, with the nets of the reroute's router violations. In run
+# routed again, with the nets of the reroute's router violations, in a
+# session of its own (eco_route.tcl). In run
 # T22, which repaired slew and hold with the resizer's buffers, 194 nets
 # changed and their incremental routing began at 6,082 violations; in a
 # probe of this order on the same database, 14 nets changed.
@@ -302,16 +303,23 @@ legalize_changed $cells_before 1
 set drc_nets [violation_nets $report_dir/5_reroute_drc.rpt]
 set changed [changed_nets $nets_before $cells_before $drc_nets 1]
 puts "Route: 6_eco, [dict size $changed] nets changed, [llength $drc_nets] named in the reroute's router violations"
+
+# The changed nets lose their wires and are routed in a session of their
+# own (eco_route.tcl), from this database and the list of their names. The
+# incremental global router, started for the swaps, is left unfinished:
+# routed in this session (run T23), the router's first pass began at 6,649
+# violations for 14 changed nets; with 300 swaps written to the database
+# first and routed in a new session (a probe on run T21's first round), it
+# began at the 14 violations that were there.
 foreach net [dict values $changed] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-route_global_logged 6_eco -end_incremental
-route_detailed 6_eco 32
-
-write_db $output_dir/6_eco.odb
-extract_routed $output_dir/6_eco.odb $output_dir/6_eco.spef
-read_sdc $::env(SDC_FILE)
-report_timing_summary 6_eco
+set handle [open $output_dir/6_eco_nets.txt w]
+foreach name [lsort [dict keys $changed]] {
+  puts $handle $name
+}
+close $handle
+write_db $output_dir/6_eco_cells.odb

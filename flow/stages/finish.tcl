@@ -7,12 +7,20 @@ set routed 5_route
 if {[file exists $::env(FLOW_DIR)/$design/reroute.tcl]} {
   set routed 5_reroute
 }
+# A level that makes its engineering change and routes it in stages of
+# their own (eco_route.tcl among its settings) finishes their database
+set eco_stages [file exists $::env(FLOW_DIR)/$design/eco_route.tcl]
+if {$eco_stages} {
+  set routed 6_eco
+}
 open_stage $output_dir/$routed.odb {slow fast}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # Changes on the routed design, ahead of fill so that new cells find room
-source $::env(FLOW_DIR)/$design/eco.tcl
+if {!$eco_stages} {
+  source $::env(FLOW_DIR)/$design/eco.tcl
+}
 
 # Fill the rows
 set fillers {}
