@@ -52,17 +52,28 @@ part of ``u_bank2`` crosses the band there, about 2,300 wires on its 68 um,
 and the strip keeps those tracks free of cells (run T4). The strip lies
 between ``u_bank2`` and the notch, not between two partitions.
 
+The band's nets from the ``par_*`` pins on the notch's west edge run south
+in the columns beside that edge, and near the corner every M2 to M4 track
+there is taken. Runs T20 to T24 left their last router violations in this
+corner. In run T24 the mending stage (``flow/rpu_top/mend.tcl``) moved one
+hold buffer, ``hold28009``, from beside the edge 13 um north of the corner
+to x = 222.64, y = 152.82 um below it, so that its output net no longer
+comes down the edge's last M3 track, and took out the one VSS via stack
+(M2 rail to M5 strap) at x = 238.60, y = 152.28 um, 1 nm from which a
+hold buffer net's M4 wire ran; that rail keeps its stacks at the other M5
+straps, 4.32 um apart (record ``runs/t24_top_eco_stages.rst``).
+
 The top's cells are placed at a density of 0.35. They pack beside their
 pins, and the west part of the junction under ``u_bank0`` keeps a plain
 strip between ``u_bank1`` and ``u_bank0``: 37.6 um in run T8, 33.6 um in
-runs T15, T19 and T23, 41.5 um in run T18 and 47.4 um in run T20, against the
+runs T15, T19, T23 and T24, 41.5 um in run T18 and 47.4 um in run T20, against the
 specification's 12 um. A lower
 density narrowed it but crowded global routing at the corner (runs T9, T13,
 T14).
 
 .. figure:: images/rpu_top_final.png
 
-   ``rpu_top`` as routed and filled in run T23: the bank row, the band with
+   ``rpu_top`` as routed and filled in run T24: the bank row, the band with
    the cell-free strip under the notch corner and the egress registers east
    of it under the ``pqo_`` row, and the north-west partitions.
 

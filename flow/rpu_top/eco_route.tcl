@@ -7,18 +7,22 @@
 # after the first pass, 2 h 28 min to 4 violations). Probes on run T21's
 # first round found that with the swaps written to the database in an
 # earlier session, the first pass finds only the violations that were
-# there. The swaps mark the nets of every swapped cell for the incremental
-# global router, which may give them guides that their kept wires no longer
-# follow; that cause is not proven. This session gives new guides only to
-# the nets that the change lists, and routes them.
-# The violations that the passes leave are mended in a stage of its own
-# (mend.tcl).
+# there; in run T24 this session's first pass began at 1,001 and the
+# routing took 68 minutes.
+#
+# The global router, run in a session of its own, reroutes none of the
+# nets that it is given (GRT-0009, 0 nets, in probes after run T24), so the
+# marking below leaves the guides as the database holds them, and the
+# detailed router routes the listed nets in those. A net that the change
+# added holds no guides and is left without wire; the mending stage
+# (mend.tcl) gives it guides, and mends the violations that the passes
+# leave.
 
 source [file join [file dirname [file normalize [info script]]] routed.tcl]
 
-# The nets that the change lists get new guides: each is marked for the
-# incremental global router by taking one pin off and putting it back, and
-# its wire (where the change left one) is taken off
+# Each listed net is marked for the incremental global router by taking
+# one pin off and putting it back (which, as above, gives it no new
+# guides), and its wire, where the change left one, is taken off
 set handle [open $output_dir/6_eco_nets.txt]
 set names [split [string trim [read $handle]] \n]
 close $handle
