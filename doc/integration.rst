@@ -12,10 +12,10 @@ time and test the block.
 
 Limits and protocol figures are those of Modra-RPU interface and Modra-RPU
 plan. Measured figures name the run that gave them (see the run records).
-The top's figures below come from run F17 on run T23, which does not sign
-off: its timing, slew, clocks and drop pass, and 4 router violations (2
-shorts) fail routing, LVS and DRC (see the README); they stand for the
-final database until one signs off.
+The top's figures below come from run F18 on run T24, which does not sign
+off: its timing, slew, drop, routing, DRC and LVS pass, and the port
+register skew at SS exceeds its limit by 0.005 ps on one register (see the
+README); they stand for the final database until one signs off.
 
 Hand-off set
 ------------
@@ -147,15 +147,16 @@ together with the top's own.
 ==========================================  ============  ============  ============
 Mean arrival at the block's registers       SS            TT            FF
 ==========================================  ============  ============  ============
-mode ``func``                               467.7 ps      352.3 ps      287.5 ps
-mode ``shift``                              467.7 ps      352.3 ps      287.5 ps
+mode ``func``                               467.8 ps      352.3 ps      287.6 ps
+mode ``shift``                              467.8 ps      352.3 ps      287.6 ps
 ==========================================  ============  ============  ============
 
-The table gives the sign-off command's figures (run F17; run F16 on run
-T20 read 476.6, 360.2 and 294.8 ps; the reroute stage of run T23's
-database routed the clock nets anew with every other net). ``make handoff`` reads the same means in mode ``func``
-and 480.4, 361.2 and 294.5 ps in mode ``shift``, in which every clock gate
-is open. The timer
+The table gives the sign-off command's figures (run F18; run F17 on run
+T23 read 467.7, 352.3 and 287.5 ps, run F16 on run T20 476.6, 360.2 and
+294.8 ps; the reroute stage under runs T23 and T24 routed the clock nets
+anew with every other net). ``make handoff`` reads the same means in mode
+``func`` and 480.5, 361.3 and 294.6 ps in mode ``shift``, in which every
+clock gate is open. The timer
 finds a different mean in each mode, and every port budget counts from the
 mean of its own mode. Deliver the edge to the ``clk`` pin earlier
 than to the registers on your side of each port, by the mean arrival in the
@@ -244,7 +245,7 @@ arrival, and an output can change right after it.
 
 In the hand-off SDC, each delay has a ``-reference_pin`` on the register
 whose clock arrival lies nearest the mean at every corner. On the final
-database of run T23 this register is ``u_parity.hold_p[10]_reg`` in mode
+database of run T24 this register is ``u_parity.hold_q[38]_reg`` in mode
 ``func`` and ``u_decoder.coefficient[0][6]_reg`` in mode ``shift`` (``make
 handoff``).
 
@@ -294,8 +295,8 @@ Level               Copies  Power each    IR drop       Share of the drop  Run
 ==================  ======  ============  ============  =================  ===========
 ``rpu_bank``        4       81.6 mW       0.35%         1%                 F9
 ``rpu_scoreboard``  1       9.9 mW        0.73%         1%                 F10
-``rpu_top``         1       54.5 mW       1.09%         2%                 F17
-block                       390.8 mW      1.82%         3%                 F9, F10, F17
+``rpu_top``         1       54.5 mW       1.09%         2%                 F18
+block                       390.8 mW      1.82%         3%                 F9, F10, F18
 ==================  ======  ============  ============  =================  ===========
 
 The top's drop is its worse rail (VSS; VDD 0.89%), and the block's is the

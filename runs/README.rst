@@ -461,6 +461,26 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 4
      - 63,445
      - 44.4%
+   * - T24
+     - rpu_top
+     - T23's change in stages of their own: the swaps written first, the 14 changed nets routed in a session of their own (1,001 violations after the first pass, 2 after 32 passes, 68 min), then the mending stage: one VSS via stack taken out, one hold buffer moved below the notch corner, the 2 new hold buffer nets given guides (0 router violations), one slew driver swapped in place
+     - 4.4 (extracted after the fill)
+     - 0
+     - 4.8
+     - 0
+     - 0
+     - 63,445
+     - 44.4%
+   * - F18
+     - rpu_top
+     - sign-off of T24 with every check, FAIL: routing, DRC and LVS pass every item and fail only on their pending rows from F17; clocks fail on the port register skew at SS, 41.655 ps against 41.65 ps; slack, electrical, IR, power and 21 more pass
+     - 10.9
+     - 0
+     - 2.3
+     - 0
+     - 0
+     - 63,445
+     - 44.4%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -504,3 +524,5 @@ Records:
 * ``t21_top_finish.rst``: the routed top's repair with estimates on the nets that it changes
 * ``t22_t23_top_eco.rst``: the top's reroute stage, and a change on it that keeps the wires
 * ``f17_top_signoff.rst``: the sign-off of run T23, every check
+* ``t24_top_eco_stages.rst``: the top's change in stages of their own, and its last router violations mended
+* ``f18_f19_top_signoff.rst``: the sign-off of run T24, every check

@@ -9,33 +9,34 @@ hardened delta banks (`rpu_bank`, eight 128 x 64 SRAMs each) and a hardened
 ordering scoreboard (`rpu_scoreboard`, 64 entries and one 64 x 28 SRAM)
 around one crossbar.
 
-![rpu_top routed and filled (run T23): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it under the P'/Q' pins, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_final.png)
+![rpu_top routed and filled (run T24): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it under the P'/Q' pins, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_final.png)
 
 **The design is not signed off.** Both partitions give SIGNOFF PASS at
 their utilization targets (runs F9 and F10, and again on the same
 databases after the top's RTL changes, runs F13 and F14); built again from
 the committed flow they come out equal byte for byte (run R1, and their
-finish again after commit `e48594e`). The top's finish now runs in two
-stages: a reroute stage repairs against the route stage's extraction and
-routes the whole top again (run T21's first round), and an engineering
-change on its database swaps cells in place for another threshold-voltage
-flavour of the same footprint, so that no wire moves: SLVT for setup and
-for slew drivers, RVT for short hold paths, and a larger drive or a buffer
-only where a swap is not enough. Run T23 (record
-`runs/t22_t23_top_eco.rst`) took the top by the flow's extraction from
--89.0 ps to +16.8 ps of setup at SS, hold from -4.7 ps to +4.7 ps at FF
-and slew from 44 pins to 0, with 302 cells swapped in place, 4 resized and
-2 hold buffers, so that only 14 nets were routed again. Its router left 4
-violations, 2 of them shorts, which keep routing and LVS open. Run T22, the
-same change with the resizer's buffers for slew and hold, changed 194 nets,
-whose incremental route detoured a new net to -455.6 ps. The sign-off of
-run T23 is run F17 (record `runs/f17_top_signoff.rst`, every check): 26
-checks pass, among them slack (every corner and mode), electrical, clocks,
-IR, power, rtl, equiv, gatesim, bench and levels; routing, LVS and DRC fail
-on the router's violations, each in `signoff/pending`. The project's own
-scripts on run T23: flat timing -49.8 ps in function mode (run T20:
--177.2 ps), shift mode clean; scan shift and reset X pass; SLVT 1.8% over
-all levels; the plain strip under `u_bank0` 33.6 um.
+finish again after commits `e48594e` and `7cbbfe1`). The top's finish runs
+in stages: a reroute stage repairs against the route stage's extraction
+and routes the whole top again (run T21's first round); an engineering
+change swaps cells in place for another threshold-voltage flavour of the
+same footprint, so that no wire moves (SLVT for setup and slew drivers, RVT
+for short hold paths, a larger drive or a buffer only where a swap is not
+enough), and writes its database with the nets to route; those are routed
+in a session of their own; and a mending stage takes the router's last
+violations. Run T24 (record `runs/t24_top_eco_stages.rst`) routed the
+change's 14 nets to 2 violations in 68 minutes (run T23, routing in the
+session of the swaps: 4 after 2 h 28 min), and the mending stage took them
+to 0 by taking out one VSS via stack beside an M4 wire and moving one hold
+buffer below the notch corner. Its sign-off (runs F18 and F19, record
+`runs/f18_f19_top_signoff.rst`, every check): routing, DRC and LVS pass at
+the top for the first time since run T18, with slack at every corner and
+mode (setup +10.9 ps at SS, hold +2.3 ps at FF), electrical, IR, power,
+rtl, equiv, gatesim, bench, levels and the rest; clocks fail on the port
+register skew of one register, 41.655 ps against 41.65 ps, which is in
+`signoff/pending`. The project's own scripts on run T24: flat timing
+-42.9 ps in function mode (run T23: -49.8 ps), shift mode clean; scan
+shift and reset X pass; SLVT 1.8% over all levels; the plain strip under
+`u_bank0` 33.6 um.
 
 RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
 from a report, a review or a failing test. These came after it:
@@ -51,10 +52,11 @@ from a report, a review or a failing test. These came after it:
 ## Targets and results
 
 Figures come from the runs named in
-[runs/README.rst](runs/README.rst). The top's figures (runs T23 and F17)
-come from the flow of commit `cd520a3` and the RTL of commit `20b4839`;
+[runs/README.rst](runs/README.rst). The top's figures (runs T24 and F18)
+come from the flow of commit `7cbbfe1` and the RTL of commit `20b4839`;
 the partitions' (F9, F10) from databases that the flow builds again
-unchanged (run R1, and their finish again after commit `e48594e`). Timing is at SS, 0.63 V, 100 C with 5%
+unchanged (run R1, and their finish again after commits `e48594e` and
+`7cbbfe1`). Timing is at SS, 0.63 V, 100 C with 5%
 OCV and the uncertainties below, and paths through the SRAMs rest on their
 typical-only views, so they are estimates.
 
@@ -62,25 +64,25 @@ typical-only views, so they are estimates.
 |---|---|---|---|
 | Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F10, V1 |
 | Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F9, V1 |
-| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF FAIL in the run, OPEN with the DRC row added after it: routing, lvs, drc, all from the router's 4 violations (in `signoff/pending`); slack, electrical, rtl, equiv, levels, structure, crossings, clocks, grid, IR, power, bench, coverage, mutants, gatesim, goals and the rest pass (26 checks) | F17 |
-| Clock, function mode | 833 ps at every corner | bank +4.0 ps setup, +6.0 ps hold; scoreboard +11.7 ps, +2.4 ps; top +16.8 ps setup at SS (+129.4 TT, +169.2 FF), hold +2.3 ps at FF (+12.4 TT, +16.3 SS) | F9, F10, F17 |
-| Flat timing across levels | clean | every net annotated; func setup -49.8 ps at SS (159 endpoints), hold -0.8 ps at FF (12 endpoints); shift mode passes (hold +25.3 ps SS, +6.3 ps FF) | T23 |
+| Sign-off, `rpu_top` | SIGNOFF PASS | clocks fail on the port register skew, 41.655 ps against 41.65 ps at SS on one register (in `signoff/pending`); routing, DRC, LVS, slack, electrical, rtl, equiv, levels, structure, crossings, grid, IR, power, bench, coverage, mutants, gatesim, goals and the rest pass | F18, F19 |
+| Clock, function mode | 833 ps at every corner | bank +4.0 ps setup, +6.0 ps hold; scoreboard +11.7 ps, +2.4 ps; top +10.9 ps setup at SS (+129.4 TT, +169.2 FF), hold +2.3 ps at FF (+12.6 TT, +16.4 SS) | F9, F10, F18 |
+| Flat timing across levels | clean | every net annotated; func setup -42.9 ps at SS (164 endpoints), hold -0.8 ps at FF (13 endpoints); shift mode passes (hold +25.3 ps SS, +6.3 ps FF) | T24 |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.52 with 850 ns | bench `workload` |
 | Parity to P'/Q' latency | at most 8 cycles, equal at every bank | 7 cycles at each of the four banks | bench `latency` |
 | Skewed data streams | full rate | 16.00 cycles (old lagging 2 and 64 beats, leading 16) | bench `skew` |
 | Utilization | bank 53%, scoreboard 52% | 52.9% and 51.7% at sign-off (`scripts/utilization.tcl`) | F9, F10 |
-| Plain channels | at most 12 um | 11.0 um between the partitions; a 33.6 um plain strip under `u_bank0` | T23 |
-| SLVT share | at most 32% of cells | 1.8% of 176,956 cells over all levels, final | T23, F9, F10 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.35%, scoreboard 0.73%; top 0.89% VDD, 1.09% VSS | F9, F10, F17 |
-| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 24.6 ps, scoreboard 15.8 ps, top 34.5 ps | F9, F10, F17 |
-| Cells | 20,000 / 19,000 / 16,000 planned | 23,644 / 18,935 / 63,445 placed at sign-off | F9, F10, T23 |
-| Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top routed on M2-M7, 4 router violations | F5, F6, F17 |
+| Plain channels | at most 12 um | 11.0 um between the partitions; a 33.6 um plain strip under `u_bank0` | T24 |
+| SLVT share | at most 32% of cells | 1.8% of 176,956 cells over all levels, final | T24, F9, F10 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.35%, scoreboard 0.73%; top 0.89% VDD, 1.09% VSS | F9, F10, F18 |
+| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 24.6 ps, scoreboard 15.8 ps, top 34.5 ps | F9, F10, F18 |
+| Cells | 20,000 / 19,000 / 16,000 planned | 23,644 / 18,935 / 63,445 placed at sign-off | F9, F10, T24 |
+| Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top routed on M2-M7, 0 router violations | F5, F6, F18 |
 | Coverage | 90% of lines and branches | 100% of the partitions' lines and branches; 99.7% and 99.2% at the top | F5, F3; top V1 |
 | Mutants | 26 of 30, 14 of 20 in control | bank 28 and 17, scoreboard 28 and 17, top 30 and 19 | F5, F6; top V1 |
-| Power (workload activity) | none set | bank 81.6 mW, scoreboard 9.9 mW, top's own 54.5 mW; whole engine 390.8 mW | F9, F10, F17 |
+| Power (workload activity) | none set | bank 81.6 mW, scoreboard 9.9 mW, top's own 54.5 mW; whole engine 390.8 mW | F9, F10, F18 |
 | Port budgets | 420 / 300 / 300 / 380 ps | in the SDC; `signoff run --early` passes at every level | CI |
-| Port register skew | 5% of the period (41.65 ps) | top 41.6 ps at SS, 32.0 ps at TT, 28.1 ps at FF | F17 |
-| Outline | at most 143,400 um2 | 463.54 x 309.15 um, 143,302 um2 | F17 |
+| Port register skew | 5% of the period (41.65 ps) | top 41.655 ps at SS (one register over), 32.0 ps at TT, 28.1 ps at FF | F18 |
+| Outline | at most 143,400 um2 | 463.54 x 309.15 um, 143,302 um2 | F18 |
 
 The clock-tree slew is not limited in the SDC (no
 `set_max_transition -clock_path`), so the project's clock-slew script is not
@@ -98,7 +100,7 @@ clean checkout of that commit was run once in full as run V1 (record
 project's scripts pass but flat timing and channel width, and every figure
 equalled the README's table at that commit (run T20's top). The released
 design is not signed off at the top. The top of the build cache is now run
-T23 (table above); the hand-off set of `make handoff` comes from it, and
+T24 (table above); the hand-off set of `make handoff` comes from it, and
 no release has been made of it.
 
 ## Using it
@@ -113,7 +115,7 @@ package `rumur`.
 |---|---|
 | `make test` | the project's tests: the bank through global placement, the reset X check, the floorplan and scan target check (with pins on power straps), SLVT share and scan shift, each with its bad input |
 | `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (about 20 to 30 minutes on 4 threads; commit `4e157bb`: 10 passed, 0 failed, about 950 s with an empty environment and HOME; later commits change documents, pending rows and run records) |
-| `make finish BLOCK=rpu_bank` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `reroute`, `finish`, `gds`, `views`); the top's `reroute` repairs against the route stage's extraction and routes the whole top again, and its `finish` starts from that |
+| `make finish BLOCK=rpu_bank` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `reroute`, `eco`, `finish`, `gds`, `views`); the top's `reroute` repairs against the route stage's extraction and routes the whole top again, its `eco` makes the change on that (`6_eco_cells`), routes it in a session of its own (`6_eco_routed`) and mends the router's last violations (`6_eco`), and its `finish` starts from that |
 | `make handoff` | the hand-off set in `build/handoff` from the final databases of every level: the top's GDS and netlists, each partition's LEF, Liberty at three corners, netlists and budgets, SPEF and SDC per mode of every level; it builds no stage |
 | `make signoff` | every level from a clean checkout to GDS, the hand-off set, the sign-off command at each level (the top on the hand-off set), and the project's own checks (hours) |
 | `make model` | the Murphi models of the ordering protocol, outside CI (about 5 minutes) |
@@ -125,31 +127,27 @@ built is [doc/floorplan.rst](doc/floorplan.rst), and the review table is
 
 ## Open
 
-Each item below has its row in `signoff/pending`.
+Each of the first three items below has its row in `signoff/pending`; the last is a limit of the flow.
 
-- 4 router violations, 2 of them shorts (one net to VSS on M4, two
-  signal nets on M2), in the band west of the notch corner after run T23's
-  change on the rerouted top; LVS finds the 2 shorts and DRC the M4
-  spacing violation (run F17). Runs T20, T21 and T22
-  left 5, 14 and 4 in the same band; run T18 routed to 0. In run T23 the
-  router's first pass reworked far more than the 14 changed nets (6,649
-  violations after pass 0) and its last violations took as long as a full
-  reroute (2 h 28 min). Probes on run T21's first round show why: routed
-  again with nothing changed, or after 300 swaps made in an earlier session
-  and written to the database, its first pass finds only the 14 violations
-  that were there. The rework comes from making the swaps in the session
-  that routes. The 4 violations themselves stay: their 5 nets, rerouted on
-  run T23's database in a session of their own, came back to 4 at the same
-  places after 11 passes (23 min), two of them on M4 beside VSS straps.
-- Flat timing in function mode: setup -49.8 ps at SS on 159 endpoints,
-  most on the parity links into the banks, and hold -0.8 ps at FF on 12
-  (run T23; run T20: -177.2 ps). The top alone reads at least +16.8 ps at
-  every bank pin against the banks' views, so the views give the banks'
-  input paths (two input hold buffers and the wire from the pin) at least
-  66 ps less than flat timing does; the budgets or those input paths are
-  next. Shift mode passes.
+- Port register skew at SS: 41.655 ps against 41.65 ps (5% of the period)
+  on one of 6,581 port registers, `u_data_new.u_queue.gen_store[1].slot_data[77]_reg`,
+  which hangs on an inner net of its queue slot's gated clock branch where
+  the slot's other registers hang on its leaves (run F18; run F17: 41.6 ps
+  on the same queue). Next: hang it on a leaf of its branch, or give its
+  clock pin a delay cell, in the routed top's change.
+- Flat timing in function mode: setup -42.9 ps at SS on 164 endpoints,
+  most on the parity links into the banks, and hold -0.8 ps at FF on 13
+  (run T24; run T23: -49.8 ps; run T20: -177.2 ps). The top alone reads
+  +10.9 ps from the worst path's register into `u_bank3`, so the bank's
+  view gives its input paths (two input hold buffers and the wire from the
+  pin) about 54 ps less than flat timing does; the budgets or those input
+  paths are next, which rebuilds the bank and then the top. Shift mode
+  passes.
 - A 33.6 um plain strip stays under the west part of `u_bank0` (runs
-  T15, T19, T21's first round and T23; 47.4 um in run T20). Three attempts (density 0.28, 0.22, and a
-  region for the parity port) narrowed it only at the cost of routing or
-  stopped global placement.
-
+  T15, T19, T21's first round, T23 and T24; 47.4 um in run T20). Three
+  attempts (density 0.28, 0.22, and a region for the parity port) narrowed
+  it only at the cost of routing or stopped global placement.
+- The top's mending stage (`flow/rpu_top/mend.tcl`) mends only the two
+  kinds of router violation that run T24 left (M4 beside a supply via
+  stack, a net against the notch's keep-out); another kind stays in its
+  report. Its slew step only swaps drivers in place.
