@@ -109,7 +109,8 @@ of each violation in the report, at a fixed 7 threads:
   shape of the net within it, at most 4 (VIA23, the M3 landing, VIA34,
   VIA45). Run T24: the VSS stack at x = 238.60, y = 152.28 um. The rail
   keeps its stacks at every other M5 strap, 4.32 um apart on either side;
-  sign-off's drop analysis judges the grid with it taken out.
+  sign-off's drop analysis with it taken out reads as before (run F18: VDD
+  0.89%, VSS 1.09%).
 - A violation against the notch's keep-out moves the net's cell that
   stands beside the edge north of the corner to six rows below the corner,
   legalized around every other cell (which stay put), and its two nets get
@@ -120,6 +121,13 @@ of each violation in the report, at a fixed 7 threads:
   2 new hold buffer nets, ``net38029`` and ``net38030``.
 - After the extraction, the driver of each pin over the slew limit is
   swapped in place to its SLVT flavour of the same footprint.
+
+Its procedure that reads the drivers of pins over the slew limit is a copy
+of ``eco.tcl``'s, since the mending stage cannot source ``eco.tcl`` (which
+runs the change) and ``routed.tcl``, the shared file, is an input of the
+reroute stage, whose stamp a change there would renew (about four hours of
+routing). The two copies are to move into one file at the next change of
+the change stage.
 
 The first try of the stage chose the via that the violation touches from
 all the supply's vias, took the rail's own 225 um via and with it would
