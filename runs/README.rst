@@ -481,6 +481,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 63,445
      - 44.4%
+   * - F19
+     - rpu_top
+     - F18 again with the pending rows of routing, DRC and LVS removed and one for clocks added: SIGNOFF OPEN, 28 checks pass, clocks open on the port skew
+     - 10.9
+     - 0
+     - 2.3
+     - 0
+     - 0
+     - 63,445
+     - 44.4%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the

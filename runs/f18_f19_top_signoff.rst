@@ -17,7 +17,13 @@ every item of theirs passed, and the command asks for a row under which
 nothing fails to be removed. Clocks failed on the port register skew at
 SS by 0.005 ps. The rows of routing, DRC and LVS were then removed, a row
 for clocks added, and run F19 is the same command on the same set with
-that list (``--out build/part/top_f19``); its verdict is given below.
+that list (``--out build/part/top_f19``, 14 threads, 29 minutes)::
+
+    SIGNOFF OPEN rpu_top (not signed off): 28 passed; open: clocks;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check passes in run F19 but clocks, whose one failing item is the
+port skew under its pending row; its figures equal run F18's.
 
 ==========================  ===========================  ===========================
 Figure                      Run F17 (run T23)            Run F18 (run T24)

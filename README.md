@@ -28,12 +28,12 @@ change's 14 nets to 2 violations in 68 minutes (run T23, routing in the
 session of the swaps: 4 after 2 h 28 min), and the mending stage took them
 to 0 by taking out one VSS via stack beside an M4 wire and moving one hold
 buffer below the notch corner. Its sign-off (runs F18 and F19, record
-`runs/f18_f19_top_signoff.rst`, every check): routing, DRC and LVS pass at
-the top for the first time since run T18, with slack at every corner and
-mode (setup +10.9 ps at SS, hold +2.3 ps at FF), electrical, IR, power,
-rtl, equiv, gatesim, bench, levels and the rest; clocks fail on the port
-register skew of one register, 41.655 ps against 41.65 ps, which is in
-`signoff/pending`. The project's own scripts on run T24: flat timing
+`runs/f18_f19_top_signoff.rst`, every check) is SIGNOFF OPEN in run F19:
+28 checks pass, among them routing, DRC and LVS for the first time since
+run T18, slack at every corner and mode (setup +10.9 ps at SS, hold
++2.3 ps at FF), electrical, IR, power, rtl, equiv, gatesim, bench and
+levels; clocks stay open on the port register skew of one register,
+41.655 ps against 41.65 ps, which is in `signoff/pending`. The project's own scripts on run T24: flat timing
 -42.9 ps in function mode (run T23: -49.8 ps), shift mode clean; scan
 shift and reset X pass; SLVT 1.8% over all levels; the plain strip under
 `u_bank0` 33.6 um.
@@ -64,7 +64,7 @@ typical-only views, so they are estimates.
 |---|---|---|---|
 | Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F10, V1 |
 | Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F9, V1 |
-| Sign-off, `rpu_top` | SIGNOFF PASS | clocks fail on the port register skew, 41.655 ps against 41.65 ps at SS on one register (in `signoff/pending`); routing, DRC, LVS, slack, electrical, rtl, equiv, levels, structure, crossings, grid, IR, power, bench, coverage, mutants, gatesim, goals and the rest pass | F18, F19 |
+| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF OPEN (run F19): clocks fail on the port register skew, 41.655 ps against 41.65 ps at SS on one register (in `signoff/pending`); routing, DRC, LVS, slack, electrical, rtl, equiv, levels, structure, crossings, grid, IR, power, bench, coverage, mutants, gatesim, goals and the rest pass | F18, F19 |
 | Clock, function mode | 833 ps at every corner | bank +4.0 ps setup, +6.0 ps hold; scoreboard +11.7 ps, +2.4 ps; top +10.9 ps setup at SS (+129.4 TT, +169.2 FF), hold +2.3 ps at FF (+12.6 TT, +16.4 SS) | F9, F10, F18 |
 | Flat timing across levels | clean | every net annotated; func setup -42.9 ps at SS (164 endpoints), hold -0.8 ps at FF (13 endpoints); shift mode passes (hold +25.3 ps SS, +6.3 ps FF) | T24 |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.52 with 850 ns | bench `workload` |
@@ -114,7 +114,7 @@ package `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | the project's tests: the bank through global placement, the reset X check, the floorplan and scan target check (with pins on power straps), SLVT share and scan shift, each with its bad input |
-| `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (about 20 to 30 minutes on 4 threads; commit `4e157bb`: 10 passed, 0 failed, about 950 s with an empty environment and HOME; later commits change documents, pending rows and run records) |
+| `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (about 20 to 30 minutes on 4 threads; commit `cefc262`: 10 passed, 0 failed, 869 s with an empty environment and HOME; later commits change documents and run records) |
 | `make finish BLOCK=rpu_bank` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `reroute`, `eco`, `finish`, `gds`, `views`); the top's `reroute` repairs against the route stage's extraction and routes the whole top again, its `eco` makes the change on that (`6_eco_cells`), routes it in a session of its own (`6_eco_routed`) and mends the router's last violations (`6_eco`), and its `finish` starts from that |
 | `make handoff` | the hand-off set in `build/handoff` from the final databases of every level: the top's GDS and netlists, each partition's LEF, Liberty at three corners, netlists and budgets, SPEF and SDC per mode of every level; it builds no stage |
 | `make signoff` | every level from a clean checkout to GDS, the hand-off set, the sign-off command at each level (the top on the hand-off set), and the project's own checks (hours) |
