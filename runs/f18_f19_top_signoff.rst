@@ -68,6 +68,23 @@ it was not measured. The row ``rpu_top:clocks`` holds it, with the next
 step: hang that register on a leaf of its branch, or give its clock pin a
 delay cell, in the routed top's change.
 
+The worst setup path at SS (run F19, ``timing/func/SS/setup.rpt``), a
+parity link into ``u_bank3``::
+
+    clock clk rise at the launch register's pin                  559.1 ps
+    u_parity.gen_bank[3].gen_slice[7].upper_q_copy_reg/QN  SDFHx1_L   622.1
+    rebuffer23100, wire21596, wire21595 (BUFx6f_L)                    741.0
+    place17152/Y (BUFx8_SL, 35 loads)                                 801.3
+    _27353_/Y (AO21x2_R, the link mux)                                886.8
+    wire20447, wire20446 (BUFx12f_R), wire20445, wire22230 (BUFx16f)  1,155.9
+    u_bank3/pl_q[224] (the bank's pin)                                1,197.0
+    capture: u_bank3/clk 1,045.8 ps, uncertainty -25.0, the bank
+    view's setup time 187.1 ps                       required       1,207.9
+                                                     slack           +10.9 ps
+
+The worst hold path at FF runs from ``u_data_old.offer_data[16]_reg`` to
+``u_arbiter.dl_data[16]_reg``, +2.3 ps.
+
 Own scripts on run T24's final databases: flat timing FAIL in function
 mode (setup -42.9 ps at SS on 164 endpoints, TNS -1,138.9 ps, 65 of them on
 the parity links into the banks, worst
