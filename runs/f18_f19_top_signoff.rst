@@ -64,9 +64,19 @@ against the mean of 467.8 ps; run F17 read 41.6 ps at 426.1 ps against
 branch, an inner net of that branch's tree, where the slot's other
 registers hang on its leaves. The mean moved by 0.1 ps between the runs,
 with the clock tree's cells unchanged; which of the change's routes moved
-it was not measured. The row ``rpu_top:clocks`` holds it, with the next
-step: hang that register on a leaf of its branch, or give its clock pin a
-delay cell, in the routed top's change.
+it was not measured. The row ``rpu_top:clocks`` holds it.
+
+A probe after run F19, on run T24's ``6_eco.odb`` in a session of its own
+(8 threads), moved the register's clock pin from ``clknet_2_0_0`` to the
+nearest leaf net of its branch (``clkbuf_leaf_50``, 2.9 um away), gave
+that leaf net guides of one bend to the register and routed the two clock
+nets again: 0 router violations after 20 passes (491 s). By the flow's
+extraction the register's clock then arrives 37.2 ps later at SS (459.7 to
+496.9 ps, where sign-off read 426.1 ps against the mean of 467.8 ps), its
+input path's hold at FF reads +23.2 ps, and the top's worst setup
+(+10.9 ps) and hold (+4.8 ps) stay. The port skew itself was not measured
+on the probe's database; the move belongs in the mending stage, with a
+sign-off run after it.
 
 The worst setup path at SS (run F19, ``timing/func/SS/setup.rpt``), a
 parity link into ``u_bank3``::

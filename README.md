@@ -133,8 +133,11 @@ Each of the first three items below has its row in `signoff/pending`; the last i
   on one of 6,581 port registers, `u_data_new.u_queue.gen_store[1].slot_data[77]_reg`,
   which hangs on an inner net of its queue slot's gated clock branch where
   the slot's other registers hang on its leaves (run F18; run F17: 41.6 ps
-  on the same queue). Next: hang it on a leaf of its branch, or give its
-  clock pin a delay cell, in the routed top's change.
+  on the same queue). A probe on run T24 moved its clock pin to the nearest
+  leaf of its branch and routed the two clock nets again: 0 router
+  violations, the clock 37.2 ps later at that register, worst setup and
+  hold unchanged by the flow's extraction. Next: that move in the mending
+  stage, and sign-off again.
 - Flat timing in function mode: setup -42.9 ps at SS on 164 endpoints,
   most on the parity links into the banks, and hold -0.8 ps at FF on 13
   (run T24; run T23: -49.8 ps; run T20: -177.2 ps). The top alone reads
