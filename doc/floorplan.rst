@@ -66,14 +66,14 @@ straps, 4.32 um apart (record ``runs/t24_top_eco_stages.rst``).
 The top's cells are placed at a density of 0.35. They pack beside their
 pins, and the west part of the junction under ``u_bank0`` keeps a plain
 strip between ``u_bank1`` and ``u_bank0``: 37.6 um in run T8, 33.6 um in
-runs T15, T19, T23 and T24, 41.5 um in run T18 and 47.4 um in run T20, against the
+runs T15, T19 and T23 to T26, 41.5 um in run T18 and 47.4 um in run T20, against the
 specification's 12 um. A lower
 density narrowed it but crowded global routing at the corner (runs T9, T13,
 T14).
 
 .. figure:: images/rpu_top_final.png
 
-   ``rpu_top`` as routed and filled in run T24: the bank row, the band with
+   ``rpu_top`` as routed and filled in run T26: the bank row, the band with
    the cell-free strip under the notch corner and the egress registers east
    of it under the ``pqo_`` row, and the north-west partitions.
 

@@ -151,11 +151,12 @@ mode ``func``                               467.8 ps      352.3 ps      287.6 ps
 mode ``shift``                              467.8 ps      352.3 ps      287.6 ps
 ==========================================  ============  ============  ============
 
-The table gives the sign-off command's figures (run F18; run F17 on run
-T23 read 467.7, 352.3 and 287.5 ps, run F16 on run T20 476.6, 360.2 and
+The table gives the sign-off command's figures (run F21 on run T26, the
+same in run F18 on run T24; run F17 on run T23 read 467.7, 352.3 and
+287.5 ps, run F16 on run T20 476.6, 360.2 and
 294.8 ps; the reroute stage under runs T23 and T24 routed the clock nets
-anew with every other net). ``make handoff`` reads the same means in mode
-``func`` and 480.5, 361.3 and 294.6 ps in mode ``shift``, in which every
+anew with every other net). ``make handoff`` reads 467.8, 352.3 and 287.5 ps in mode
+``func`` and 480.4, 361.2 and 294.5 ps in mode ``shift``, in which every
 clock gate is open. The timer
 finds a different mean in each mode, and every port budget counts from the
 mean of its own mode. Deliver the edge to the ``clk`` pin earlier
@@ -245,9 +246,9 @@ arrival, and an output can change right after it.
 
 In the hand-off SDC, each delay has a ``-reference_pin`` on the register
 whose clock arrival lies nearest the mean at every corner. On the final
-database of run T24 this register is ``u_parity.hold_q[38]_reg`` in mode
+database of run T26 this register is ``u_parity.hold_p[10]_reg`` in mode
 ``func`` and ``u_decoder.coefficient[0][6]_reg`` in mode ``shift`` (``make
-handoff``).
+handoff``; on run T24's, ``u_parity.hold_q[38]_reg`` in mode ``func``).
 
 Each partition has one set of budgets for every placement, also counted
 from the mean arrival at its own registers. You need them only to time a

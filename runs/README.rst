@@ -491,6 +491,46 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 63,445
      - 44.4%
+   * - T25
+     - rpu_top
+     - T24's mending stage again, with the one register on an inner clock net moved to the nearest leaf of that net and the two clock nets routed with the rest (0 router violations after 20 passes)
+     - 4.3 (extracted after the fill)
+     - 0
+     - 4.8
+     - 0
+     - 0
+     - 63,445
+     - 44.4%
+   * - F20
+     - rpu_top
+     - sign-off of T25 with every check, FAIL only on the clocks row that nothing failed under: port skew 28.2 ps at SS (F18: 41.655 ps); 28 checks pass
+     - 11.0
+     - 0
+     - 2.3
+     - 0
+     - 0
+     - 63,445
+     - 44.4%
+   * - T26
+     - rpu_top
+     - T25 with margins into the partitions' input pins by swaps in place (785 cells to SLVT at 80 ps, 119 to RVT at 12 ps); flat timing passes in both modes (setup +6.3 ps SS, hold +2.3 ps FF)
+     - 4.3 (extracted after the fill)
+     - 0
+     - 4.8
+     - 0
+     - 0
+     - 63,445
+     - 44.4%
+   * - F21
+     - rpu_top
+     - sign-off of T26 with every check, no clocks row: SIGNOFF PASS, 29 checks
+     - 20.3
+     - 0
+     - 2.3
+     - 0
+     - 0
+     - 63,445
+     - 44.4%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -536,3 +576,5 @@ Records:
 * ``f17_top_signoff.rst``: the sign-off of run T23, every check
 * ``t24_top_eco_stages.rst``: the top's change in stages of their own, and its last router violations mended
 * ``f18_f19_top_signoff.rst``: the sign-off of run T24, every check
+* ``t25_t26_top_mend.rst``: a port register's clock pin moved to its leaf, and margins into the partitions
+* ``f20_f21_top_signoff.rst``: the sign-off of runs T25 and T26, every check

@@ -67,10 +67,10 @@ rpu_top,core_area_um2,143302
 rpu_top,die_area_um2,143302
 rpu_top,excepted_endpoints,0
 rpu_top,exceptions,2
-rpu_top,hold_slack_ns,0.00233
+rpu_top,hold_slack_ns,0.002342
 rpu_top,period_ns,0.833
-rpu_top,power_mw,390.76
-rpu_top,setup_slack_ns,0.01093
+rpu_top,power_mw,391.116
+rpu_top,setup_slack_ns,0.020264
 rpu_top,synth_cells,34638
 rpu_top,timed_endpoints,50230
 rpu_top,wire_length_um,1.29378e+06

@@ -61,7 +61,7 @@ if {![info exists ::env(FLAT_MODE)]} {
     set handle [open $log]
     set lines [split [read $handle] "\n"]
     close $handle
-    set results [lsearch -all -inline -regexp $lines {^(PASS|FAIL|ESTIMATE|Note|Error|Parasitics|Setup|Hold|Failing)}]
+    set results [lsearch -all -inline -regexp $lines {^(PASS|FAIL|ESTIMATE|Note|Error|Parasitics|Setup|Hold|Failing|Flat timing: port)}]
     puts [join $results "\n"]
     if {$status != 0 || [lsearch -regexp $lines {^(PASS|ESTIMATE) }] < 0} {
       incr failed
@@ -93,6 +93,55 @@ proc level_of {name} {
     return $instance
   }
   return $::top
+}
+
+# The words '-clock CLOCK -reference_pin PIN' for the register of the top
+# nearest the mean clock arrival at the top's registers, as at_mean_arrival
+# gives them at the top alone (its rule, on the top's registers only); the
+# mean over every register is shown beside it
+proc flat_top_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {[dict size $means] != 1} {
+    error "flat_top_reference: [dict size $means] corners or an ideal clock, where this session has one propagated"
+  }
+  set times {}
+  dict for {pin corners} $pins {
+    if {[level_of [sta::get_full_name $pin]] eq $::top} {
+      lappend times [lindex [dict values $corners] 0]
+    }
+  }
+  if {[llength $times] == 0} {
+    error "flat_top_reference: no register of $::top on $name"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set label [sta::get_full_name $pin]
+    if {[level_of $label] ne $::top} {
+      continue
+    }
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    lappend ranked [list [expr {abs([lindex [dict values [dict get $rising $name]] 0] - $mean)}] $label $pin]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts [format "Flat timing: port reference %s, mean arrival at the top's %d registers %.1f ps (at all %d registers %.1f ps)" \
+    $label [llength $times] [expr {$mean * 1e12}] [dict size $pins] [expr {[lindex [dict values $means] 0] * 1e12}]]
+  return [list -clock $name -reference_pin $pin]
+}
+
+set flat_hooks 0
+set flat_references 0
+proc flat_reference_hook {command code result operation} {
+  if {$code == 0 && [string match */signoff/sdc.tcl [lindex $command end]]} {
+    proc ::at_mean_arrival {clock} {
+      incr ::flat_references
+      return [flat_top_reference $clock]
+    }
+    incr ::flat_hooks
+  }
 }
 
 if {[catch {
@@ -229,7 +278,18 @@ if {[catch {
     set sdc $::env(FLAT_SDC)
   }
   puts "Flat timing: constraints $sdc"
+
+  # The top's port budgets count from the mean clock arrival at the top's
+  # registers, and its hand-off names the register nearest that mean. In
+  # this flat session at_mean_arrival would take the mean over every
+  # register, the partitions' too, and so move the reference of every
+  # port. Wherever the constraints source the sign-off's SDC procedures,
+  # at_mean_arrival is then replaced by flat_top_reference, the same rule
+  # over the top's registers alone.
+  trace add execution source leave flat_reference_hook
   read_sdc $sdc
+  trace remove execution source leave flat_reference_hook
+  puts "Flat timing: at_mean_arrival replaced after $::flat_hooks sourcing(s) of the SDC procedures, called $::flat_references time(s)"
 
   # The partitions' SRAMs have a typical view only, so their arcs get the
   # partitions' 10% derate here as well

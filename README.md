@@ -9,34 +9,36 @@ hardened delta banks (`rpu_bank`, eight 128 x 64 SRAMs each) and a hardened
 ordering scoreboard (`rpu_scoreboard`, 64 entries and one 64 x 28 SRAM)
 around one crossbar.
 
-![rpu_top routed and filled (run T24): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it under the P'/Q' pins, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_final.png)
+![rpu_top routed and filled (run T26): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it under the P'/Q' pins, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_final.png)
 
-**The design is not signed off.** Both partitions give SIGNOFF PASS at
+**The sign-off command passes at every level; one target of the
+project's own checks is missed.** Both partitions give SIGNOFF PASS at
 their utilization targets (runs F9 and F10, and again on the same
 databases after the top's RTL changes, runs F13 and F14); built again from
 the committed flow they come out equal byte for byte (run R1, and their
-finish again after commits `e48594e` and `7cbbfe1`). The top's finish runs
-in stages: a reroute stage repairs against the route stage's extraction
-and routes the whole top again (run T21's first round); an engineering
-change swaps cells in place for another threshold-voltage flavour of the
-same footprint, so that no wire moves (SLVT for setup and slew drivers, RVT
-for short hold paths, a larger drive or a buffer only where a swap is not
-enough), and writes its database with the nets to route; those are routed
-in a session of their own; and a mending stage takes the router's last
-violations. Run T24 (record `runs/t24_top_eco_stages.rst`) routed the
-change's 14 nets to 2 violations in 68 minutes (run T23, routing in the
-session of the swaps: 4 after 2 h 28 min), and the mending stage took them
-to 0 by taking out one VSS via stack beside an M4 wire and moving one hold
-buffer below the notch corner. Its sign-off (runs F18 and F19, record
-`runs/f18_f19_top_signoff.rst`, every check) is SIGNOFF OPEN in run F19:
-28 checks pass, among them routing, DRC and LVS for the first time since
-run T18, slack at every corner and mode (setup +10.9 ps at SS, hold
-+2.3 ps at FF), electrical, IR, power, rtl, equiv, gatesim, bench and
-levels; clocks stay open on the port register skew of one register,
-41.655 ps against 41.65 ps, which is in `signoff/pending`. The project's own scripts on run T24: flat timing
--42.9 ps in function mode (run T23: -49.8 ps), shift mode clean; scan
-shift and reset X pass; SLVT 1.8% over all levels; the plain strip under
-`u_bank0` 33.6 um.
+finish again after commits `e48594e` and `7cbbfe1`). The top gives SIGNOFF
+PASS with every check in run F21 (record `runs/f20_f21_top_signoff.rst`,
+29 checks: slack at every corner and mode, setup +20.3 ps at SS and hold
++2.3 ps at FF, electrical, clocks with port register skew 28.2 ps, routing,
+DRC, LVS, IR, power, rtl, equiv, gatesim, bench, coverage, mutants, levels
+and the rest). The project's own scripts on its databases pass flat timing
+across both levels in both modes (setup +6.3 ps at SS, hold +2.3 ps at FF),
+scan shift, reset X, SLVT share (2.3%) and utilization, and miss one
+target: a 33.6 um plain strip under `u_bank0` against 12 um, which is in
+`signoff/pending` with its attempts.
+
+The top's finish runs in stages: a reroute stage repairs against the route
+stage's extraction and routes the whole top again (run T21's first round);
+an engineering change swaps cells in place for another threshold-voltage
+flavour of the same footprint, so that no wire moves (SLVT for setup and
+slew drivers, RVT for short hold paths, a larger drive or a buffer only
+where a swap is not enough), and writes its database with the nets to
+route; those are routed in a session of their own (run T24, record
+`runs/t24_top_eco_stages.rst`); and a last stage mends the router's
+violations, moves a register that hangs on an inner clock net to its leaf,
+and gives the paths into the partitions' pins margins over the partitions'
+timing views by swaps in place, against the gap that flat timing read
+(runs T25 and T26, record `runs/t25_t26_top_mend.rst`).
 
 RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
 from a report, a review or a failing test. These came after it:
@@ -52,8 +54,10 @@ from a report, a review or a failing test. These came after it:
 ## Targets and results
 
 Figures come from the runs named in
-[runs/README.rst](runs/README.rst). The top's figures (runs T24 and F18)
-come from the flow of commit `7cbbfe1` and the RTL of commit `20b4839`;
+[runs/README.rst](runs/README.rst). The top's figures (runs T26 and F21)
+come from the flow of the commit that records them (the last stage's
+commands as committed but one later read of the constraints, see the
+record) and the RTL of commit `20b4839`;
 the partitions' (F9, F10) from databases that the flow builds again
 unchanged (run R1, and their finish again after commits `e48594e` and
 `7cbbfe1`). Timing is at SS, 0.63 V, 100 C with 5%
@@ -64,25 +68,25 @@ typical-only views, so they are estimates.
 |---|---|---|---|
 | Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F10, V1 |
 | Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F9, V1 |
-| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF OPEN (run F19): clocks fail on the port register skew, 41.655 ps against 41.65 ps at SS on one register (in `signoff/pending`); routing, DRC, LVS, slack, electrical, rtl, equiv, levels, structure, crossings, grid, IR, power, bench, coverage, mutants, gatesim, goals and the rest pass | F18, F19 |
-| Clock, function mode | 833 ps at every corner | bank +4.0 ps setup, +6.0 ps hold; scoreboard +11.7 ps, +2.4 ps; top +10.9 ps setup at SS (+129.4 TT, +169.2 FF), hold +2.3 ps at FF (+12.6 TT, +16.4 SS) | F9, F10, F18 |
-| Flat timing across levels | clean | every net annotated; func setup -42.9 ps at SS (164 endpoints), hold -0.8 ps at FF (13 endpoints); shift mode passes (hold +25.3 ps SS, +6.3 ps FF) | T24 |
+| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | F21 |
+| Clock, function mode | 833 ps at every corner | bank +4.0 ps setup, +6.0 ps hold; scoreboard +11.7 ps, +2.4 ps; top +20.3 ps setup at SS (+129.4 TT, +169.2 FF), hold +2.3 ps at FF (+13.4 TT, +16.3 SS) | F9, F10, F21 |
+| Flat timing across levels | clean | every net annotated; func setup +6.3 ps at SS, hold +2.3 ps at FF; shift hold +25.3 ps SS, +6.3 ps FF | T26 |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.52 with 850 ns | bench `workload` |
 | Parity to P'/Q' latency | at most 8 cycles, equal at every bank | 7 cycles at each of the four banks | bench `latency` |
 | Skewed data streams | full rate | 16.00 cycles (old lagging 2 and 64 beats, leading 16) | bench `skew` |
 | Utilization | bank 53%, scoreboard 52% | 52.9% and 51.7% at sign-off (`scripts/utilization.tcl`) | F9, F10 |
-| Plain channels | at most 12 um | 11.0 um between the partitions; a 33.6 um plain strip under `u_bank0` | T24 |
-| SLVT share | at most 32% of cells | 1.8% of 176,956 cells over all levels, final | T24, F9, F10 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.35%, scoreboard 0.73%; top 0.89% VDD, 1.09% VSS | F9, F10, F18 |
-| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 24.6 ps, scoreboard 15.8 ps, top 34.5 ps | F9, F10, F18 |
-| Cells | 20,000 / 19,000 / 16,000 planned | 23,644 / 18,935 / 63,445 placed at sign-off | F9, F10, T24 |
-| Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top routed on M2-M7, 0 router violations | F5, F6, F18 |
+| Plain channels | at most 12 um | 11.0 um between the partitions; a 33.6 um plain strip under `u_bank0` (missed) | T26 |
+| SLVT share | at most 32% of cells | 2.3% of 176,956 cells over all levels, final | T26, F9, F10 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.35%, scoreboard 0.73%; top 0.89% VDD, 1.09% VSS | F9, F10, F21 |
+| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 24.6 ps, scoreboard 15.8 ps, top 33.6 ps | F9, F10, F21 |
+| Cells | 20,000 / 19,000 / 16,000 planned | 23,644 / 18,935 / 63,445 placed at sign-off | F9, F10, T26 |
+| Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top routed on M2-M7, 0 router violations | F5, F6, F21 |
 | Coverage | 90% of lines and branches | 100% of the partitions' lines and branches; 99.7% and 99.2% at the top | F5, F3; top V1 |
 | Mutants | 26 of 30, 14 of 20 in control | bank 28 and 17, scoreboard 28 and 17, top 30 and 19 | F5, F6; top V1 |
-| Power (workload activity) | none set | bank 81.6 mW, scoreboard 9.9 mW, top's own 54.5 mW; whole engine 390.8 mW | F9, F10, F18 |
+| Power (workload activity) | none set | bank 81.6 mW, scoreboard 9.9 mW, top's own 54.8 mW; whole engine 391.1 mW | F9, F10, F21 |
 | Port budgets | 420 / 300 / 300 / 380 ps | in the SDC; `signoff run --early` passes at every level | CI |
-| Port register skew | 5% of the period (41.65 ps) | top 41.655 ps at SS (one register over), 32.0 ps at TT, 28.1 ps at FF | F18 |
-| Outline | at most 143,400 um2 | 463.54 x 309.15 um, 143,302 um2 | F18 |
+| Port register skew | 5% of the period (41.65 ps) | top 28.2 ps at SS, 28.7 ps at TT, 28.1 ps at FF | F21 |
+| Outline | at most 143,400 um2 | 463.54 x 309.15 um, 143,302 um2 | F21 |
 
 The clock-tree slew is not limited in the SDC (no
 `set_max_transition -clock_path`), so the project's clock-slew script is not
@@ -100,7 +104,7 @@ clean checkout of that commit was run once in full as run V1 (record
 project's scripts pass but flat timing and channel width, and every figure
 equalled the README's table at that commit (run T20's top). The released
 design is not signed off at the top. The top of the build cache is now run
-T24 (table above); the hand-off set of `make handoff` comes from it, and
+T26 (table above); the hand-off set of `make handoff` comes from it, and
 no release has been made of it.
 
 ## Using it
@@ -127,30 +131,30 @@ built is [doc/floorplan.rst](doc/floorplan.rst), and the review table is
 
 ## Open
 
-Each of the first three items below has its row in `signoff/pending`; the last is a limit of the flow.
+The first item has its row in `signoff/pending`; the others are limits of
+the flow and of the project's checks, found by reading the runs.
 
-- Port register skew at SS: 41.655 ps against 41.65 ps (5% of the period)
-  on one of 6,581 port registers, `u_data_new.u_queue.gen_store[1].slot_data[77]_reg`,
-  which hangs on an inner net of its queue slot's gated clock branch where
-  the slot's other registers hang on its leaves (run F18; run F17: 41.6 ps
-  on the same queue). A probe on run T24 moved its clock pin to the nearest
-  leaf of its branch and routed the two clock nets again: 0 router
-  violations, the clock 37.2 ps later at that register, worst setup and
-  hold unchanged by the flow's extraction. Next: that move in the mending
-  stage, and sign-off again.
-- Flat timing in function mode: setup -42.9 ps at SS on 164 endpoints,
-  most on the parity links into the banks, and hold -0.8 ps at FF on 13
-  (run T24; run T23: -49.8 ps; run T20: -177.2 ps). The top alone reads
-  +10.9 ps from the worst path's register into `u_bank3`, so the bank's
-  view gives its input paths (two input hold buffers and the wire from the
-  pin) about 54 ps less than flat timing does; the budgets or those input
-  paths are next, which rebuilds the bank and then the top. Shift mode
-  passes.
 - A 33.6 um plain strip stays under the west part of `u_bank0` (runs
-  T15, T19, T21's first round, T23 and T24; 47.4 um in run T20). Three
-  attempts (density 0.28, 0.22, and a region for the parity port) narrowed
-  it only at the cost of routing or stopped global placement.
-- The top's mending stage (`flow/rpu_top/mend.tcl`) mends only the two
-  kinds of router violation that run T24 left (M4 beside a supply via
-  stack, a net against the notch's keep-out); another kind stays in its
-  report. Its slew step only swaps drivers in place.
+  T15, T19, T21's first round and T23 to T26; 47.4 um in run T20), against
+  12 um. Three attempts (density 0.28, 0.22, and a region for the parity
+  port) narrowed it only at the cost of routing or stopped global
+  placement; the next needs the top rebuilt from placement.
+- The top's last stage (`flow/rpu_top/mend.tcl`) mends only the two kinds
+  of router violation that run T24 left (M4 beside a supply via stack, a
+  net against the notch's keep-out); another kind stays in its report. Its
+  slew step only swaps drivers in place.
+- The margins into the partitions (80 ps of setup at SS, 12 ps of hold at
+  FF over the partitions' timing views) are numbers read from flat timing
+  on run T24 and on probes, not computed in the stage: the top alone
+  cannot see the gap, and only the flat timing script judges it. 3 inputs
+  stay under the setup margin and 28 under the hold margin with no cell
+  left to swap; flat timing passes with them.
+- In the session that swaps registers, OpenSTA's worst slack read
+  -1,050.7 ps (run T26; a probe with the same swaps read -1,050.8 ps where
+  the worst path that it reported had +21.0 ps). The stage reads the
+  constraints again before its last report, which cleared it in the probe;
+  the finish stage and the sign-off read the database in sessions of their
+  own (+4.3 ps and +20.3 ps).
+- Flat timing takes each corner's port reference in a session of that
+  corner, as the sign-off does, where the hand-off names one register for
+  every corner (`u_parity.hold_p[10]_reg` in mode `func`).
