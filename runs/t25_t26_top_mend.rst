@@ -108,4 +108,10 @@ Run T26, the stage with both changes:
 - Finish, in a new session: setup +4.3 ps, hold +4.8 ps, 0 slew pins, SLVT
   3.4% of the top's cells.
 
+The stage as committed (its comments written and the constraints read
+again before its last report, after run T26) was run again by make on the
+same inputs, 7 threads: ``6_eco.odb`` equal byte for byte to run T26's,
+``6_eco.spef`` equal but for its date line, the same 0 violations and
+swaps, and its last report +21.0 ps setup and +4.8 ps hold (TNS 0).
+
 Its sign-off is run F21 (record ``f20_f21_top_signoff.rst``).
