@@ -531,6 +531,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 63,445
      - 44.4%
+   * - V2
+     - all
+     - make signoff from a clean clone of eab8692: rpu_scoreboard, rpu_bank and rpu_top SIGNOFF PASS; own scripts pass but channel width (33.6 um); 3,624 s
+     - 20.3
+     - 0
+     - 2.3
+     - 0
+     - 0
+     - 63,445
+     - 44.4%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -578,3 +588,4 @@ Records:
 * ``f18_f19_top_signoff.rst``: the sign-off of run T24, every check
 * ``t25_t26_top_mend.rst``: a port register's clock pin moved to its leaf, and margins into the partitions
 * ``f20_f21_top_signoff.rst``: the sign-off of runs T25 and T26, every check
+* ``v2_clean_signoff.rst``: make signoff from a clean clone, every level

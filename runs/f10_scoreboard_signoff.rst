@@ -88,3 +88,32 @@ The placed scoreboard is at 48.4%, outside the 3 points either side of 52%
 that the floorplan and scan target check allows after placement. Paths
 through the attribute SRAM rest on its typical-only view and are estimates.
 Flat timing with the top was not run.
+
+Worst paths
+-----------
+
+As read again by the sign-off command on the same database in run V2
+(``make signoff`` from a clean clone of commit ``eab8692``; reports
+``timing/func/SS/setup.rpt`` and ``timing/func/SS/hold.rpt``), clock
+buffers left out. Setup at SS, function mode, the allocation's valid bit
+into the next entry's choice::
+
+    0.2605 ^ alloc_valid_reg/CLK
+    0.3422 v alloc_valid_reg/QN
+    0.4051 v place1708/Y (BUFx5_ASAP7_75t_L, fanout 53)
+    0.4943 v place1707/Y (BUFx3_ASAP7_75t_SL, fanout 32)
+    ...      INV, BUF, AO31, AND4, AND4, OAI21, AO31, AO21 x3, OA211
+    1.0264 v _23722_/Y (OA211x2_ASAP7_75t_R), alloc_entry[2]_reg/D
+    1.0579 ^ alloc_entry[2]_reg/CLK, -25.0 uncertainty, +25.3 reconvergence,
+             -20.1 setup: required 1.0381
+    slack +0.0117 ns
+
+Hold, function mode, at SS where it is least (+2.4 ps; +4.1 ps at FF),
+the credit input at its 30 ps minimum budget::
+
+    0.2452 v input external delay (30 ps after the reference register
+             g_row[62].stripe[24]_reg at 215.2 ps)
+    0.2760 v input9/Y (BUFx2_ASAP7_75t_L), cp_credit_q_reg/D
+    0.2607 ^ cp_credit_q_reg/CLK, + 8.0 uncertainty, + 5.0 hold:
+             required 0.2737
+    slack +0.0024 ns

@@ -101,3 +101,32 @@ The placed bank is at 49.1%, so the floorplan and scan target check, which
 allows 3 points either side of 53% after placement, fails on it
 (``utilization/placed``). Paths through the delta SRAMs rest on their
 typical-only view and are estimates. Flat timing with the top was not run.
+
+Worst paths
+-----------
+
+As read again by the sign-off command on the same database in run V2
+(``make signoff`` from a clean clone of commit ``eab8692``; reports
+``timing/func/SS/setup.rpt`` and ``timing/func/SS/hold.rpt``), clock
+buffers left out. Setup at SS, function mode, inside the data queue::
+
+    0.3452 ^ u_data_queue.entry_index[6]_reg/CLK (behind u_entry_gate)
+    0.4216 ^ u_data_queue.entry_index[6]_reg/QN
+    0.4926 ^ place2295/Y (BUFx10_ASAP7_75t_L, fanout 58)
+    0.6161 v _28871_/Y (NAND2x1_ASAP7_75t_R)
+    ...      OA211, OR3, AND3, OR3, OA211, OR3, AO22, AO21 (9 levels)
+    1.0959 v _29015_/Y (OA21x2_ASAP7_75t_R), u_data_queue.fifo_seen[3][1]_reg/D
+    1.1416 ^ u_data_queue.fifo_seen[3][1]_reg/CLK, -25.0 uncertainty,
+             -16.7 setup: required 1.0999
+    slack +0.0040 ns
+
+Hold, function mode, at SS where it is least (+6.0 ps; +6.1 ps at FF),
+the link input at its 30 ps minimum budget, with its input hold buffer::
+
+    0.3157 v input external delay (30 ps after the reference register
+             gf_p[149]_reg at 285.7 ps)
+    0.3470 v hold3975/Y (BUFx2_ASAP7_75t_R)
+    0.3691 v input1121/Y (BUFx2_ASAP7_75t_L), link_q[154]_reg/D
+    0.3503 ^ link_q[154]_reg/CLK, + 8.0 uncertainty, + 5.0 hold:
+             required 0.3633
+    slack +0.0060 ns

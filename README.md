@@ -25,7 +25,10 @@ and the rest). The project's own scripts on its databases pass flat timing
 across both levels in both modes (setup +6.3 ps at SS, hold +2.3 ps at FF),
 scan shift, reset X, SLVT share (2.3%) and utilization, and miss one
 target: a 33.6 um plain strip under `u_bank0` against 12 um, which is in
-`signoff/pending` with its attempts.
+`signoff/pending` with its attempts. `make signoff` once in full from a
+clean clone of commit `eab8692` gives these results at every level (run
+V2, record `runs/v2_clean_signoff.rst`, 60 minutes with the build cache
+linked: 14 steps pass, channel width fails).
 
 The top's finish runs in stages: a reroute stage repairs against the route
 stage's extraction and routes the whole top again (run T21's first round);
@@ -55,9 +58,9 @@ from a report, a review or a failing test. These came after it:
 
 Figures come from the runs named in
 [runs/README.rst](runs/README.rst). The top's figures (runs T26 and F21)
-come from the flow of the commit that records them (the last stage's
-commands as committed but one later read of the constraints, see the
-record) and the RTL of commit `20b4839`;
+come from the flow of commit `eab8692`, whose last stage writes run T26's
+database again byte for byte (run V2 read them again from a clean clone of
+it), and the RTL of commit `20b4839`;
 the partitions' (F9, F10) from databases that the flow builds again
 unchanged (run R1, and their finish again after commits `e48594e` and
 `7cbbfe1`). Timing is at SS, 0.63 V, 100 C with 5%
@@ -66,9 +69,9 @@ typical-only views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F10, V1 |
-| Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F9, V1 |
-| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | F21 |
+| Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks (27 and lock not applicable outside the project's folder in V2) | F10, V1, V2 |
+| Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks (27 and lock not applicable outside the project's folder in V2) | F9, V1, V2 |
+| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | F21, V2 |
 | Clock, function mode | 833 ps at every corner | bank +4.0 ps setup, +6.0 ps hold; scoreboard +11.7 ps, +2.4 ps; top +20.3 ps setup at SS (+129.4 TT, +169.2 FF), hold +2.3 ps at FF (+13.4 TT, +16.3 SS) | F9, F10, F21 |
 | Flat timing across levels | clean | every net annotated; func setup +6.3 ps at SS, hold +2.3 ps at FF; shift hold +25.3 ps SS, +6.3 ps FF | T26 |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.52 with 850 ns | bench `workload` |
@@ -118,7 +121,7 @@ package `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | the project's tests: the bank through global placement, the reset X check, the floorplan and scan target check (with pins on power straps), SLVT share and scan shift, each with its bad input |
-| `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (about 20 to 30 minutes on 4 threads; commit `cefc262`: 10 passed, 0 failed, 869 s with an empty environment and HOME; later commits change documents and run records) |
+| `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (about 20 to 30 minutes on 4 threads; commit `eab8692`: 10 passed, 0 failed, 920 s with an empty environment and HOME) |
 | `make finish BLOCK=rpu_bank` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `reroute`, `eco`, `finish`, `gds`, `views`); the top's `reroute` repairs against the route stage's extraction and routes the whole top again, its `eco` makes the change on that (`6_eco_cells`), routes it in a session of its own (`6_eco_routed`) and mends the router's last violations (`6_eco`), and its `finish` starts from that |
 | `make handoff` | the hand-off set in `build/handoff` from the final databases of every level: the top's GDS and netlists, each partition's LEF, Liberty at three corners, netlists and budgets, SPEF and SDC per mode of every level; it builds no stage |
 | `make signoff` | every level from a clean checkout to GDS, the hand-off set, the sign-off command at each level (the top on the hand-off set), and the project's own checks (hours) |
