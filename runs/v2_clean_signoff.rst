@@ -18,8 +18,8 @@ Build. Every stage's inputs matched its stamp, and no stage ran; the
 hand-off set was written again from the final databases.
 
 Lock. The clone stood outside the project's folder, where the command
-found no locked limits to compare (``there is no ../shared/lock, so
-nothing was compared``) and gave lock as not applicable; the limits in
+found no locked limits beside it to compare against and gave lock as not
+applicable; the limits in
 ``signoff/`` are the locked ones, which run F21 compared in the project's
 folder (lock passes: 0 of 3 locked files missing or changed).
 
