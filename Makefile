@@ -38,12 +38,11 @@ LIBRARY := $(FLOW_DIR)/lib/kit.tcl $(FLOW_DIR)/lib/flow.tcl $(FLOW_DIR)/$(BLOCK)
 OUTLINE_FILES := $(foreach box,$(call setting,outline_blocks),$(BUILD_ROOT)/$(box)/2_floorplan.outline)
 ECO_SCRIPTS := $(foreach script,$(shell echo 'source $(FLOW_DIR)/$(BLOCK)/setup.tcl; \
   if {[info exists eco_scripts]} {puts $$eco_scripts}' | tclsh),$(FLOW_DIR)/$(script))
-# A level with a reroute script routes again after a repair against
-# extraction, and its finish starts from that stage
-REROUTE_SCRIPT := $(wildcard $(FLOW_DIR)/$(BLOCK)/reroute.tcl)
+# A level with a routing script of its own (the top) routes by it, with the
+# procedures for routed designs
 ROUTED_FILES := $(wildcard $(FLOW_DIR)/$(BLOCK)/routed.tcl)
-REROUTE_FILES := $(REROUTE_SCRIPT) $(ROUTED_FILES)
-ROUTED := $(if $(REROUTE_SCRIPT),5_reroute,5_route)
+ROUTE_FILES := $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl) $(ROUTED_FILES)
+ROUTED := 5_route
 # A level with an eco_route script makes its engineering change and routes
 # it in stages of their own, and its finish starts from their database
 ECO_ROUTE_SCRIPT := $(wildcard $(FLOW_DIR)/$(BLOCK)/eco_route.tcl)
@@ -66,7 +65,7 @@ PROGRESS := grep --line-buffered -E '^\[(ERROR|WARNING)|^(Error|FAIL)|^(Reading|
 # Run a stage, then draw its database. The picture runs on its own, so that
 # a fault of the viewer never fails a stage.
 define openroad_stage
-	@echo "== $(BLOCK): $(1)"
+	@echo "== $(BLOCK): $(1) at $$(date -u +%H:%M:%S)"
 	@$(STAGE_ENV) openroad -no_splash -exit $(STAGES)/$(1).tcl 2>&1 | tee $(BUILD_DIR)/$(2).log \
 	  | { $(PROGRESS); }
 	@$(STAGE_ENV) PICTURE_DB=$(BUILD_DIR)/$(2).odb PICTURE=$(BUILD_DIR)/reports/$(2).png \
@@ -74,7 +73,7 @@ define openroad_stage
 	  || echo "Picture: not drawn, see $(BUILD_DIR)/$(2)_picture.log"
 endef
 
-.PHONY: synth floorplan place cts route reroute eco finish gds check-place ci-place views block-views block-outlines \
+.PHONY: synth floorplan place cts route eco finish gds check-place ci-place views block-views block-outlines \
   block-gds clean-block FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -82,7 +81,6 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
-reroute: $(BUILD_DIR)/$(ROUTED).odb
 eco: $(BUILD_DIR)/$(FINISH_FROM).odb
 finish: $(BUILD_DIR)/6_final.odb
 check-place: $(BUILD_DIR)/3_place.check
@@ -113,7 +111,7 @@ $(BUILD_DIR)/1_synth.inputs: FORCE | $(BUILD_DIR)
 	  $(FLOW_DIR)/$(BLOCK)/setup.tcl
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs $(KIT_DIR)/unpacked
-	@echo "== $(BLOCK): synthesis"
+	@echo "== $(BLOCK): synthesis at $$(date -u +%H:%M:%S)"
 	@$(STAGE_ENV) yosys -q -l $(BUILD_DIR)/1_synth.log -c $(STAGES)/synth.tcl 2>&1 | { $(PROGRESS); }
 	@grep -E "cells$$|Chip area" $(BUILD_DIR)/reports/synth_stat.txt
 
@@ -153,19 +151,11 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.inputs
 
 # Routing
 $(BUILD_DIR)/5_route.inputs: $(BUILD_DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/4_cts.odb $(BLOCK_VIEW_FILES) $(SDC_INPUTS) $(STAGES)/route.tcl $(LIBRARY)
+	@$(STAMP) $@ $(BUILD_DIR)/4_cts.odb $(BLOCK_VIEW_FILES) $(SDC_INPUTS) $(STAGES)/route.tcl $(LIBRARY) \
+	  $(ROUTE_FILES)
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
 	$(call openroad_stage,route,5_route)
-
-# Repair against extraction and the whole level routed again, at a level
-# with a reroute script (the top)
-$(BUILD_DIR)/5_reroute.inputs: $(BUILD_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/5_route.odb $(BLOCK_VIEW_FILES) $(SDC_INPUTS) $(STAGES)/reroute.tcl \
-	  $(LIBRARY) $(REROUTE_FILES)
-
-$(BUILD_DIR)/5_reroute.odb: $(BUILD_DIR)/5_reroute.inputs
-	$(call openroad_stage,reroute,5_reroute)
 
 # Engineering change and its routing in stages of their own, at a level
 # with an eco_route script (the top)
@@ -208,7 +198,7 @@ $(BUILD_DIR)/6_final.gds.inputs: $(BUILD_DIR)/6_final.odb block-gds FORCE
 	  $(foreach box,$(BLACK_BOXES),$(BLOCK_GDS_ROOT)/$(box)/6_final.gds)
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.gds.inputs
-	@echo "== $(BLOCK): GDS"
+	@echo "== $(BLOCK): GDS at $$(date -u +%H:%M:%S)"
 	@klayout -zz -rd def_file=$(BUILD_DIR)/6_final.def -rd stream_list=$(BUILD_DIR)/6_final.stream \
 	  -rd layer_tech=$(KLAYOUT_TECH) -rd allow_empty='fake.*' -rd out_file=$@ -r $(STAGES)/gds.py \
 	  2>&1 | tee $(BUILD_DIR)/6_final_gds.log | { $(PROGRESS); }

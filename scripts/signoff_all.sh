@@ -4,16 +4,18 @@
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${NUM_THREADS:-8}
+threads=${NUM_THREADS:-14}
 passed=0
 failed=0
 failures=()
+logs=build/signoff_all
+mkdir -p $logs
 
 # Run one step and count it
 step() {
   local name=$1
   shift
-  echo "=== $name"
+  echo "=== $name at $(date -u +%H:%M:%S)"
   if "$@"; then
     passed=$((passed + 1))
   else
@@ -23,17 +25,51 @@ step() {
   fi
 }
 
-# Build every level to GDS, the partitions' views from their final databases
-step "build" make --no-print-directory BLOCK=rpu_top VIEW_SOURCE=6_final NUM_THREADS=$threads gds
+# Count a step that ran in the background from its exit status
+collect() {
+  local name=$1
+  local pid=$2
+  echo "=== $name, from $logs/${name// /_}.log"
+  if wait "$pid"; then
+    tail -n 3 "$logs/${name// /_}.log"
+    passed=$((passed + 1))
+  else
+    tail -n 20 "$logs/${name// /_}.log"
+    echo "=== $name: FAILED"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+# Unpack the kit once, then build both partitions side by side to GDS, with
+# their views from the final databases. Each stage runs at its level's own
+# thread count (flow_threads in its settings).
+step "kit" make --no-print-directory build/kit/unpacked
+partition_pids=()
+for level in rpu_bank rpu_scoreboard; do
+  make --no-print-directory BLOCK=$level VIEW_SOURCE=6_final views gds > $logs/build_$level.log 2>&1 &
+  partition_pids+=($!)
+done
+collect "build rpu_bank" ${partition_pids[0]}
+collect "build rpu_scoreboard" ${partition_pids[1]}
+
+# Sign-off of the partitions in the background, 2 threads each, while the
+# top builds on its own 10
+signoff_pids=()
+for level in rpu_scoreboard rpu_bank; do
+  signoff run signoff/$level.toml -j 2 > "$logs/signoff_$level.log" 2>&1 &
+  signoff_pids+=($!)
+done
+
+# The top to GDS on the partitions just built
+step "build rpu_top" make --no-print-directory BLOCK=rpu_top VIEW_SOURCE=6_final PARTITION_BUILDS=no gds
 
 # Hand-off set of every level, from the final databases
-step "handoff" make --no-print-directory handoff NUM_THREADS=$threads
+step "handoff" make --no-print-directory handoff
 
-# Sign-off of each level, partitions first, the top on the hand-off set's
-# partition views and layouts
-for level in rpu_scoreboard rpu_bank; do
-  step "signoff $level" signoff run signoff/$level.toml -j $threads
-done
+# Sign-off of the top on the hand-off set's partition views and layouts
+collect "signoff rpu_scoreboard" ${signoff_pids[0]}
+collect "signoff rpu_bank" ${signoff_pids[1]}
 step "signoff rpu_top" signoff run signoff/rpu_top.toml -j $threads -D views=build/handoff -D partitions=build/handoff
 
 # Final utilization of each partition
@@ -63,5 +99,5 @@ step "channel width" env DATABASE=build/rpu_top/6_final.odb openroad -exit -no_s
 if [ $failed -gt 0 ]; then
   echo "Failed: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed at $(date -u +%H:%M:%S)"
 [ $failed -eq 0 ]

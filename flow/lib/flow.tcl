@@ -5,7 +5,10 @@ source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
 set output_dir $::env(OUTPUT_DIR)
 set report_dir $output_dir/reports
 file mkdir $report_dir
-set_thread_count $::env(NUM_THREADS)
+
+# Every stage of a level runs at the level's own thread count, whatever the
+# caller asks for, because the placer's and routers' results depend on it
+set_thread_count $flow_threads
 
 # The kit's Liberty has output-pin timing groups that OpenSTA ignores
 suppress_message STA 1212

@@ -20,7 +20,7 @@ set database $output_dir/5_route.odb
 for {set round 1} {$round <= 3} {incr round} {
   set spef $output_dir/6_eco_$round.spef
   puts "Timing: extracting $database"
-  exec openroad -no_splash -threads $::env(NUM_THREADS) << "
+  exec openroad -no_splash -threads $::flow_threads << "
     read_db $database
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules

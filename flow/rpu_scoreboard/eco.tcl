@@ -4,7 +4,7 @@
 # the router's patches from the database that it runs on
 set spef $output_dir/5_route.spef
 puts "Timing: extracting $output_dir/5_route.odb"
-exec openroad -no_splash -threads $::env(NUM_THREADS) << "
+exec openroad -no_splash -threads $::flow_threads << "
   read_db $output_dir/5_route.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules

@@ -5,6 +5,11 @@ set black_boxes {}
 set macros {fakeram7_64x28}
 set outline_blocks {rpu_bank}
 
+# Threads of every stage. The router's result depends on the count, so it
+# is fixed here, an input of every stage's stamp. Both partitions build side
+# by side in 8 threads.
+set flow_threads 4
+
 # Libraries. The first flavour gives the flops, so LVT leads. Repair keeps
 # off the scan flops and clock gates, the flops that have no scan twin, and
 # the kit's weakest drives.

@@ -1,19 +1,19 @@
-# Modra-RPU top: engineering change on the rerouted top
+# Modra-RPU top engineering change on the routed top
 #
-# The reroute stage repaired against the route stage's extraction and
-# routed the whole top again; its own extraction still reads setup misses on
-# the far parity links, whose segments extract at 1.5 times the estimate's
-# capacitance (run T21). This change works against that extraction and
-# keeps the routing wherever it can. Cells are swapped in place for another
-# threshold-voltage flavour of the same footprint, pins and place, so that
-# no wire moves: SLVT for setup and for the drivers of pins over the slew
-# limit, RVT for the cells on short hold paths. Only what the swaps leave
-# takes a larger drive or a buffer, and only the nets that those change are
-# routed again, with the nets of the reroute's router violations, in a
-# session of its own (eco_route.tcl). In run
-# T22, which repaired slew and hold with the resizer's buffers, 194 nets
-# changed and their incremental routing began at 6,082 violations; in a
-# probe of this order on the same database, 14 nets changed.
+# The route stage repairs against the global route's parasitics, and its
+# extraction can still read misses on the far parity links, whose segments
+# extract at about 1.4 times the estimate's capacitance (run T21). This
+# change works against that extraction and keeps the routing wherever it
+# can. Cells are swapped in place for another threshold-voltage flavour of
+# the same footprint, pins and place, so that no wire moves: SLVT for setup
+# and for the drivers of pins over the slew limit, RVT for the cells on
+# short hold paths. Only what the swaps leave takes a larger drive or a
+# buffer, and only the nets that those change are routed again, with the
+# nets of the route's router violations, in a session of its own
+# (eco_route.tcl). In run T22, which repaired slew and hold with the
+# resizer's buffers, 194 nets changed and their incremental routing began at
+# 6,082 violations; in a probe of this order on the same database, 14 nets
+# changed.
 
 source [file join [file dirname [file normalize [info script]]] routed.tcl]
 
@@ -25,23 +25,23 @@ set_dont_use $dont_use
 # on run T20: -132.0 ps both).
 set eco_setup_margin 25
 
-# Hold margin of the swaps and buffers. The reroute's extraction read 4
+# Hold margin of the swaps and buffers. Run T21's extraction read 4
 # endpoints under zero at FF, the worst -4.7 ps, and 55 under 5 ps; the
 # short routes of a few changed nets move hold by a few ps.
 set eco_hold_margin 5
 
 # Slew repair, where swaps and drives leave a pin over the limit, buffers
-# every wire over 120 um, as the reroute did
+# every wire over 120 um, as the route stage does
 set eco_max_wire_length 120
 
-# Estimate every net again and read the reroute's extraction over it. The
+# Estimate every net again and read the route's extraction over it. The
 # cells that this change swaps itself (replace_cell) leave the estimator
 # out of step with the timer, and the resizer then stops (EST-0104).
 proc reload_parasitics {} {
   global output_dir
   estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner $output_dir/5_reroute.spef
+    read_spef -corner $corner $output_dir/5_route.spef
   }
 }
 
@@ -227,7 +227,7 @@ proc swap_hold {margin reserve setup_margin} {
 }
 
 # Estimate first, so that a net that the change adds is not read free of
-# wire (EST-0027), and the reroute's extraction over it for every other net
+# wire (EST-0027), and the route's extraction over it for every other net
 reload_parasitics
 read_sdc $::env(SDC_FILE)
 report_timing_summary 6_eco_start
@@ -240,14 +240,14 @@ set cells_before [note_cells]
 # GlobalRouter::addDirtyNet, seen on run T21's first round)
 global_route -start_incremental
 
-# Slew: the reroute's extraction read 44 pins over the limit, worst 475 ps
+# Slew: run T21's extraction read 44 pins over the limit, worst 475 ps
 # at a link mux output. Each routed net that changes costs routing: in run
 # T22 the resizer's 18 slew buffers, 14 resized cells and 56 hold buffers
 # changed 194 nets, whose incremental routing began at 6,082 violations. So
 # the driver of each pin over the limit is first swapped in place for the
 # SLVT flavour of its cell, or takes the next larger drive of its family
 # (mend_slew); the resizer buffers only what that leaves. A probe on the
-# reroute: the resizer alone left 11 pins, since it buffers by its own
+# run T21: the resizer alone left 11 pins, since it buffers by its own
 # estimate of the wire, which reads the extracted link segments too kind;
 # the swaps then took 10 of them under the limit and a larger drive the
 # last, a BUFx3 that drives the input of a BUFx16f.
@@ -300,9 +300,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Timing: $swapped cells swapped to another threshold voltage in place, $resized resized"
 
 legalize_changed $cells_before 1
-set drc_nets [violation_nets $report_dir/5_reroute_drc.rpt]
+set drc_nets [violation_nets $report_dir/5_route_drc.rpt]
 set changed [changed_nets $nets_before $cells_before $drc_nets 1]
-puts "Route: 6_eco, [dict size $changed] nets changed, [llength $drc_nets] named in the reroute's router violations"
+puts "Route: 6_eco, [dict size $changed] nets changed, [llength $drc_nets] named in the route's router violations"
 
 # The changed nets lose their wires and are routed in a session of their
 # own (eco_route.tcl), from this database and the list of their names. The

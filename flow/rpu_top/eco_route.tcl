@@ -1,4 +1,4 @@
-# Modra-RPU top: routing of the engineering change, in a session of its own
+# Modra-RPU top routing of the engineering change
 #
 # The change (eco.tcl) swaps cells in place, resizes or adds a few, takes
 # the wires off the nets that those change and writes the database. Routed
@@ -15,8 +15,7 @@
 # marking below leaves the guides as the database holds them, and the
 # detailed router routes the listed nets in those. A net that the change
 # added holds no guides and is left without wire; the mending stage
-# (mend.tcl) gives it guides, and mends the violations that the passes
-# leave.
+# (mend.tcl) gives it guides and routes it.
 
 source [file join [file dirname [file normalize [info script]]] routed.tcl]
 
@@ -48,8 +47,19 @@ foreach name $names {
   incr count
 }
 puts "Route: 6_eco_routed, $count nets of the change to route"
-route_global_logged 6_eco_routed -end_incremental
-set violations [route_detailed 6_eco_routed 32]
+
+# With no net changed the route stage's wires and violations stand
+if {$count == 0} {
+  set handle [open $report_dir/5_route_violations.txt]
+  set violations [string trim [read $handle]]
+  close $handle
+  if {[file exists $report_dir/5_route_drc.rpt]} {
+    file copy -force $report_dir/5_route_drc.rpt $report_dir/6_eco_routed_drc.rpt
+  }
+} else {
+  route_global_logged 6_eco_routed -end_incremental
+  set violations [route_detailed 6_eco_routed 32]
+}
 set handle [open $report_dir/6_eco_routed_violations.txt w]
 puts $handle $violations
 close $handle

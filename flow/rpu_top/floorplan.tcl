@@ -79,8 +79,10 @@ set crossing_right [expr {$crossing_left + floor($crossing_width / $site_width) 
 # and its cells would have no ground (run F7). Rows beside the notch's west
 # edge end one notch_halo short of it: with cells up to the edge, the router
 # left 5 M2 spacing violations against the notch's obstruction there (run
-# T15).
-set notch_halo 1.026
+# T15), and with 1.026 um one violation remained where nets from the parity
+# pins run south in the columns beside the edge (runs T23 and T24). The
+# halo of 3 um leaves those columns free of cell pins.
+set notch_halo 3.024
 set band_bottom [expr {$top_edge + $bank_height}]
 set board_bottom [ord::dbu_to_microns [[[$block findInst u_scoreboard] getBBox] yMin]]
 set board_right [ord::dbu_to_microns [[[$block findInst u_scoreboard] getBBox] xMax]]

@@ -1,141 +1,16 @@
-# Modra-RPU top: the last changes on the routed engineering change, in a
-# stage of its own: the router's violations mended, clock pins moved to
-# their leaves, and swaps in place against the extraction
+# Modra-RPU top mending of the routed change
 #
-# Run T24's routing of the change left 2 violations after 32 passes, at the
-# places where run T23 had left them, both in the band under the notch's
-# corner:
-#
-# - An M4 wire beside a VSS via stack: the stacks from the M2 rails to the
-#   M5 straps put an M4 landing on each rail at each strap, which blocks
-#   two M4 tracks there. The wire of net34176 runs 15 um along one of them
-#   and passes 1 nm from one landing.
-# - An M2 turn 13 nm from the notch's routing keep-out: the band's nets from
-#   the parity pins on the notch's west edge run south in the columns beside
-#   the edge, and net28000, from a hold buffer beside the edge 13 um north
-#   of the corner to one below it, takes the last M3 track and turns onto
-#   M2 at its top.
-#
-# Probes on run T24's routed database, each a session of its own: routing
-# the 2 nets again in wider guides, or with every net within 0.3 um,
-# 0.5 um or 3 um of the violations, came back to them or began at
-# thousands of violations; new guides for net28000 away from the edge, or
-# the edge's last M3 track blocked, sent it back to the edge or left 9
-# shorts in the columns. What served, in one session of 7 threads:
-#
-# - The via stack at the M4 violation comes out: its VIA23, M3 landing,
-#   VIA34 and VIA45 on the one rail at the one strap. The rail keeps its
-#   stacks at every other strap, 4.3 um apart on each side, and the wire
-#   stays as routed.
-# - The hold buffer north of the corner on the violating net moves below
-#   the corner (legalized around every other cell, which stay put), and
-#   its two nets are routed again in guides of one bend, vertical first.
-#
-# The stage also moves each register that hangs on an inner net of the
-# clock tree to the nearest leaf of that net (run F18's port skew; see
-# move_inner_clock_pins), and routes the two clock nets with the rest.
-#
-# A violation of another kind is not mended here and stays in the report.
-# The extraction after the mending may read pins over the slew limit where
-# the routing moved wires; their drivers are swapped in place to SLVT.
-#
-# Last, the paths into the partitions' input pins get margins over what the
-# partitions' timing views give (link_setup_margin, link_hold_margin), by
-# swaps in place, so that flat timing across both levels closes as well:
-# SLVT on the paths under the setup margin at SS, RVT on one cell of each
-# path under the hold margin at FF. No wire moves. After the swaps the
-# session's worst slack read -1,050.7 ps on run T26 (TNS -25,246 ps); a
-# probe with the same swaps on run T24's database read -1,050.8 ps where
-# the worst path that report_checks found had +21.0 ps, and +21.0 ps once
-# the constraints were read again, so the stage reads them again before
-# its last report. The finish stage's new session over run T26's database
-# read +4.3 ps.
+# The stage works on any routed change by query. It gives guides to the
+# nets that the change added, which the change's routing leaves without
+# wire, moves each register whose clock pin hangs on an inner net of the
+# tree to the nearest leaf of that net, routes those nets, and swaps in
+# place the drivers of pins that the new extraction reads over the slew
+# limit. It mends no router violation: a violation that the change's
+# routing leaves stays in its report, for the sign-off's routing check.
 
 source [file join [file dirname [file normalize [info script]]] routed.tcl]
 
-# The router's result depends on its thread count: the mending that served
-# ran at 7
-set mend_threads 7
 set mend_passes 20
-
-# The notch's routing keep-out: the block obstruction on M2
-proc keep_out_box {} {
-  foreach obstruction [[ord::get_db_block] getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "M2"} {
-      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  error "Route: no routing keep-out on M2"
-}
-
-# The violations of a router report: kind, sources, layer and box in
-# database units
-proc violations {report} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set found {}
-  foreach {match kind sources x1 y1 x2 y2 layer} [regexp -all -inline \
-      {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
-    lappend found [list $kind $sources $layer \
-      [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
-  }
-  return $found
-}
-
-# Take out the power via stack whose landing a violation touches: the
-# small via of the supply net (under 0.2 um both ways) beside the
-# violation, and every small shape of that net within it (the stack's
-# vias and its M3 landing; at most 4)
-proc remove_via_stack {supply box} {
-  lassign $box x1 y1 x2 y2
-  set block [ord::get_db_block]
-  set net [$block findNet $supply]
-  set landing {}
-  foreach swire [$net getSWires] {
-    foreach shape [$swire getWires] {
-      if {[$shape isVia] && [$shape xMax] - [$shape xMin] < 200 && [$shape yMax] - [$shape yMin] < 200
-          && [$shape xMax] >= $x1 && [$shape xMin] <= $x2
-          && [$shape yMax] >= $y1 - 30 && [$shape yMin] <= $y2 + 30} {
-        set landing [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  if {$landing eq {}} {
-    error "Route: no $supply via beside the violation at $box"
-  }
-  lassign $landing lx1 ly1 lx2 ly2
-  set shapes {}
-  foreach swire [$net getSWires] {
-    foreach shape [$swire getWires] {
-      if {[$shape xMax] - [$shape xMin] < 200 && [$shape yMax] - [$shape yMin] < 200
-          && [$shape xMin] >= $lx1 - 20 && [$shape xMax] <= $lx2 + 20
-          && [$shape yMin] >= $ly1 - 20 && [$shape yMax] <= $ly2 + 20} {
-        lappend shapes $shape
-      }
-    }
-  }
-  if {[llength $shapes] > 4} {
-    error "Route: [llength $shapes] shapes of $supply beside the violation at $box, where one stack has 4"
-  }
-  set removed {}
-  foreach shape $shapes {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getBlockVia]
-      }
-      set what [$via getName]
-    } else {
-      set what [[$shape getTechLayer] getName]
-    }
-    lappend removed "$what at [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-    odb::dbSBox_destroy $shape
-  }
-  puts "Route: $supply via stack taken out beside the violation at $box: [join $removed {; }]"
-}
 
 proc guide {net layer via x1 y1 x2 y2 {term 0}} {
   set tech [ord::get_db_tech]
@@ -262,49 +137,6 @@ proc move_inner_clock_pins {} {
   return $nets
 }
 
-# Move the cell of a net that stands beside the keep-out's west edge north
-# of its corner to six rows below the corner, legalized around every other
-# cell; returns its nets
-proc move_below_corner {net keep_out} {
-  lassign $keep_out kx1 ky1 kx2 ky2
-  set block [ord::get_db_block]
-  set inst NULL
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    if {$x < $kx1 && $y >= $ky1} {
-      set inst [$iterm getInst]
-    }
-  }
-  if {$inst eq "NULL"} {
-    error "Route: no cell of [$net getName] beside the keep-out north of its corner"
-  }
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set before [$inst getLocation]
-  set locked {}
-  foreach other [$block getInsts] {
-    if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
-      $other setPlacementStatus LOCKED
-      lappend locked $other
-    }
-  }
-  $inst setLocation [lindex $before 0] [expr {($ky1 / $row_height - 6) * $row_height}]
-  set_placement_padding -instances [sta::find_instance [$inst getName]] -left 1 -right 1
-  detailed_placement
-  foreach other $locked {
-    $other setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  puts "Route: [$inst getName] moved from $before to [$inst getLocation]"
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set other [$iterm getNet]
-    if {$other ne "NULL" && ![$other isSpecial]} {
-      lappend nets $other
-    }
-  }
-  return $nets
-}
-
 # Drivers of the pins over the slew limit, a dictionary of name and cell
 # (as eco.tcl's, which this stage does not source since it runs the change)
 proc slew_drivers {report} {
@@ -363,187 +195,14 @@ proc swap_slew_drivers {} {
   return $swaps
 }
 
-# Margins of the paths into the partitions' input pins, over what the top
-# reads through the partitions' timing views. Flat timing (both levels'
-# netlists and extractions) read the parity links to u_bank3 53.8 ps worse
-# than the top did through the bank's view on run T24 (-42.9 against
-# +10.9 ps at SS), and a data link to u_bank2 69.7 ps worse (-7.5 against
-# +62.2 ps, in a probe with swaps at a 60 ps margin). A view's setup arc is
-# one number, taken with an ideal transition at the pin, while the top's
-# long link wires reach the pins with transitions up to 128 ps: flat timing
-# read 101.3 ps from the last top buffer through the bank's first input
-# buffer on the worst link path. Hold at FF read 6 ps worse (-0.8 against
-# +5.2 ps).
-set link_setup_margin 80
-set link_hold_margin 12
-
-# The partitions' input pins but their clocks
-proc partition_inputs {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-      if {![string match */clk [get_full_name $pin]]} {
-        lappend pins $pin
-      }
-    }
-  }
-  return $pins
-}
-
-# Setup into the partitions: every logic cell of each path at SS under the
-# margin goes to its SLVT flavour of the same footprint, in place; a few
-# rounds, since a faster cell moves the paths behind it
-proc swap_link_setup {ends margin} {
-  set swaps 0
-  for {set round 1} {$round <= 4} {incr round} {
-    set chosen {}
-    set count 0
-    foreach path [find_timing_paths -path_delay max -corner slow -to $ends -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max $margin] {
-      incr count
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
-          continue
-        }
-        set cell [get_cells -of_objects $pin]
-        set inst [sta::sta_to_db_inst $cell]
-        if {$inst eq "NULL"} {
-          continue
-        }
-        set master [[$inst getMaster] getName]
-        if {[string match SDF* $master] || [string match ICG* $master]
-            || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master match base]} {
-          continue
-        }
-        set target [[ord::get_db] findMaster ${base}SL]
-        if {$target ne "NULL" && [same_master $master $target 1]} {
-          dict set chosen [get_full_name $cell] [list $cell $target]
-        }
-      }
-    }
-    foreach {name choice} $chosen {
-      lassign $choice cell target
-      replace_cell $cell [lindex [get_lib_cells */[$target getName]] 0]
-    }
-    puts "Timing: link setup round $round, $count partition inputs under $margin ps at SS, [dict size $chosen] cells swapped to SLVT in place"
-    incr swaps [dict size $chosen]
-    if {[dict size $chosen] == 0} {
-      break
-    }
-  }
-  return $swaps
-}
-
-# Hold into the partitions: on each path at FF under the margin, the cell
-# (register or logic) whose output has the most setup slack at SS, if that
-# is over the setup margin by 15 ps, goes to its RVT flavour of the same
-# footprint, in place
-proc swap_link_hold {ends margin setup_margin} {
-  set swaps 0
-  # The port budgets' reference registers keep their cells: the ports'
-  # delays hang on their clock pins, which a swap would leave stale (a
-  # probe read setup -1,050.8 ps on the ports after one)
-  set tried {}
-  foreach {key pin} [array get ::clock_arrival::chosen] {
-    dict set tried [get_full_name [get_cells -of_objects $pin]] 1
-  }
-  for {set round 1} {$round <= 6} {incr round} {
-    # Every path's pins first: a setup query moves the timer's path tables
-    set path_pins {}
-    foreach path [find_timing_paths -path_delay min -corner fast -to $ends -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max $margin] {
-      set pins {}
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output"} {
-          lappend pins $pin
-        }
-      }
-      lappend path_pins $pins
-    }
-    set chosen {}
-    foreach pins $path_pins {
-      set best NULL
-      foreach pin $pins {
-        set cell [get_cells -of_objects $pin]
-        set name [get_full_name $cell]
-        set inst [sta::sta_to_db_inst $cell]
-        if {[dict exists $tried $name] || $inst eq "NULL"} {
-          continue
-        }
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master match base]} {
-          continue
-        }
-        set slower [[ord::get_db] findMaster ${base}R]
-        if {$slower eq "NULL" || ![same_master $master $slower 1]} {
-          continue
-        }
-        set slack [get_property $pin slack_max]
-        if {$slack > $setup_margin + 15 && ($best eq "NULL" || $slack > $best_slack)} {
-          set best $name
-          set best_cell $cell
-          set best_slack $slack
-          set best_master $slower
-        }
-      }
-      if {$best ne "NULL"} {
-        dict set tried $best 1
-        dict set chosen $best [list $best_cell $best_master]
-      }
-    }
-    foreach {name choice} $chosen {
-      lassign $choice cell master
-      replace_cell $cell [lindex [get_lib_cells */[$master getName]] 0]
-    }
-    puts "Timing: link hold round $round, [llength $path_pins] partition inputs under $margin ps at FF, [dict size $chosen] cells swapped to RVT in place"
-    incr swaps [dict size $chosen]
-    if {[dict size $chosen] == 0} {
-      break
-    }
-  }
-  return $swaps
-}
-
-set_thread_count $mend_threads
-set handle [open $report_dir/6_eco_routed_violations.txt]
-set count [string trim [read $handle]]
-close $handle
-set found {}
-if {$count > 0} {
-  set found [violations $report_dir/6_eco_routed_drc.rpt]
-  if {[llength $found] != $count} {
-    error "Route: [llength $found] violations read from the report, the router counted $count"
-  }
-}
-
 # The resizer's and placer's moves call back into the global router, which
 # must hold the design (see eco.tcl)
 global_route -start_incremental
 set block [ord::get_db_block]
-set keep_out [keep_out_box]
 set to_route {}
-set mended 0
-foreach violation $found {
-  lassign $violation kind sources layer box
-  if {[regexp {net:(VSS|VDD)\M} $sources match supply] && $layer eq "M4"} {
-    remove_via_stack $supply $box
-    incr mended
-  } elseif {[string match *obstruction* $sources] && [regexp {net:(\S+)} $sources match name]} {
-    foreach net [move_below_corner [find_net_named $name] $keep_out] {
-      bend_guides $net
-      lappend to_route $net
-    }
-    incr mended
-  } else {
-    puts "Route: $kind on $layer at $box ($sources) is not of a kind that this stage mends"
-  }
-}
-puts "Route: 6_eco, $mended of [llength $found] violations mended, [llength $to_route] nets to route again"
+set handle [open $report_dir/6_eco_routed_violations.txt]
+set count [string trim [read $handle]]
+close $handle
 
 # Nets that the change added hold no guides: the global router, run in a
 # session of its own, routes none of the nets that it is given (a probe:
@@ -594,15 +253,6 @@ report_timing_summary 6_eco_mended
 # pins. A swap in place keeps every wire, so the database is written again
 # over the same extraction.
 set swaps [swap_slew_drivers]
-
-# The paths into the partitions, with the margins over the views, by swaps
-# in place as well; then the slew once more, since an RVT cell drives less
-set ends [partition_inputs]
-set link_swaps [swap_link_setup $ends $link_setup_margin]
-incr link_swaps [swap_link_hold $ends $link_hold_margin $link_setup_margin]
-puts "Timing: $link_swaps cells swapped in place on the paths into [llength $ends] partition inputs"
-incr swaps $link_swaps
-incr swaps [swap_slew_drivers]
 if {$swaps > 0} {
   write_db $output_dir/6_eco.odb
 }

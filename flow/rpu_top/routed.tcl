@@ -1,6 +1,4 @@
-# Modra-RPU top: procedures for changes on a routed design, shared by the
-# reroute stage (repair and the whole top routed again) and the finish
-# stage's engineering change
+# Modra-RPU top procedures for routing and for changes on a routed design
 
 # Give M8 and M9 the extraction rules' resistance. The platform leaves them
 # without one, which stops the drop analysis of the bump-fed grid (PSM-0021).
@@ -24,7 +22,7 @@ proc net_pins {net} {
 proc extract_routed {db spef} {
   global output_dir rcx_rules
   puts "Timing: extracting $db"
-  exec openroad -no_splash -threads $::env(NUM_THREADS) << "
+  exec openroad -no_splash -threads $::flow_threads << "
     read_db $db
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
@@ -34,6 +32,16 @@ proc extract_routed {db spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+}
+
+# The file of one corner that estimate_parasitics -spef_file writes: it
+# names one file a corner, after the corner
+proc global_spef {spef corner} {
+  set file [file rootname $spef]_$corner.spef
+  if {![file exists $file]} {
+    error "Timing: no global-route parasitics $file"
+  }
+  return $file
 }
 
 # Nets that the router's report names in a violation

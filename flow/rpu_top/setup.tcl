@@ -6,6 +6,11 @@ set macros {}
 set box_macros {fakeregfile_128x64 fakeram7_64x28}
 set outline_blocks {}
 
+# Threads of every stage. The router's result depends on the count, so it
+# is fixed here, an input of every stage's stamp. The top runs beside the
+# partitions' sign-off, at 4 threads less than the machine's 15 cores.
+set flow_threads 10
+
 # Libraries. The first flavour gives the flops, so LVT leads. Repair keeps
 # off the scan flops and clock gates, the flops that have no scan twin, and
 # the kit's weakest drives.
@@ -63,6 +68,16 @@ set macro_power {}
 # overflows at the notch corner against 812 at 0.35 (runs T13 and T14);
 # 0.22 stopped global placement (GPL-0305).
 set place_density 0.35
+
+# The data ports' queues go under u_bank0, west of the parity queue: the
+# band west of the notch is 68 um taller there than the logic that it
+# holds, and at 0.35 its cells packed beside their pins and left 33.6 um
+# under u_bank0 without cells (runs T23 to T26). The box spans from
+# u_bank0's west edge (82.7 um) to u_bank1's east edge (149.0 um), and
+# from 6 um above the band's top at the notch corner (154.6 um) to 2.7 um
+# below u_bank0 (222.75 um). Their inputs have 413 ps from the west
+# pins, and their links run half the die's width to u_bank3.
+set place_regions {{u_data_new.u_queue.* u_data_old.u_queue.*} {84.0 160.6 149.0 220.0}}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -99,21 +114,10 @@ set clock_cap_scale 1.25
 # passes on 6% less wire, at -251.6 ps before repair (run T15).
 set route_adjustment 0.08
 
-# No hold repair against global-route parasitics. With the incremental
-# router live, it had not finished its first pass over 1,747 endpoints after
-# 20 minutes (run T5); hold is repaired after the tree and on the routed
-# design instead.
-set route_hold_repair 0
-
-# No setup repair against global-route parasitics. In run T20 the
-# incremental router stopped that repair after 1,420 moves with an edge's
-# usage below zero (GRT-0228, usage 65535), at -65.3 ps by its estimate;
-# the repair on the routed top works against extraction instead.
-set route_setup_repair 0
-
-# Stop detailed routing after 12 passes. From its 41st pass run T6 held 3 to
-# 7 violations and then spent over 20 minutes on one tile in one thread.
-set route_end_iteration 12
+# One detailed route of 32 passes. Run T21's routing of the whole top took
+# 2 h 45 min at 12 threads for them, and run T6 held 3 to 7 violations from
+# its 41st pass, with over 20 minutes on one tile in one thread.
+set route_passes 32
 
 # The repair on the routed top is in eco.tcl alone
 set eco_scripts {}

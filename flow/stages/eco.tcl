@@ -3,11 +3,7 @@
 # writes 6_eco_cells.odb with the list of nets to route, 6_eco_nets.txt
 
 source $::env(FLOW_DIR)/lib/flow.tcl
-set routed 5_route
-if {[file exists $::env(FLOW_DIR)/$design/reroute.tcl]} {
-  set routed 5_reroute
-}
-open_stage $output_dir/$routed.odb {slow fast}
+open_stage $output_dir/5_route.odb {slow fast}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/$design/eco.tcl

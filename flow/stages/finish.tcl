@@ -1,12 +1,7 @@
 # Finish stage
 
 source $::env(FLOW_DIR)/lib/flow.tcl
-# A level that repairs against extraction and routes again in a stage of
-# its own (reroute.tcl among its settings) finishes that stage's database
 set routed 5_route
-if {[file exists $::env(FLOW_DIR)/$design/reroute.tcl]} {
-  set routed 5_reroute
-}
 # A level that makes its engineering change and routes it in stages of
 # their own (eco_route.tcl among its settings) finishes their database
 set eco_stages [file exists $::env(FLOW_DIR)/$design/eco_route.tcl]

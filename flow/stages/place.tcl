@@ -4,10 +4,52 @@ source $::env(FLOW_DIR)/lib/flow.tcl
 open_stage $output_dir/2_floorplan.odb slow
 set_dont_use $dont_use
 
+# Move the cells whose names match into a box, keeping their order, and
+# hold them there while the rest is placed. The placer's own fences
+# diverged on this top (GPL-0304 and GPL-0305, run G1), and its inclusive
+# regions moved no cell.
+proc move_into_region {patterns box} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  if {[llength $cells] == 0} {
+    error "Placement: no cell matches the region's patterns $patterns"
+  }
+  set xs [lmap inst $cells {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $cells {lindex [$inst getLocation] 1}]
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_low)}]
+  set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_low)}]
+  lassign [lmap value $box {ord::microns_to_dbu $value}] left bottom right top
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {round($left + double($x - $x_low) / $x_span * ($right - $left - $width))}] \
+      [expr {round($bottom + double($y - $y_low) / $y_span * ($top - $bottom - $height))}]
+    $inst setPlacementStatus FIRM
+  }
+  puts "Placement: [llength $cells] cells of $patterns moved into ($box) and held"
+  return $cells
+}
+
 # Place once without timing and stitch the scan chains by location. The
 # stitch edits the database directly, so it must come before the timer
 # builds its graph.
 global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
+set held {}
+if {[info exists place_regions]} {
+  foreach {patterns box} $place_regions {
+    lappend held {*}[move_into_region $patterns $box]
+  }
+}
 source scripts/scan_stitch.tcl
 
 # Buffer the ports, so that each is driven or loaded by one cell
@@ -16,6 +58,9 @@ buffer_ports -inputs -outputs
 # Place again, driven by timing
 global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Repair slew, capacitance and fanout. The repair skips nets that case
 # analysis holds constant, so scan_en is freed for it, or its thousands of

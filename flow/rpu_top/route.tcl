@@ -1,0 +1,65 @@
+# Modra-RPU top routing
+#
+# The top is routed once. The repair before the detailed route works
+# against the global route's parasitics, with the calibrated wire figures
+# (rc.tcl). Those parasitics are written to SPEF and read over a placement
+# estimate, so that a net that the repair adds or changes is estimated and
+# never read free of wire (EST-0027). The incremental global router stays
+# off during the repair, because it stopped the setup repair of run T20
+# after 1,420 moves (GRT-0228). The whole top is routed globally again from
+# the repaired placement, then in detail.
+
+source [file join [file dirname [file normalize [info script]]] routed.tcl]
+
+# Margins of the repair over the global route's parasitics. The links are
+# a dense bus on M2 to M5, and after detailed routing their segments read
+# about 1.4 times the estimate's capacitance (run T21).
+set route_setup_margin 20
+set route_hold_margin 15
+set route_max_wire_length 120
+
+# Global route of the placed, clocked top
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set overflow [route_global_logged 5_route_first -congestion_iterations 50]
+if {$overflow != 0} {
+  error "Route: the first global route left overflow ($overflow), see $report_dir/5_route_first_congestion.rpt"
+}
+
+# Parasitics of the global route over a placement estimate
+estimate_parasitics -global_routing -spef_file $output_dir/5_route_global.spef
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [global_spef $output_dir/5_route_global.spef $corner]
+}
+report_timing_summary 5_route_global
+
+# Repair slew, setup and hold in both modes
+set cells_before [note_cells]
+repair_design -max_wire_length $route_max_wire_length
+repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+read_sdc $::env(SHIFT_SDC_FILE)
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+read_sdc $::env(SDC_FILE)
+repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
+report_timing_summary 5_route_repaired
+legalize_changed $cells_before
+
+# Global route of the repaired top, judged before the detailed route
+set overflow [route_global_logged 5_route -congestion_iterations 50]
+if {$overflow != 0} {
+  error "Route: the global route of the repaired top left overflow ($overflow), see $report_dir/5_route_congestion.rpt"
+}
+write_db $output_dir/5_1_global_route.odb
+estimate_parasitics -global_routing
+report_timing_summary 5_1_global_route
+
+# Detailed route, then the database and its extraction
+set violations [route_detailed 5_route $route_passes]
+set handle [open $report_dir/5_route_violations.txt w]
+puts $handle $violations
+close $handle
+save_stage 5_route
+extract_routed $output_dir/5_route.odb $output_dir/5_route.spef
+read_sdc $::env(SDC_FILE)
+report_timing_summary 5_route
