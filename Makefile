@@ -213,7 +213,7 @@ views: $(VIEWS_DIR)/$(BLOCK)/$(BLOCK).lef
 
 $(VIEWS_DIR)/$(BLOCK)/views.inputs: $(BUILD_DIR)/$(VIEW_SOURCE).odb FORCE
 	@mkdir -p $(dir $@)
-	@$(STAMP) $@ $(BUILD_DIR)/$(VIEW_SOURCE).odb $(SDC_INPUTS) $(STAGES)/views.tcl $(LIBRARY)
+	@$(STAMP) $@ $(BUILD_DIR)/$(VIEW_SOURCE).odb $(SDC_INPUTS) $(STAGES)/views.tcl $(FLOW_DIR)/lib/merge_models.tcl $(LIBRARY)
 
 $(VIEWS_DIR)/$(BLOCK)/$(BLOCK).lef: $(VIEWS_DIR)/$(BLOCK)/views.inputs
 	@for corner in slow typical fast; do \

@@ -69,15 +69,15 @@ set macro_power {}
 # 0.22 stopped global placement (GPL-0305).
 set place_density 0.35
 
-# The data ports' queues go under u_bank0, west of the parity queue: the
-# band west of the notch is 68 um taller there than the logic that it
-# holds, and at 0.35 its cells packed beside their pins and left 33.6 um
-# under u_bank0 without cells (runs T23 to T26). The box spans from
-# u_bank0's west edge (82.7 um) to u_bank1's east edge (149.0 um), and
-# from 6 um above the band's top at the notch corner (154.6 um) to 2.7 um
-# below u_bank0 (222.75 um). Their inputs have 413 ps from the west
-# pins, and their links run half the die's width to u_bank3.
-set place_regions {{u_data_new.u_queue.* u_data_old.u_queue.*} {84.0 160.6 149.0 220.0}}
+# The data ports' queues are spread from their arbiter, under the
+# scoreboard, to u_bank0: the band west of the notch is 68 um taller there
+# than the logic that it holds, and at 0.35 its cells packed beside their
+# pins and left 33.6 um under u_bank0 without cells (runs T23 to T26). The
+# box runs from 40 um, east of the west pins' buffers, to u_bank1's east
+# edge (149.0 um), and from 104 um, over u_bank1, to 2.75 um below u_bank0
+# (222.75 um). A box under u_bank0 alone (84 to 149 um, 160.6 to 220 um)
+# left 13.9 um under the scoreboard after placement.
+set place_regions {{u_data_new.u_queue.* u_data_old.u_queue.*} {40.0 104.0 149.0 220.0}}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
