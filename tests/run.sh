@@ -44,6 +44,15 @@ run_test "SLVT share bad input" openroad -exit -no_splash tests/cases/slvt_share
 run_test "scan shift rpu_bank" scripts/scan_shift_sim.sh build/rpu_bank/3_place.odb
 run_test "scan shift bad input" openroad -exit -no_splash tests/cases/scan_shift_sim_skipped_flop.tcl
 
+# Partition view merge, on models that differ outside their checks
+run_test "view merge bad input" tclsh tests/cases/merge_models_bad_model.tcl
+
+# Cell growth count of the placed bank, and of a missing database
+run_test "cell growth rpu_bank" env DATABASE=build/rpu_bank/3_place.odb \
+  openroad -exit -no_splash scripts/cell_growth.tcl
+run_test "cell growth bad input" bash -c '! env DATABASE=build/checks/missing.odb \
+  openroad -exit -no_splash scripts/cell_growth.tcl'
+
 if [ $failed -gt 0 ]; then
   echo "Failed: ${failures[*]}"
 fi
