@@ -18,41 +18,50 @@ set route_setup_margin 20
 set route_hold_margin 15
 set route_max_wire_length 120
 
-# Global route of the placed, clocked top
+# Global route and repair in rounds. A round's repair reads the nets that it
+# changes by the placement estimate, and the next global route reads them
+# worse: on the placed top with the data queues under u_bank0, the repair
+# took setup from -96.8 ps to -3.9 ps by its own figures, and the global
+# route of the repaired top read -84.5 ps (a probe of this stage). Each
+# round therefore repairs against the global route of the round before,
+# until a round finds nothing to repair or the rounds run out.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-set overflow [route_global_logged 5_route_first -congestion_iterations 50]
-if {$overflow != 0} {
-  error "Route: the first global route left overflow ($overflow), see $report_dir/5_route_first_congestion.rpt"
-}
+set repaired 0
+for {set round 1} {1} {incr round} {
+  set tag 5_route_round$round
+  set overflow [route_global_logged $tag -congestion_iterations 50]
+  if {$overflow != 0} {
+    error "Route: the global route of round $round left overflow ($overflow)"
+  }
 
-# Parasitics of the global route over a placement estimate
-estimate_parasitics -global_routing -spef_file $output_dir/5_route_global.spef
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner [global_spef $output_dir/5_route_global.spef $corner]
-}
-report_timing_summary 5_route_global
+  # Parasitics of the global route over a placement estimate
+  estimate_parasitics -global_routing -spef_file $output_dir/$tag.spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner [global_spef $output_dir/$tag.spef $corner]
+  }
+  report_timing_summary $tag
+  set clean [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+  if {$clean || $round > $route_repair_rounds} {
+    break
+  }
 
-# Repair slew, setup and hold in both modes
-set cells_before [note_cells]
-repair_design -max_wire_length $route_max_wire_length
-repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
-read_sdc $::env(SHIFT_SDC_FILE)
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
-read_sdc $::env(SDC_FILE)
-repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
-report_timing_summary 5_route_repaired
-legalize_changed $cells_before
-
-# Global route of the repaired top, judged before the detailed route
-set overflow [route_global_logged 5_route -congestion_iterations 50]
-if {$overflow != 0} {
-  error "Route: the global route of the repaired top left overflow ($overflow), see $report_dir/5_route_congestion.rpt"
+  # Repair slew, setup and hold in both modes
+  set cells_before [note_cells]
+  repair_design -max_wire_length $route_max_wire_length
+  repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+  read_sdc $::env(SHIFT_SDC_FILE)
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+  read_sdc $::env(SDC_FILE)
+  repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
+  report_timing_summary ${tag}_repaired
+  legalize_changed $cells_before
+  incr repaired
 }
+puts "Route: $repaired repair rounds against the global route, the last global route is round $round"
 write_db $output_dir/5_1_global_route.odb
-estimate_parasitics -global_routing
-report_timing_summary 5_1_global_route
 
 # Detailed route, then the database and its extraction
 set violations [route_detailed 5_route $route_passes]

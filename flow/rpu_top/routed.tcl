@@ -196,12 +196,23 @@ proc route_global_logged {tag args} {
   set congestion $report_dir/${tag}_congestion.rpt
   file delete -force $congestion
   set grt_log $output_dir/${tag}_global_route.log
+  set incremental [expr {"-end_incremental" in $args}]
+  if {!$incremental} {
+    lappend args -verbose
+  }
   utl::teeFileBegin $grt_log
   global_route {*}$args -allow_congestion -congestion_report_file $congestion
   utl::teeFileEnd
   set handle [open $grt_log]
-  set congested [regexp {GRT-0115} [read $handle]]
+  set text [read $handle]
   close $handle
+  set congested [regexp {GRT-0115} $text]
+
+  # A full global route reports its total wire length at its end; a log
+  # without it is no evidence of anything
+  if {!$incremental && ![regexp {GRT-0018} $text]} {
+    error "Route: $tag, the global route's log $grt_log has no total wire length (GRT-0018)"
+  }
   if {[file exists $congestion]} {
     set overflow 0
     set handle [open $congestion]

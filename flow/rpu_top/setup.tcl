@@ -114,6 +114,10 @@ set clock_cap_scale 1.25
 # passes on 6% less wire, at -251.6 ps before repair (run T15).
 set route_adjustment 0.08
 
+# Repair rounds against the global route before the detailed route, each
+# a global route of the whole top (about 5 minutes) and a repair
+set route_repair_rounds 3
+
 # One detailed route of 32 passes. Run T21's routing of the whole top took
 # 2 h 45 min at 12 threads for them, and run T6 held 3 to 7 violations from
 # its 41st pass, with over 20 minutes on one tile in one thread.
