@@ -41,13 +41,16 @@ collect() {
   fi
 }
 
-# Unpack the kit once, then build both partitions side by side to GDS, with
-# their views from the final databases. Each stage runs at its level's own
-# thread count (flow_threads in its settings).
+# Unpack the kit and floorplan the bank once, since the scoreboard takes
+# its outline from the bank's floorplan, then build both partitions side by
+# side to GDS, with their views from the final databases. Each stage runs
+# at its level's own thread count (flow_threads in its settings).
 step "kit" make --no-print-directory build/kit/unpacked
+step "floorplan rpu_bank" make --no-print-directory BLOCK=rpu_bank floorplan
 partition_pids=()
 for level in rpu_bank rpu_scoreboard; do
-  make --no-print-directory BLOCK=$level VIEW_SOURCE=6_final views gds > $logs/build_$level.log 2>&1 &
+  make --no-print-directory BLOCK=$level VIEW_SOURCE=6_final PARTITION_BUILDS=no views gds \
+    > $logs/build_$level.log 2>&1 &
   partition_pids+=($!)
 done
 collect "build rpu_bank" ${partition_pids[0]}

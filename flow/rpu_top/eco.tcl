@@ -226,8 +226,10 @@ proc swap_hold {margin reserve setup_margin} {
   return $swaps
 }
 
-# Estimate first, so that a net that the change adds is not read free of
-# wire (EST-0027), and the route's extraction over it for every other net
+# Extract the routed top, then estimate first, so that a net that the
+# change adds is not read free of wire (EST-0027), and read the extraction
+# over it for every other net
+extract_routed $output_dir/5_route.odb $output_dir/5_route.spef
 reload_parasitics
 read_sdc $::env(SDC_FILE)
 report_timing_summary 6_eco_start

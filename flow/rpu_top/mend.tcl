@@ -55,16 +55,29 @@ proc add_bend_guides {net from to} {
   puts "Route: [$net getName] given guides of one bend from ($sx, $sy) to ($tx, $ty)"
 }
 
-# A net of two cell pins in guides of one bend alone
+# A net of cell pins in guides of one bend from its driver to each load
 proc bend_guides {net} {
   foreach old [$net getGuides] {
     odb::dbGuide_destroy $old
   }
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 2 || [llength [$net getBTerms]] > 0} {
-    error "Route: [$net getName] is not a net of two cell pins"
+  if {[llength [$net getBTerms]] > 0} {
+    error "Route: [$net getName] has a port, which this stage does not route"
   }
-  add_bend_guides $net [lindex $iterms 0] [lindex $iterms 1]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    error "Route: [$net getName] has no driver or no load"
+  }
+  foreach load $loads {
+    add_bend_guides $net $driver $load
+  }
 }
 
 # Registers whose clock pin hangs on an inner net of the tree, one that

@@ -13,9 +13,13 @@ source [file join [file dirname [file normalize [info script]]] routed.tcl]
 
 # Margins of the repair over the global route's parasitics. The links are
 # a dense bus on M2 to M5, and after detailed routing their segments read
-# about 1.4 times the estimate's capacitance (run T21).
+# about 1.4 times the estimate's capacitance (run T21), which the setup
+# margin meets in part. Hold keeps the clock stage's margin: the tree does
+# not move, and the change repairs the hold that the detailed route moves
+# against its extraction. A 15 ps margin here took 2,849 hold buffers for
+# 4,175 endpoints in a probe.
 set route_setup_margin 20
-set route_hold_margin 15
+set route_hold_margin $hold_margin
 set route_max_wire_length 120
 
 # Global route and repair in rounds. A round's repair reads the nets that it
@@ -63,12 +67,12 @@ for {set round 1} {1} {incr round} {
 puts "Route: $repaired repair rounds against the global route, the last global route is round $round"
 write_db $output_dir/5_1_global_route.odb
 
-# Detailed route, then the database and its extraction
+# Detailed route, and the database. The change's stage extracts it, so
+# that a fault there cannot cost this stage's routing.
 set violations [route_detailed 5_route $route_passes]
 set handle [open $report_dir/5_route_violations.txt w]
 puts $handle $violations
 close $handle
-save_stage 5_route
-extract_routed $output_dir/5_route.odb $output_dir/5_route.spef
-read_sdc $::env(SDC_FILE)
+estimate_parasitics -global_routing
 report_timing_summary 5_route
+save_stage 5_route

@@ -28,6 +28,17 @@ proc move_into_region {patterns box} {
   set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_low)}]
   set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_low)}]
   lassign [lmap value $box {ord::microns_to_dbu $value}] left bottom right top
+
+  # The box must lie clear of every partition and macro
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set edge [$inst getBBox]
+    if {[$edge xMin] < $right && [$edge xMax] > $left && [$edge yMin] < $top && [$edge yMax] > $bottom} {
+      error "Placement: the region ($box) overlaps [$inst getName]"
+    }
+  }
   foreach inst $cells {
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
