@@ -69,19 +69,25 @@ set macro_power {}
 # 0.22 stopped global placement (GPL-0305).
 set place_density 0.35
 
-# The data ports' queue storage (slots and head) is spread from the ports'
-# arbiter, under the scoreboard, to u_bank0: the band west of the notch is
-# 68 um taller there than the logic that it holds, and at 0.35 its cells
-# packed beside their pins and left 33.6 um under u_bank0 without cells
-# (runs T23 to T26). The queues' counters, pointers and clock gates stay
-# by the pins, since the valid inputs reach the counters through logic: with
-# those moved too, the worst data port path at placement fell from +35.6 ps
-# to +0.5 ps. The box runs from 40 um, east of the west pins' buffers, to
-# u_bank1's east edge (149.26 um), and from 104 um, over u_bank1, to 2.75 um
-# below u_bank0 (222.75 um). A box under u_bank0 alone (84 to 149 um, 160.6
-# to 220 um) left 13.9 um under the scoreboard after placement.
-set place_regions {{u_data_new.u_queue.gen_store*slot_data* u_data_old.u_queue.gen_store*slot_data*
-  u_data_new.u_queue.head_data* u_data_old.u_queue.head_data*} {40.0 104.0 149.0 220.0}}
+# The data ports' queue slots go under u_bank0, over the band: the band
+# west of the notch is 68 um taller there than the logic that it holds,
+# and at 0.35 its cells packed beside their pins and left 33.6 um under
+# u_bank0 without cells (runs T23 to T26). The queues' heads, counters,
+# pointers and clock gates stay by the pins and the ports' arbiter, so the
+# valid inputs keep their path to the counters and the data link its path
+# from the heads. The box runs from u_bank0's west edge (82.94 um) to
+# u_bank1's east edge (149.26 um), and from 6 um above the band's top at
+# the notch corner (154.58 um) to 2.75 um below u_bank0 (222.75 um). In
+# probes, the slots alone in that box left the band's west end under the
+# scoreboard with the west pins' buffers only (13.9 um plain), and a box
+# over the band's west end as well (from 40 um and 104 um) detoured the
+# global route so far that setup read -876 ps. So the heads go to the band's
+# west end, under the scoreboard, from 90 to 122 um, between the data pins
+# and the arbiter, where run T26's whole queues stood.
+set place_regions {{u_data_new.u_queue.gen_store*slot_data* u_data_old.u_queue.gen_store*slot_data*}
+  {84.0 160.6 149.0 220.0}
+  {u_data_new.u_queue.head_data* u_data_old.u_queue.head_data*} {8.0 90.0 70.0 122.0}}
+
 set signal_layers M2-M7
 set clock_layers M4-M7
 
