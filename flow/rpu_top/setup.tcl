@@ -81,12 +81,14 @@ set place_density 0.35
 # probes, the slots alone in that box left the band's west end under the
 # scoreboard with the west pins' buffers only (13.9 um plain), and a box
 # over the band's west end as well (from 40 um and 104 um) detoured the
-# global route so far that setup read -876 ps. So the heads go to the band's
-# west end, under the scoreboard, from 90 to 122 um, between the data pins
-# and the arbiter, where run T26's whole queues stood.
+# global route so far that setup read -876 ps. So the heads, which an empty
+# queue loads straight from the data pins, go to the band's west end beside
+# those pins (86.5 to 154.3 um), where run T26's whole queues stood. In a
+# box from 90 to 122 um the pins above it missed setup by up to 20.7 ps
+# after placement.
 set place_regions {{u_data_new.u_queue.gen_store*slot_data* u_data_old.u_queue.gen_store*slot_data*}
   {84.0 160.6 149.0 220.0}
-  {u_data_new.u_queue.head_data* u_data_old.u_queue.head_data*} {8.0 90.0 70.0 122.0}}
+  {u_data_new.u_queue.head_data* u_data_old.u_queue.head_data*} {8.0 88.0 40.0 152.0}}
 
 set signal_layers M2-M7
 set clock_layers M4-M7
