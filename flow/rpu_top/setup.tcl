@@ -69,26 +69,25 @@ set macro_power {}
 # 0.22 stopped global placement (GPL-0305).
 set place_density 0.35
 
-# The data ports' queue slots go under u_bank0, over the band: the band
+# The new data queue's slots go under u_bank0, over the band: the band
 # west of the notch is 68 um taller there than the logic that it holds,
 # and at 0.35 its cells packed beside their pins and left 33.6 um under
-# u_bank0 without cells (runs T23 to T26). The queues' heads, counters,
-# pointers and clock gates stay by the pins and the ports' arbiter, so the
-# valid inputs keep their path to the counters and the data link its path
-# from the heads. The box runs from u_bank0's west edge (82.94 um) to
-# u_bank1's east edge (149.26 um), and from 6 um above the band's top at
-# the notch corner (154.58 um) to 2.75 um below u_bank0 (222.75 um). In
-# probes, the slots alone in that box left the band's west end under the
-# scoreboard with the west pins' buffers only (13.9 um plain), and a box
-# over the band's west end as well (from 40 um and 104 um) detoured the
-# global route so far that setup read -876 ps. So the heads, which an empty
-# queue loads straight from the data pins, go to the band's west end beside
-# those pins (86.5 to 154.3 um), where run T26's whole queues stood. In a
-# box from 90 to 122 um the pins above it missed setup by up to 20.7 ps
-# after placement.
-set place_regions {{u_data_new.u_queue.gen_store*slot_data* u_data_old.u_queue.gen_store*slot_data*}
-  {84.0 160.6 149.0 220.0}
-  {u_data_new.u_queue.head_data* u_data_old.u_queue.head_data*} {8.0 88.0 40.0 152.0}}
+# u_bank0 without cells (runs T23 to T26). The old data queue's slots go to
+# the band's west end, under the scoreboard, where run T26's queues stood.
+# The heads, counters, pointers and clock gates are placed freely: an empty
+# queue loads its head straight from the data pins, and the valid inputs
+# reach the counters through logic. The first box runs from u_bank0's west
+# edge (82.94 um) to u_bank1's east edge (149.26 um), and from 6 um above
+# the band's top at the notch corner (154.58 um) to 2.75 um below u_bank0
+# (222.75 um). Placement probes of other choices:
+# - every queue register under u_bank0: data port paths -0.3 ps;
+# - both queues' slots under u_bank0: 13.9 um plain under the scoreboard;
+# - slots and heads from 40 um and 104 um, over the band's west end too:
+#   the global route detoured links until setup read -876 ps;
+# - the heads held beside the data pins: data port paths -49.0 ps, since
+#   the head's load mux stayed by the slots.
+set place_regions {{u_data_new.u_queue.gen_store*slot_data*} {84.0 160.6 149.0 220.0}
+  {u_data_old.u_queue.gen_store*slot_data*} {8.0 88.0 70.0 122.0}}
 
 set signal_layers M2-M7
 set clock_layers M4-M7
