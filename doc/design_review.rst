@@ -296,6 +296,93 @@ scripts, and reported R17 to R22.
      - Scan shift simulation of the top of run T15 with its partitions, on a
        copy with the scan output nets renamed (see ``signoff/pending``).
 
+Rebuilt top and route-once flow
+-------------------------------
+
+For release 1.1 the top is rebuilt from placement: every stage runs at its
+level's own thread count, the top is routed once after repair rounds
+against its global route, the data ports' queues are placed by region to
+fill the band under ``u_bank0``, and ``make signoff`` builds the partitions
+side by side. One reader who had no part in these changes read the
+requirements, the plan, the scripts and the run records, ran placement
+probes at commit ``6aa996e`` and its parent, and reported R23 to R31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R23
+     - serious
+     - ``make signoff`` built the bank twice at once in one folder: the
+       scoreboard takes its outline from the bank's floorplan, so its make
+       ran the bank's synthesis and floorplan while the bank's own make ran
+       them (seen in the first start of run V3: bank synthesis at 03:14:30
+       and again at 03:14:39).
+     - The bank is floorplanned once before both partitions build, and the
+       scoreboard's make is told not to build partitions.
+     - Run V3's log: one synthesis and one floorplan of the bank.
+   * - R24
+     - serious
+     - Moving every queue register moved the counters too, which the valid
+       inputs reach through logic: the worst data port path at placement fell
+       from +35.6 ps to -0.3 ps, and every cell on it was already SLVT, so
+       the change's swaps could not win it back.
+     - Only the queue slots move under ``u_bank0``; the heads go to the
+       band's west end by the data pins, and counters, pointers and clock
+       gates are placed freely.
+     - Placement probe (worst data port path +0.7 ps with slots alone);
+       ``slack`` of run V3.
+   * - R25
+     - moderate
+     - The first region moved the plain strip instead of removing it: 4.0 um
+       under ``u_bank0`` but 13.9 um under the scoreboard.
+     - The heads' region under the scoreboard.
+     - Channel-width script on run V3.
+   * - R26
+     - moderate
+     - The mending stage stopped on any new net with more than two pins,
+       and hold repair buffers lists of loads.
+     - A new net gets guides of one bend from its driver to every load.
+     - Run V3's mending stage.
+   * - R27
+     - moderate
+     - The route stage extracted after saving its database, so an
+       extraction fault would make make delete the one detailed route.
+     - The change's stage extracts the routed top.
+     - Run V3.
+   * - R28
+     - moderate
+     - The route stage's 15 ps hold margin had no reason: in a probe it took
+       2,849 hold buffers for 4,175 endpoints before the detailed route.
+     - The route stage keeps the clock stage's 6 ps; the change repairs
+       against the extraction.
+     - Hold of run V3 and its cell count by class.
+   * - R29
+     - moderate
+     - With the first region the links to ``u_bank0`` lost slack at
+       placement (worst in 157.3 to 143.1 ps) although their wire shortened.
+     - The regions as built: in a placement probe the links to ``u_bank0``
+       read 166.5 ps in and 166.1 ps out.
+     - Placement probe; ``slack`` of run V3.
+   * - R30
+     - minor
+     - The region box was a literal, checked against nothing.
+     - The placement stage stops on a box over a partition.
+     - ``tests/cases/place_region_on_partition.tcl`` on a top floorplan
+       (stops as it must).
+   * - R31
+     - minor
+     - A register moved to a leaf of the clock tree is clocked about 37 ps
+       later, and the mending stage checks only slew after it.
+     - None in the stage; the finish stage and the sign-off time hold on the
+       result.
+     - ``slack`` of run V3 at FF.
+
 The error codes are listed in Modra-RPU interface, section Errors.
 
 Checked and found sound

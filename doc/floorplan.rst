@@ -42,9 +42,11 @@ west end, the parity queue and acceptance west of the notch corner, and the
 egress registers east of it, under the ``pqo_`` pins. The top row of the
 band ends at the notch corner, because east of it the row's upper rail would
 lie under the notch's blockage. West of the notch, the rows beside its west
-edge end 1.026 um (19 sites) short of it: with cells up to the edge, the
-router left 5 M2 spacing violations against the notch's obstruction (run
-T15).
+edge end 3.024 um (56 sites) short of it, so that the nets from the
+``par_*`` pins run south in columns free of cell pins: with cells up to the
+edge the router left 5 M2 spacing violations against the notch's
+obstruction (run T15), and with 1.026 um one violation remained in those
+columns (runs T23 and T24).
 
 Under the notch corner, from x = 225.77 to 237.77 um, the band has no rows.
 Every link between the parity queue and the egress, ``u_bank3`` and the east
@@ -52,24 +54,28 @@ part of ``u_bank2`` crosses the band there, about 2,300 wires on its 68 um,
 and the strip keeps those tracks free of cells (run T4). The strip lies
 between ``u_bank2`` and the notch, not between two partitions.
 
-The band's nets from the ``par_*`` pins on the notch's west edge run south
-in the columns beside that edge, and near the corner every M2 to M4 track
-there is taken. Runs T20 to T24 left their last router violations in this
-corner. In run T24 the mending stage (``flow/rpu_top/mend.tcl``) moved one
-hold buffer, ``hold28009``, from beside the edge 13 um north of the corner
-to x = 222.64, y = 152.82 um below it, so that its output net no longer
-comes down the edge's last M3 track, and took out the one VSS via stack
-(M2 rail to M5 strap) at x = 238.60, y = 152.28 um, 1 nm from which a
-hold buffer net's M4 wire ran; that rail keeps its stacks at the other M5
-straps, 4.32 um apart (record ``runs/t24_top_eco_stages.rst``).
+The top's cells are placed at a density of 0.35, at which they pack beside
+their pins. Two placement regions spread the data ports' queues so that no
+plain strip is left between partitions. The placement stage moves each
+group into its box after the first global placement, keeping the cells'
+order, and holds it there while the rest is placed by timing; the placer's
+own fences diverged on this top (run G1).
 
-The top's cells are placed at a density of 0.35. They pack beside their
-pins, and the west part of the junction under ``u_bank0`` keeps a plain
-strip between ``u_bank1`` and ``u_bank0``: 37.6 um in run T8, 33.6 um in
-runs T15, T19 and T23 to T26, 41.5 um in run T18 and 47.4 um in run T20, against the
-specification's 12 um. A lower
-density narrowed it but crowded global routing at the corner (runs T9, T13,
-T14).
+==============================================  ===========================  =====
+Cells                                           Box, lower left to upper     Count
+                                                right (um)
+==============================================  ===========================  =====
+queue slots, ``u_data_*.u_queue.gen_store*``    84.0, 160.6 to 149.0, 220.0  1,596
+queue heads, ``u_data_*.u_queue.head_data*``    8.0, 88.0 to 40.0, 152.0     532
+==============================================  ===========================  =====
+
+The slots fill the band under ``u_bank0``, which is 68 um taller than the
+logic west of the notch needs and kept a plain strip of 33.6 um in runs
+T23 to T26 against the specification's 12 um. The heads, which an empty
+queue loads straight from the data pins, stand beside those pins, so the
+band's west end under the scoreboard keeps cells too. The queues'
+counters, pointers and clock gates are placed freely, because the valid
+inputs reach the counters through logic.
 
 .. figure:: images/rpu_top_final.png
 

@@ -541,6 +541,36 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 63,445
      - 44.4%
+   * - N1
+     - rpu_top
+     - cell count by class of run T24's stages: 11,419 hold buffers (6,816 on input port paths), 14,526 placement repair (8,160 from the timing-driven placer), 3,506 clock tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 63,445
+     - \-
+   * - W1
+     - partitions
+     - views as tables over the pin's transition with the partitions' derates: the top through them within 1.4 ps of flat timing at every partition (24.5 to 55.1 ps before), on run T26
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - P5 to P11
+     - rpu_top
+     - placement regions for the data queues; P11 (new queue's slots under u_bank0, old one's at the band's west end) passes every gap at placement (4.0 and 2.0 um) at -4.7 ps
+     - -4.7
+     - -21.3
+     - 18.4
+     - \-
+     - \-
+     - 46,824
+     - 42.9%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -589,3 +619,6 @@ Records:
 * ``t25_t26_top_mend.rst``: a port register's clock pin moved to its leaf, and margins into the partitions
 * ``f20_f21_top_signoff.rst``: the sign-off of runs T25 and T26, every check
 * ``v2_clean_signoff.rst``: make signoff from a clean clone, every level
+* ``n1_top_cell_growth.rst``: the top's cells counted by class after each stage
+* ``w1_partition_views.rst``: partition views over the pin's transition, against flat timing
+* ``p5_top_regions.rst``: placement regions for the top's data queues, against the plain strip under ``u_bank0``
