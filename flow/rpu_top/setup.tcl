@@ -69,25 +69,21 @@ set macro_power {}
 # 0.22 stopped global placement (GPL-0305).
 set place_density 0.35
 
-# The new data queue's slots go under u_bank0, over the band: the band
-# west of the notch is 68 um taller there than the logic that it holds,
-# and at 0.35 its cells packed beside their pins and left 33.6 um under
-# u_bank0 without cells (runs T23 to T26). The old data queue's slots go to
-# the band's west end, under the scoreboard, where run T26's queues stood.
-# The heads, counters, pointers and clock gates are placed freely: an empty
-# queue loads its head straight from the data pins, and the valid inputs
-# reach the counters through logic. The first box runs from u_bank0's west
-# edge (82.94 um) to u_bank1's east edge (149.26 um), and from 6 um above
-# the band's top at the notch corner (154.58 um) to 2.75 um below u_bank0
-# (222.75 um). Placement probes of other choices:
-# - every queue register under u_bank0: data port paths -0.3 ps;
-# - both queues' slots under u_bank0: 13.9 um plain under the scoreboard;
-# - slots and heads from 40 um and 104 um, over the band's west end too:
-#   the global route detoured links until setup read -876 ps;
-# - the heads held beside the data pins: data port paths -49.0 ps, since
-#   the head's load mux stayed by the slots.
-set place_regions {{u_data_new.u_queue.gen_store*slot_data*} {84.0 160.6 149.0 220.0}
-  {u_data_old.u_queue.gen_store*slot_data*} {8.0 88.0 70.0 122.0}}
+# The third slot of each data queue goes under u_bank0, over the band: the
+# band west of the notch is 68 um taller there than the logic that it
+# holds, and at 0.35 its cells packed beside their pins and left 33.6 um
+# under u_bank0 without cells (runs T23 to T26). Each queue's other slots,
+# head and control are placed freely, so that the head's load mux, which
+# takes the data pins and every slot, stays by the pins. The box runs from
+# u_bank0's west edge (82.94 um) to u_bank1's east edge (149.26 um), and
+# from 6 um above the band's top at the notch corner (154.58 um) to 2.75 um
+# below u_bank0 (222.75 um). With every slot of the new queue there, the
+# head's mux stood between the pins and the slots, and the route stage's
+# repair stopped at -42.2 ps on the data pins (run V3's first top, records
+# P5 to P11 for the other probes). The pattern's ? stand for the escapes
+# and brackets of the slot's index in the database's names.
+set place_regions {{u_data_new.u_queue.gen_store??2??.slot_data* u_data_old.u_queue.gen_store??2??.slot_data*}
+  {84.0 160.6 149.0 220.0}}
 
 set signal_layers M2-M7
 set clock_layers M4-M7
