@@ -262,9 +262,18 @@ if {[sta::max_slew_violation_count] > 0} {
 }
 report_timing_summary 6_eco_slew
 
-# Setup by threshold-voltage swaps alone
+# Setup by threshold-voltage swaps, then by larger drives where the swaps
+# leave a miss. A resized cell is legalized and its nets are routed again.
+# The route stage's repair rounds stopped on data pin paths whose cells were
+# SLVT already, with an OAI21x1 driving 16.8 fF to a queue head (run V3's
+# second top).
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap
 report_timing_summary 6_eco_swapped
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -repair_tns 100 -setup_margin 0 -sequence sizeup -skip_pin_swap
+  reload_parasitics
+  report_timing_summary 6_eco_sized
+}
 
 # Hold in both modes: first by swapping cells on the short paths to RVT in
 # place, where setup allows; the resizer's buffers take only what is left.
