@@ -72,18 +72,24 @@ set place_density 0.35
 # The third slot of each data queue goes under u_bank0, over the band: the
 # band west of the notch is 68 um taller there than the logic that it
 # holds, and at 0.35 its cells packed beside their pins and left 33.6 um
-# under u_bank0 without cells (runs T23 to T26). Each queue's other slots,
-# head and control are placed freely, so that the head's load mux, which
-# takes the data pins and every slot, stays by the pins. The box runs from
-# u_bank0's west edge (82.94 um) to u_bank1's east edge (149.26 um), and
-# from 6 um above the band's top at the notch corner (154.58 um) to 2.75 um
-# below u_bank0 (222.75 um). With every slot of the new queue there, the
-# head's mux stood between the pins and the slots, and the route stage's
-# repair stopped at -42.2 ps on the data pins (run V3's first top, records
-# P5 to P11 for the other probes). The pattern's ? stand for the escapes
-# and brackets of the slot's index in the database's names.
+# under u_bank0 without cells (runs T23 to T26). The queues' heads and other
+# slots are held at the band's west end beside the data pins, where run
+# T26's queues stood, so that the head's load mux, which takes the pins and
+# every slot, stays by the pins, and the ports' logic with it. The first box
+# runs from u_bank0's west edge (82.94 um) to u_bank1's east edge (149.26
+# um), and from 6 um above the band's top at the notch corner (154.58 um)
+# to 2.75 um below u_bank0 (222.75 um); the second spans the data pins (86.5
+# to 154.3 um). Placement probes (records P5 to P11, and run V3's first
+# three tops): every slot of the new queue under u_bank0 stopped the route
+# stage's repair at -42.2 ps on the data pins, since the mux stood between
+# pins and slots; the third slots alone drew every queue and the ports'
+# logic under u_bank0 and left 29.8 um plain under the scoreboard. The ?
+# stand for the escapes and brackets of the slot's index in the names.
 set place_regions {{u_data_new.u_queue.gen_store??2??.slot_data* u_data_old.u_queue.gen_store??2??.slot_data*}
-  {84.0 160.6 149.0 220.0}}
+  {84.0 160.6 149.0 220.0}
+  {u_data_new.u_queue.gen_store??0??.slot_data* u_data_old.u_queue.gen_store??0??.slot_data*
+   u_data_new.u_queue.gen_store??1??.slot_data* u_data_old.u_queue.gen_store??1??.slot_data*
+   u_data_new.u_queue.head_data* u_data_old.u_queue.head_data*} {8.0 88.0 75.0 152.0}}
 
 set signal_layers M2-M7
 set clock_layers M4-M7
