@@ -79,17 +79,20 @@ set place_density 0.35
 # runs from u_bank0's west edge (82.94 um) to u_bank1's east edge (149.26
 # um), and from 6 um above the band's top at the notch corner (154.58 um)
 # to 2.75 um below u_bank0 (222.75 um); the second spans the data pins (86.5
-# to 154.3 um). Placement probes (records P5 to P11, and run V3's first
+# to 154.3 um) and reaches the decoder under the scoreboard, which starts
+# near 166 um. Placement probes (records P5 to P11, and run V3's first
 # three tops): every slot of the new queue under u_bank0 stopped the route
 # stage's repair at -42.2 ps on the data pins, since the mux stood between
 # pins and slots; the third slots alone drew every queue and the ports'
-# logic under u_bank0 and left 29.8 um plain under the scoreboard. The ?
+# logic under u_bank0 and left 29.8 um plain under the scoreboard; with the
+# boxes mapped from each group's outline, a few far cells crowded the rest
+# into a corner, and 21.7 um stayed plain under u_bank0. The ?
 # stand for the escapes and brackets of the slot's index in the names.
 set place_regions {{u_data_new.u_queue.gen_store??2??.slot_data* u_data_old.u_queue.gen_store??2??.slot_data*}
   {84.0 160.6 149.0 220.0}
   {u_data_new.u_queue.gen_store??0??.slot_data* u_data_old.u_queue.gen_store??0??.slot_data*
    u_data_new.u_queue.gen_store??1??.slot_data* u_data_old.u_queue.gen_store??1??.slot_data*
-   u_data_new.u_queue.head_data* u_data_old.u_queue.head_data*} {8.0 88.0 75.0 152.0}}
+   u_data_new.u_queue.head_data* u_data_old.u_queue.head_data*} {8.0 88.0 75.0 164.0}}
 
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -21,12 +21,6 @@ proc move_into_region {patterns box} {
   if {[llength $cells] == 0} {
     error "Placement: no cell matches the region's patterns $patterns"
   }
-  set xs [lmap inst $cells {lindex [$inst getLocation] 0}]
-  set ys [lmap inst $cells {lindex [$inst getLocation] 1}]
-  set x_low [tcl::mathfunc::min {*}$xs]
-  set y_low [tcl::mathfunc::min {*}$ys]
-  set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_low)}]
-  set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_low)}]
   lassign [lmap value $box {ord::microns_to_dbu $value}] left bottom right top
 
   # The box must lie clear of every partition and macro
@@ -39,12 +33,27 @@ proc move_into_region {patterns box} {
       error "Placement: the region ($box) overlaps [$inst getName]"
     }
   }
+
+  # Spread the cells evenly over the box by their rank in x and in y, so
+  # that a few cells far from the rest do not crowd the others into a corner
+  set count [llength $cells]
+  set by_x [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] 0]}]]
+  set by_y [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] 1]}]]
+  set rank 0
+  foreach entry $by_x {
+    dict set new_x [lindex $entry 0] [expr {round($left + ($rank + 0.5) / $count * ($right - $left))}]
+    incr rank
+  }
+  set rank 0
+  foreach entry $by_y {
+    dict set new_y [lindex $entry 0] [expr {round($bottom + ($rank + 0.5) / $count * ($top - $bottom))}]
+    incr rank
+  }
   foreach inst $cells {
-    lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    $inst setLocation [expr {round($left + double($x - $x_low) / $x_span * ($right - $left - $width))}] \
-      [expr {round($bottom + double($y - $y_low) / $y_span * ($top - $bottom - $height))}]
+    $inst setLocation [expr {min([dict get $new_x $inst], $right - $width)}] \
+      [expr {min([dict get $new_y $inst], $top - $height)}]
     $inst setPlacementStatus FIRM
   }
   puts "Placement: [llength $cells] cells of $patterns moved into ($box) and held"
