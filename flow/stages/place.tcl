@@ -96,6 +96,13 @@ read_sdc $::env(SDC_FILE)
 # Legalize
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+
+# Hold the region's cells where legalization put them while the placement
+# is improved, since the improver moves cells toward their nets and took
+# them out of their box (13.8 um plain under u_bank0 in a probe)
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
 improve_placement
 optimize_mirroring
 check_placement -verbose
@@ -109,6 +116,9 @@ detailed_placement
 check_placement -verbose
 
 # Reports
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 report_timing_summary 3_place
 save_stage 3_place
