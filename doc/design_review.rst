@@ -332,17 +332,21 @@ probes at commit ``6aa996e`` and its parent, and reported R23 to R31.
        inputs reach through logic: the worst data port path at placement fell
        from +35.6 ps to -0.3 ps, and every cell on it was already SLVT, so
        the change's swaps could not win it back.
-     - Only the queue slots move under ``u_bank0``; the heads go to the
-       band's west end by the data pins, and counters, pointers and clock
-       gates are placed freely.
-     - Placement probe (worst data port path +0.7 ps with slots alone);
-       ``slack`` of run V3.
+     - Only each queue's third slot moves under ``u_bank0``; its heads and
+       other slots are held beside the data pins, so the head's load mux
+       stays there, and counters, pointers and clock gates are placed
+       freely.
+     - Placement probe P15 (worst data port path +31.6 ps); ``slack`` of
+       run V3.
    * - R25
      - moderate
      - The first region moved the plain strip instead of removing it: 4.0 um
        under ``u_bank0`` but 13.9 um under the scoreboard.
-     - The heads' region under the scoreboard.
-     - Channel-width script on run V3.
+     - The second region beside the data pins reaches the decoder, each
+       region's cells are spread evenly by rank and held while the
+       placement is improved.
+     - Channel-width script on probe P15 (2.0, 4.0 and 4.0 um) and on run
+       V3's final database.
    * - R26
      - moderate
      - The mending stage stopped on any new net with more than two pins,
@@ -366,9 +370,10 @@ probes at commit ``6aa996e`` and its parent, and reported R23 to R31.
      - moderate
      - With the first region the links to ``u_bank0`` lost slack at
        placement (worst in 157.3 to 143.1 ps) although their wire shortened.
-     - The regions as built: in a placement probe the links to ``u_bank0``
-       read 166.5 ps in and 166.1 ps out.
-     - Placement probe; ``slack`` of run V3.
+     - The regions as built: in probe P15 the links into ``u_bank0`` read
+       +78.6 ps and out of it +131.5 ps, with the parity queue's far links
+       as before.
+     - Placement probe P15; ``slack`` of run V3.
    * - R30
      - minor
      - The region box was a literal, checked against nothing.

@@ -561,16 +561,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - \-
      - \-
      - \-
-   * - P5 to P11
+   * - P5 to P15
      - rpu_top
-     - placement regions for the data queues; P11 (new queue's slots under u_bank0, old one's at the band's west end) passes every gap at placement (4.0 and 2.0 um) at -4.7 ps
-     - -4.7
-     - -21.3
-     - 18.4
+     - placement regions for the data queues; P15 (third slots under u_bank0, heads and other slots beside the data pins, spread by rank and held while the placement is improved) passes every gap at placement (2.0, 4.0, 4.0 um), data port paths +31.6 ps
+     - -6.9
+     - -36.2
+     - 19.9
      - \-
      - \-
-     - 46,824
-     - 42.9%
+     - 47,098
+     - 42.8%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -621,4 +621,4 @@ Records:
 * ``v2_clean_signoff.rst``: make signoff from a clean clone, every level
 * ``n1_top_cell_growth.rst``: the top's cells counted by class after each stage
 * ``w1_partition_views.rst``: partition views over the pin's transition, against flat timing
-* ``p5_top_regions.rst``: placement regions for the top's data queues, against the plain strip under ``u_bank0``
+* ``p5_top_regions.rst``: runs P5 to P15, placement regions for the top's data queues, against the plain strip under ``u_bank0``
