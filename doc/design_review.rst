@@ -370,9 +370,10 @@ probes at commit ``6aa996e`` and its parent, and reported R23 to R31.
      - moderate
      - With the first region the links to ``u_bank0`` lost slack at
        placement (worst in 157.3 to 143.1 ps) although their wire shortened.
-     - The regions as built: in probe P15 the links into ``u_bank0`` read
-       +78.6 ps and out of it +131.5 ps, with the parity queue's far links
-       as before.
+     - The regions as built: in probe P15 the nets on ``u_bank0``'s pins
+       have 114,132 um of half-perimeter wire against the parent's 128,078
+       um. Their slack at placement (+78.6 ps in, +131.5 ps out) is read
+       through the views as tables, which are stricter than the parent's.
      - Placement probe P15; ``slack`` of run V3.
    * - R30
      - minor
