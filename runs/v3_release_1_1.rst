@@ -1,0 +1,65 @@
+Run V3: the release run of 1.1, from an empty build folder
+=========================================================
+
+Run V3 is ``make signoff`` in a fresh clone of main whose ``build/`` is a
+link to a new, empty folder under ``/var/cache``. Every stage runs at its
+level's own thread count (4 for each partition, 10 for the top), whatever
+the caller gives.
+
+Starts
+------
+
+The run began empty and was started again in the same folder six times,
+each time at a newer commit, after a finding that changed the flow or the
+top's placement. make then ran only the stages whose inputs had changed;
+no product in the folder was made or stamped by hand.
+
+=====  ===========  ========  =================================================================
+Start  Commit       Time      What stopped it, and what make ran again
+=====  ===========  ========  =================================================================
+0      ``8ffbdcd``  03:14:28  The scoreboard's make built the bank's synthesis and floorplan
+                              while the bank's own make did (review case R23). Stopped during
+                              the partitions' finish, and the folder was emptied.
+1      ``11f1107``  03:44:34  From empty. Partitions built side by side, 27 min 50 s to both
+                              GDS; the top from 04:12:24. The heads held by the data pins
+                              (run P10's boxes) read -49.0 ps on the data pins after placement.
+2      ``5e0678f``  04:31:34  The top from synthesis (its settings changed). Run P11's boxes;
+                              the route stage's repair rounds stopped at -42.2 ps on the new
+                              data queue's head paths.
+3      ``1888e6f``  05:03:01  The top from synthesis. Run P12's box; 29.8 um plain under the
+                              scoreboard after placement.
+4      ``dc37b41``  05:10:54  The top from synthesis. Run P13's boxes; 21.7 and 13.9 um plain.
+5      ``81835a8``  05:21:22  The placement stage changed, so every level's placement ran
+                              again; the partitions' came out equal, and their later stages
+                              did not run. Stopped before the top's placement ended, after
+                              probe P14 read 13.8 um plain.
+6      ``0d0afbc``  05:31:35  Every level's placement again (equal at the partitions); the top
+                              from placement at 05:32:41. This start's top is run P15's.
+=====  ===========  ========  =================================================================
+
+Stage times
+-----------
+
+Start 1 built the partitions, and the later starts kept them (their
+placement ran again in starts 5 and 6 and came out equal, so no later
+stage of theirs ran). Each stage's end, from its log:
+
+==================  ========  =========  ========  ========  ========  ========  ========
+Level               synth     floorplan  cts       route     finish    views     GDS
+==================  ========  =========  ========  ========  ========  ========  ========
+rpu_bank            03:44:47  03:44:54   03:46:50  03:57:25  04:07:25  04:09:11  04:09:15
+rpu_scoreboard      03:45:05  03:45:12   03:46:50  03:58:05  04:10:52  04:12:20  04:12:24
+==================  ========  =========  ========  ========  ========  ========  ========
+
+Both partitions took 27 min 50 s from an empty folder to their GDS, side by
+side. Each view corner takes about 35 s as a table over seven transitions.
+
+The top in start 6:
+
+===================  ========  ============================================
+Stage                Start     Result
+===================  ========  ============================================
+place                05:32:41  setup -6.9 ps, 47,098 cells
+cts                  05:37:34
+route                05:41
+===================  ========  ============================================

@@ -11,37 +11,33 @@ around one crossbar.
 
 ![rpu_top routed and filled (run T26): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it under the P'/Q' pins, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_final.png)
 
-**The sign-off command passes at every level; one target of the
-project's own checks is missed.** Both partitions give SIGNOFF PASS at
-their utilization targets (runs F9 and F10, and again on the same
-databases after the top's RTL changes, runs F13 and F14); built again from
-the committed flow they come out equal byte for byte (run R1, and their
-finish again after commits `e48594e` and `7cbbfe1`). The top gives SIGNOFF
-PASS with every check in run F21 (record `runs/f20_f21_top_signoff.rst`,
-29 checks: slack at every corner and mode, setup +20.3 ps at SS and hold
-+2.3 ps at FF, electrical, clocks with port register skew 28.2 ps, routing,
-DRC, LVS, IR, power, rtl, equiv, gatesim, bench, coverage, mutants, levels
-and the rest). The project's own scripts on its databases pass flat timing
-across both levels in both modes (setup +6.3 ps at SS, hold +2.3 ps at FF),
-scan shift, reset X, SLVT share (2.3%) and utilization, and miss one
-target: a 33.6 um plain strip under `u_bank0` against 12 um, which is in
-`signoff/pending` with its attempts. `make signoff` once in full from a
-clean clone of commit `eab8692` gives these results at every level (run
-V2, record `runs/v2_clean_signoff.rst`, 60 minutes with the build cache
-linked: 14 steps pass, channel width fails).
+**Release 1.1 is being built.** The flow now rebuilds the same design
+from committed files whatever thread count the caller asks for (every
+stage runs at its level's own count, 4, 4 and 10), routes the top once
+(repair rounds against its global route, one detailed route, then an
+engineering change that keeps the wires), and makes no product by hand.
+The partitions' timing views give setup and hold as tables over the pin's
+transition with the partitions' own derates, so that the top reads within
+1.4 ps of flat timing at every partition without margins of its own (run
+W1). Two placement regions for the data queues fill the band under
+`u_bank0`, and every gap between partitions is at most 4.0 um after
+placement (run P15, against 33.6 um). The release run V3 (record
+`runs/v3_release_1_1.rst`) began from an empty build folder: both
+partitions were built side by side to GDS in 27 min 50 s, and the top is
+being built from placement on them. The figures in the table below are
+still those of the previous top (runs T26 and F21), which gave SIGNOFF
+PASS at every level but was never built by make from an empty folder.
 
-The top's finish runs in stages: a reroute stage repairs against the route
-stage's extraction and routes the whole top again (run T21's first round);
-an engineering change swaps cells in place for another threshold-voltage
-flavour of the same footprint, so that no wire moves (SLVT for setup and
-slew drivers, RVT for short hold paths, a larger drive or a buffer only
-where a swap is not enough), and writes its database with the nets to
-route; those are routed in a session of their own (run T24, record
-`runs/t24_top_eco_stages.rst`); and a last stage mends the router's
-violations, moves a register that hangs on an inner clock net to its leaf,
-and gives the paths into the partitions' pins margins over the partitions'
-timing views by swaps in place, against the gap that flat timing read
-(runs T25 and T26, record `runs/t25_t26_top_mend.rst`).
+The top's finish runs in stages: the route stage repairs slew, setup and
+hold in up to three rounds, each against the global route of the round
+before read over a placement estimate, and then routes in detail once; an
+engineering change extracts the routed top and swaps cells in place for
+another threshold-voltage flavour of the same footprint (SLVT for setup
+and slew drivers, RVT for short hold paths), takes a larger drive or a
+buffer only where a swap is not enough, and routes the nets that it
+changes in a session of its own; a last stage gives guides to nets that
+the change added, moves registers off inner clock nets and swaps the
+drivers of slew misses in place.
 
 RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
 from a report, a review or a failing test. These came after it:
@@ -110,6 +106,12 @@ design is not signed off at the top. The top of the build cache is now run
 T26 (table above); the hand-off set of `make handoff` comes from it, and
 no release has been made of it.
 
+## Release 1.1
+
+Release 1.1 will be the commit of run V3 once it gives SIGNOFF PASS at
+every level and the project's scripts pass (or each miss is in
+`signoff/pending`). It is not marked yet: the run is still building the top.
+
 ## Using it
 
 You need the machine's tools on the path: `signoff` (the sign-off command,
@@ -137,27 +139,22 @@ built is [doc/floorplan.rst](doc/floorplan.rst), and the review table is
 The first item has its row in `signoff/pending`; the others are limits of
 the flow and of the project's checks, found by reading the runs.
 
-- A 33.6 um plain strip stays under the west part of `u_bank0` (runs
-  T15, T19, T21's first round and T23 to T26; 47.4 um in run T20), against
-  12 um. Three attempts (density 0.28, 0.22, and a region for the parity
-  port) narrowed it only at the cost of routing or stopped global
-  placement; the next needs the top rebuilt from placement.
-- The top's last stage (`flow/rpu_top/mend.tcl`) mends only the two kinds
-  of router violation that run T24 left (M4 beside a supply via stack, a
-  net against the notch's keep-out); another kind stays in its report. Its
-  slew step only swaps drivers in place.
-- The margins into the partitions (80 ps of setup at SS, 12 ps of hold at
-  FF over the partitions' timing views) are numbers read from flat timing
-  on run T24 and on probes, not computed in the stage: the top alone
-  cannot see the gap, and only the flat timing script judges it. 3 inputs
-  stay under the setup margin and 28 under the hold margin with no cell
-  left to swap; flat timing passes with them.
-- In the session that swaps registers, OpenSTA's worst slack read
-  -1,050.7 ps (run T26; a probe with the same swaps read -1,050.8 ps where
-  the worst path that it reported had +21.0 ps). The stage reads the
-  constraints again before its last report, which cleared it in the probe;
-  the finish stage and the sign-off read the database in sessions of their
-  own (+4.3 ps and +20.3 ps).
+- The plain strip under `u_bank0` measured 33.6 um on the previous top
+  (runs T23 to T26) against 12 um. The rebuilt top's placement regions
+  leave at most 4.0 um after placement (run P15); the final figure comes
+  with run V3, and the row stays until then.
+- Release run V3 has not finished: the top's route, change, mending,
+  finish, the hand-off set, the top's sign-off and the project's scripts
+  on it are still to run from its build folder.
+- The placement regions are boxes in the top's settings, checked against
+  the partitions (the stage stops on a box over one) but not derived from
+  their outlines.
+- A register that the mending stage moves to a leaf of the clock tree is
+  clocked later, and the stage checks only slew after it; the finish stage
+  and the sign-off time hold on the result.
+- The views read a few input pins with large slack more than 3 ps off flat
+  timing (the worst `u_bank3/scan_in[0]` 15.1 ps better at SS, with 68.0 ps
+  of flat slack), and extrapolate beyond 320 ps of pin transition (run W1).
 - Flat timing takes each corner's port reference in a session of that
   corner, as the sign-off does, where the hand-off names one register for
-  every corner (`u_parity.hold_p[10]_reg` in mode `func`).
+  every corner (`u_parity.hold_p[10]_reg` in mode `func` on run T26).
