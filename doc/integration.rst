@@ -61,7 +61,14 @@ the partition's own GDS.
    * - ``sources.txt``, ``SHA256SUMS``
      - origin and checksum of every file
 
-``NAME`` is ``rpu_bank`` or ``rpu_scoreboard``. The kit's extraction rules
+``NAME`` is ``rpu_bank`` or ``rpu_scoreboard``. Each timing model gives
+the setup and hold check of an input pin as a table over the pin's
+transition, from 0 to 320 ps in the kit's own slew steps, and includes the
+partition's derates (5% on-chip variation and 10% on the SRAMs), so that
+your timing of the top through the models agrees with flat timing across
+both levels: within 1.4 ps at every partition input on run T26 (run W1).
+Beyond 320 ps the timer extrapolates. Output arcs are tables over the
+load, as the timer writes them. The kit's extraction rules
 hold one process corner, so each level has one SPEF, which serves every
 timing corner. Each SDC was written by the timer after it had resolved the
 port budgets on the built clock tree, so it stands alone and names the
