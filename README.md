@@ -13,7 +13,10 @@ around one crossbar.
 
 **Release 1.1 is being built.** The flow now rebuilds the same design
 from committed files whatever thread count the caller asks for (every
-stage runs at its level's own count, 4, 4 and 10), routes the top once
+stage runs at its level's own count, 4, 4 and 10; only the sign-off
+command and the project's scripts take the caller's count, and static
+timing does not depend on it: flat timing in mode `func` at SS on run T26
+wrote equal path reports at 1 and 2 threads), routes the top once
 (repair rounds against its global route, one detailed route, then an
 engineering change that keeps the wires), and makes no product by hand.
 The partitions' timing views give setup and hold as tables over the pin's
