@@ -8,11 +8,12 @@ second reading of the plan found six more cases, R11 to R16. Every case below
 held for the plan as it then stood, and the fix now stands in Modra-RPU plan
 and Modra-RPU interface.
 
-Every bench run in the last column passes on commit ``c73474f``
-(``signoff run signoff/rpu_top.toml --only design,bench``, 12 runs), and both
-Murphi models pass with each counterexample failing (``make model``). R7 is
-still open: the top's trial placement (run P4) leaves part of the band with
-too few cells, so the channel-width script reports a 59.4 um plain strip.
+Every bench run in the last column passes in the sign-off command's
+``bench`` check (runs F21 and V2 at the top, F9 and F10 at the partitions),
+and both Murphi models pass with each counterexample failing
+(``make model``). The plain strip of R7 measured 33.6 um on the top of runs
+T23 to T26; the rebuilt top's placement regions leave at most 4.0 um after
+placement (run P15), and its final figure comes with run V3.
 
 Cases
 -----
@@ -99,7 +100,9 @@ Cases
        and ``pqo_`` pins sit beside the junction, and the band widths come
        from track demand.
      - Top trial placement and global route without overflow. The
-       channel-width script.
+       channel-width script: 33.6 um under ``u_bank0`` on run T26, 2.0 um
+       after placement with the data queue regions (run P15); run V3's
+       final database.
    * - R8
      - serious
      - Egress credits returned in the first cycle after reset arrive while
@@ -252,15 +255,11 @@ scripts, and reported R17 to R22.
        selects along the far bank's pins), each 32-bit slice of a link half
        takes its select from its own copy of that register (commit
        ``d3406c4``, built in run T18).
-     - ``slack`` of run F11 and flat timing at SS, both still failing on the
-       repair's weak buffers (run T15), so the case stays open. In run T17
-       the extracted links read -181.0 ps and, after a repair round and a
-       full reroute, -203.5 ps. With the select copies (run T18, signed off
-       as run F12) the links left the top's worst paths (top-level setup
-       -150.0 ps on the egress select), but flat timing still reads
-       -165.5 ps from a select copy to ``u_bank3``'s link registers, on a
-       link mux that drives about 300 um of link unbuffered; run T19
-       buffers every wire over 200 um. The case stays open.
+     - ``slack`` of run F21 (setup +20.3 ps at SS, the far links among the
+       worst paths) and flat timing on run T26 (+6.3 ps at SS), with the
+       select copies, every wire over 120 um buffered and the links
+       repaired against extraction. Run V3 times the rebuilt top through
+       views that take the links' pin transitions into account (run W1).
    * - R19
      - serious
      - The bump field put 16 um pads in columns 18.7 um apart every 20 um,
