@@ -241,7 +241,7 @@ scripts, and reported R17 to R22.
        every grid change, and the script stops when it finds no strap to
        place on.
      - ``scripts/bump_map.tcl`` on the floorplan of run T13; ``ir`` of run
-       F11 (0.89% on VDD, 1.09% on VSS).
+       F21 (0.89% on VDD, 1.09% on VSS).
    * - R18
      - serious
      - The farthest parity links run 288 to 356 um from the parity queue to
@@ -269,7 +269,7 @@ scripts, and reported R17 to R22.
        columns an eighth of the bank pitch apart on the partitions' centre
        lines, 16 um pads every 20 um, VDD and VSS alternating, so each net
        has a pad every 40 um along a column.
-     - Modra-RPU plan, Layers and power; ``ir`` of run F11.
+     - Modra-RPU plan, Layers and power; ``ir`` of run F21.
    * - R20
      - medium
      - The column pitch was fixed at 18.684 um, an eighth of the old bank
@@ -279,21 +279,23 @@ scripts, and reported R17 to R22.
        now stand on the origin step one pitch apart, and the script stops
        if the pitch is not uniform.
      - Floorplan of run T13 (stopped on 154.224 and 154.656 um before the
-       banks were put on one pitch).
+       banks were put on one pitch); every top floorplan since, run V3's
+       among them, on one 154.656 um pitch.
    * - R21
      - low
      - The row-free strip under the corner was 12.042 um wide against the
        12 um limit, because the left edge was floored and the right rounded.
      - Both ends of the strip are snapped to sites, 12.0 um apart.
-     - Floorplan of run T13.
+     - Floorplan of run T13, and every top floorplan since, run V3's among
+       them, by the same script.
    * - R22
      - low
      - The plan put the top's flip-flops before and after the partitions in
        each scan chain, while the RTL and the stitch put them only after
        ``u_bank1``.
      - The plan now gives the order that the RTL and the stitch follow.
-     - Scan shift simulation of the top of run T15 with its partitions, on a
-       copy with the scan output nets renamed (see ``signoff/pending``).
+     - Scan shift simulation of the top of run T26 with its partitions,
+       through all 8 chains (run V2).
 
 Rebuilt top and route-once flow
 -------------------------------
