@@ -262,15 +262,15 @@ if {[sta::max_slew_violation_count] > 0} {
 }
 report_timing_summary 6_eco_slew
 
-# Setup by threshold-voltage swaps, then by larger drives where the swaps
-# leave a miss. A resized cell is legalized and its nets are routed again.
-# The route stage's repair rounds stopped on data pin paths whose cells were
-# SLVT already, with an OAI21x1 driving 16.8 fF to a queue head (run V3's
-# second top).
+# Setup by threshold-voltage swaps, then by larger drives and buffers where
+# the swaps leave a miss. A resized or new cell is legalized and its nets
+# are routed again. The route stage's last global route read -54.9 ps on
+# paths from u_bank3's error outputs to the error collector, whose cells
+# were SLVT already and whose long wires only a buffer shortens (run V3).
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap
 report_timing_summary 6_eco_swapped
 if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -repair_tns 100 -setup_margin 0 -sequence sizeup -skip_pin_swap
+  repair_timing -setup -repair_tns 100 -setup_margin 0 -sequence sizeup,buffer -skip_pin_swap
   reload_parasitics
   report_timing_summary 6_eco_sized
 }
