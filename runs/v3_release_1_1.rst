@@ -54,12 +54,34 @@ rpu_scoreboard      03:45:05  03:45:12   03:46:50  03:58:05  04:10:52  04:12:20 
 Both partitions took 27 min 50 s from an empty folder to their GDS, side by
 side. Each view corner takes about 35 s as a table over seven transitions.
 
+Both partitions gave SIGNOFF PASS in the sign-off command, run in the
+background while the top was built (28 checks each; frozen, antenna,
+rebuilt, levels, goals and faults not applicable), with the figures of runs
+F9 and F10: bank setup +4.0 ps and hold +6.0 ps, 81.6 mW; scoreboard setup
++11.7 ps and hold +2.4 ps, 9.9 mW.
+
 The top in start 6:
 
 ===================  ========  ============================================
 Stage                Start     Result
 ===================  ========  ============================================
-place                05:32:41  setup -6.9 ps, 47,098 cells
-cts                  05:37:34
-route                05:41
+place                05:32:41  setup -6.9 ps, hold +19.9 ps, 47,098 cells
+cts                  05:37:34  56,764 cells (3,571 tree, 6,082 hold)
+route, round 1       05:41     global route -148.4 ps, repaired -36.0 ps;
+                               4,070 repair buffers, 885 hold buffers
+route, round 2       05:46:54  global route -99.5 ps, repaired -46.1 ps;
+                               20 and 503
+route, round 3       05:53:13  global route -129.8 ps, repaired -47.9 ps;
+                               18 and 49
+route, last global   05:58:06  -54.9 ps, TNS -540.9 ps, hold -3.7 ps, 73
+route                          slew pins; no overflow in any round
+detailed route       06:03:29
 ===================  ========  ============================================
+
+Each global route of the whole top took about 5 minutes. The rounds did not
+converge in worst slack: each repair met its own figure within -48 ps, and
+the next global route, which routes every net again, read the far paths
+worse. The worst paths of the last global route run from ``u_bank3``'s
+error outputs (``er_valid``, 485 ps from the clock inside the bank) to the
+error collector beside the scoreboard, about 380 um, through SLVT cells and
+long wires, and from ``u_bank3``'s result links to the egress.
