@@ -68,5 +68,27 @@ but 15% more repair area, 5.3 ps less setup slack and a plain strip over the
 limit under the scoreboard. The flow keeps the placer's repair.
 
 The route-once flow takes out the full reroute and its 3,472 repair buffers
-and 4,357 hold buffers, and repairs once against the global route instead.
-The release run's counts are in its record.
+and 4,357 hold buffers, and repairs in rounds against the global route
+instead, at the clock stage's 6 ps of hold margin.
+
+In the rebuild (run V3), by stage so far:
+
+===================  ======  ======  ======
+Class                synth   place   cts
+===================  ======  ======  ======
+synthesis logic      24,305  20,845  20,845
+synthesis registers  10,332  10,332  10,332
+scan                 0       23      23
+port buffers         0       2,722   2,722
+placement repair     0       13,147  13,115
+setup repair         0       28      73
+clock tree           0       0       3,571
+hold buffers         0       0       6,082
+standard cells       34,638  47,098  56,764
+===================  ======  ======  ======
+
+The placement regions cost 2,068 placement repair buffers over run T24's
+placement (the queues' third slots stand about 150 um from the rest), and
+the tree stage's hold repair puts in 978 fewer buffers. The route stage's
+rounds added 4,108 repair buffers and 1,437 hold buffers by their own
+counts (run V3 record).
