@@ -43,6 +43,19 @@ Causes
   wire and cells. 1,719 lie on scan shift paths alone, 88 on paths into
   partition inputs, and 2,796 elsewhere. The reroute's repair added 4,357
   at a 15 ps margin.
+- What the top's tree does about them. The clock stage
+  (``flow/rpu_top/clock.tcl``) pads every gated branch to the latest by the
+  estimate, delays the leaves that come early, and then delays the top's
+  registers as a whole to the partitions' registers (in run V3's tree, by
+  the estimate: branches padded to 502 ps, leaf registers from 479 to 527 ps
+  around 501 ps, then the top's registers at 533 ps against the partitions'
+  531 ps). It does nothing for the port registers beyond that: each stands
+  within the port skew limit (41.65 ps) of the mean arrival that the port
+  budgets count from, so a port register clocked 26 ps after the mean needs
+  26 ps plus its hold time and the 8 ps of uncertainty on its input path,
+  which the hold repair builds from buffers. Balancing the partitions'
+  registers against the top's, which the clock stage does, keeps the paths
+  into and out of the partitions from needing the same.
 - Clock tree. 1,933 buffers built by the tree builder, 91 by the top's own
   trunk and delay buffers, and 1,445 dummy loads (``clkload``), 41% of the
   tree, which the builder adds to balance its branches.
