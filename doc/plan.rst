@@ -239,7 +239,11 @@ that synthesis may hold.
 As built at release 1.0 (run V1), synthesis gives 18,465 cells for the
 bank, 17,016 for the scoreboard and 34,643 for the top, and the final
 databases place 23,644, 18,935 and 60,848 cells with scan, tree, hold and
-repair buffers: 174,359 over the whole block with four banks.
+repair buffers: 174,359 over the whole block with four banks. Rebuilt for
+release 1.1 (run V3), the partitions place the same counts, and the top,
+with its data queues placed by region (Modra-RPU floorplan note), places
+47,098 cells and holds 56,764 after its clock tree. Run N1 counts them by
+class.
 
 The flip-flop counts follow from the registers above. A bank holds its data
 queue (1,064), the parity path from link register to result register (2,332),
