@@ -81,7 +81,9 @@ detailed route       06:03:29
 Each global route of the whole top took about 5 minutes. The rounds did not
 converge in worst slack: each repair met its own figure within -48 ps, and
 the next global route, which routes every net again, read the far paths
-worse. The worst paths of the last global route run from ``u_bank3``'s
-error outputs (``er_valid``, 485 ps from the clock inside the bank) to the
-error collector beside the scoreboard, about 380 um, through SLVT cells and
-long wires, and from ``u_bank3``'s result links to the egress.
+worse. In round 3 the worst paths ran from ``u_bank3``'s error outputs
+(``er_valid``, 485 ps from the clock inside the bank) to the error
+collector beside the scoreboard, about 380 um, through SLVT cells and a
+detoured wire of 34.5 fF. The last global route's worst are the parity
+links into ``u_bank3`` (-54.9 ps from a select copy) and paths out of
+``u_bank3`` (-33.2 ps).

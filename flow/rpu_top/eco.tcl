@@ -265,8 +265,10 @@ report_timing_summary 6_eco_slew
 # Setup by threshold-voltage swaps, then by larger drives and buffers where
 # the swaps leave a miss. A resized or new cell is legalized and its nets
 # are routed again. The route stage's last global route read -54.9 ps on
-# paths from u_bank3's error outputs to the error collector, whose cells
-# were SLVT already and whose long wires only a buffer shortens (run V3).
+# the parity links into u_bank3 and -33.2 ps from u_bank3's outputs, and an
+# earlier round -129.8 ps from u_bank3's error outputs to the error
+# collector, through SLVT cells and long wires that only a buffer shortens
+# (run V3).
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap
 report_timing_summary 6_eco_swapped
 if {[sta::worst_slack_cmd max] < 0} {
