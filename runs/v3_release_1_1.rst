@@ -87,3 +87,44 @@ collector beside the scoreboard, about 380 um, through SLVT cells and a
 detoured wire of 34.5 fF. The last global route's worst are the parity
 links into ``u_bank3`` (-54.9 ps from a select copy) and paths out of
 ``u_bank3`` (-33.2 ps).
+
+Detailed route
+--------------
+
+The one detailed route of the top (32 passes at most, 10 threads) began at
+06:03:29. Violations after each pass:
+
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+Pass   0       1       2       3       4       5       6       7
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+       48,292  25,833  24,149  11,481  7,850   6,073   4,934   4,320
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+Pass   8       9       10      11      12      13      14      15
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+       3,663   3,229   1,927   1,378   963     726     608     530
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+
+The passes took 7 to 12 minutes each, the later ones the longest, and pass
+16 had begun at about 07:55. Where the violations lie was not read: the
+router writes its report only at its end.
+
+Not run yet
+-----------
+
+At the end of this record's session the detailed route was still running.
+The top's change (extraction, swaps, drives and buffers), the routing of
+the changed nets, the mending stage, the finish, GDS, the hand-off set, the
+top's sign-off and the project's scripts on the rebuilt levels have not
+run, so run V3 gives no figure for the top beyond its global route, and
+release 1.1 is not marked. The run goes on by ``make signoff`` in a clone of
+the same commit with ``build/`` linked to the same folder; make then starts
+again at the first stage whose product is missing, the detailed route among
+them if it had not ended.
+
+From the stage times so far, a build from empty takes about 28 minutes for
+the partitions, 9 minutes for the top's synthesis, floorplan and placement,
+4 for its tree, 22 for the repair rounds and over 2 hours for the detailed
+route, so the six hours are taken mostly by the detailed route and by the
+routing of the change after it.

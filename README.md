@@ -26,8 +26,12 @@ W1). Two placement regions for the data queues fill the band under
 `u_bank0`, and every gap between partitions is at most 4.0 um after
 placement (run P15, against 33.6 um). The release run V3 (record
 `runs/v3_release_1_1.rst`) began from an empty build folder: both
-partitions were built side by side to GDS in 27 min 50 s, and the top is
-being built from placement on them. The figures in the table below are
+partitions were built side by side to GDS in 27 min 50 s and gave SIGNOFF
+PASS with the figures of runs F9 and F10, and the top's repair rounds
+ended at -54.9 ps by its last global route (parity links into `u_bank3`),
+with no overflow. Its one detailed route had 530 violations after 15
+passes when this was written; the change, mending, finish, hand-off, the
+top's sign-off and the project's scripts on the rebuild have not run. The figures in the table below are
 still those of the previous top (runs T26 and F21), which gave SIGNOFF
 PASS at every level but was never built by make from an empty folder.
 
