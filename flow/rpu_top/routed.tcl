@@ -242,7 +242,10 @@ proc route_global_logged {tag args} {
 proc route_detailed {tag passes} {
   global output_dir report_dir
   set block [ord::get_db_block]
-  set route_args [list -output_drc $report_dir/${tag}_drc.rpt -droute_end_iter $passes -verbose 1]
+  # The report every four passes shows where a route that stalls short of
+  # its last pass leaves its violations (run V3: 283 after passes 21 to 23)
+  set route_args [list -output_drc $report_dir/${tag}_drc.rpt -drc_report_iter_step 4 \
+    -droute_end_iter $passes -verbose 1]
   for {set attempt 1} {1} {incr attempt} {
     set log $output_dir/${tag}_route$attempt.log
     puts "Route: $tag, routing attempt $attempt"
