@@ -571,6 +571,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - \-
      - 47,098
      - 42.8%
+   * - V3
+     - every level
+     - release run from an empty build folder: partitions to GDS in 27 min 50 s side by side, SIGNOFF PASS each (F9, F10 figures); top's last global route -54.9 ps (hold -3.7 ps), no overflow, every gap passes on it (2.0 um under u_bank0); detailed route stalls at about 280 violations from pass 21 (274 after pass 24, about 5 h); not finished
+     - -54.9
+     - -540.9
+     - -3.7
+     - 0
+     - 274 (pass 24)
+     - \-
+     - \-
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -622,3 +632,4 @@ Records:
 * ``n1_top_cell_growth.rst``: the top's cells counted by class after each stage
 * ``w1_partition_views.rst``: partition views over the pin's transition, against flat timing
 * ``p5_top_regions.rst``: runs P5 to P15, placement regions for the top's data queues, against the plain strip under ``u_bank0``
+* ``v3_release_1_1.rst``: the release run of 1.1 from an empty build folder, stage by stage

@@ -35,6 +35,10 @@ Start  Commit       Time      What stopped it, and what make ran again
                               probe P14 read 13.8 um plain.
 6      ``0d0afbc``  05:31:35  Every level's placement again (equal at the partitions); the top
                               from placement at 05:32:41. This start's top is run P15's.
+                              Ended by the session's stop during the detailed route's pass 16.
+7      ``2e12241``  09:00:58  Only records changed since start 6. make started the top's route
+                              stage again (its product was missing); the partitions were signed
+                              off again. Ended by the session's stop during pass 25.
 =====  ===========  ========  =================================================================
 
 Stage times
@@ -88,11 +92,28 @@ detoured wire of 34.5 fF. The last global route's worst are the parity
 links into ``u_bank3`` (-54.9 ps from a select copy) and paths out of
 ``u_bank3`` (-33.2 ps).
 
+In start 7 the partitions were signed off again at ``2e12241``: SIGNOFF
+PASS, 28 checks each, with the same figures. The route stage ran again
+from the same tree and gave every round's figure above to the tenth of a
+picosecond (the last global route -54.9 ps, TNS -540.9 ps, hold -3.7 ps, 73
+slew pins), as a pinned thread count should.
+
+The channel script (``scripts/channel_width.tcl``) on the route stage's
+global-routed database of start 7 (``5_1_global_route.odb``, 62,372 top
+cells; the detailed route moves no cell): plain 2.0 um under ``u_bank0``
+and under the scoreboard, 0.0 um between ``u_bank2`` and ``u_bank0``, and
+11.0 um in each of the three 11 um channels (``u_bank1``-``u_bank2``,
+``u_bank2``-``u_bank3``, scoreboard-``u_bank0``); every gap passes the
+12 um limit. This is not the final database's figure, which the project's
+scripts read after the change.
+
 Detailed route
 --------------
 
 The one detailed route of the top (32 passes at most, 10 threads) began at
-06:03:29. Violations after each pass:
+06:03:29 in start 6 and at about 09:24 in start 7. Violations after each
+pass (start 6 to pass 15; start 7 gave the same counts to pass 15, up to
+10 apart in the router's end-of-pass recount):
 
 =====  ======  ======  ======  ======  ======  ======  ======  ======
 Pass   0       1       2       3       4       5       6       7
@@ -106,25 +127,45 @@ Pass   8       9       10      11      12      13      14      15
        3,663   3,229   1,927   1,378   963     726     608     530
 =====  ======  ======  ======  ======  ======  ======  ======  ======
 
-The passes took 7 to 12 minutes each, the later ones the longest, and pass
-16 had begun at about 07:55. Where the violations lie was not read: the
-router writes its report only at its end.
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Pass   16      17      18      19      20      21      22      23      24
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+       503     504     359     330     294     286     283     283     274
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+In start 7 passes 11 to 15 took 7 to 12 minutes each, passes 16 to 22 took
+9 to 22 minutes, pass 23 took 1 h 15 min (2 h 12 min of processor time,
+so mostly on one thread, on a few tiles) and ended at the same 283, and
+pass 24 16 minutes. From pass 21 on the route does not converge: about 280
+violations stay. Where they lie was not read, because the router wrote its
+report only at its end; the route stage now writes it every four passes
+(commit ``4d087e4``), so that the next start shows them by pass 4, 8, 12
+and so on.
+
+Twenty-four passes took about 5 hours, so the detailed route alone does
+not leave the rest of the top (change, its routing, mending, finish, GDS,
+hand-off, sign-off, about 3 hours by the earlier runs) room within the
+eight hours that any run may last on this machine. The route's
+stall is the cause to remove next: its report places the violations, and
+the placement or rows there get the fix, judged again at global route.
 
 Not run yet
 -----------
 
-At the end of this record's session the detailed route was still running.
+At the end of start 7 the detailed route was still running (pass 25).
 The top's change (extraction, swaps, drives and buffers), the routing of
 the changed nets, the mending stage, the finish, GDS, the hand-off set, the
 top's sign-off and the project's scripts on the rebuilt levels have not
 run, so run V3 gives no figure for the top beyond its global route, and
 release 1.1 is not marked. The run goes on by ``make signoff`` in a clone of
-the same commit with ``build/`` linked to the same folder; make then starts
-again at the first stage whose product is missing, the detailed route among
-them if it had not ended.
+main with ``build/`` linked to the same folder; make then starts again at
+the first stage whose inputs changed or whose product is missing. Commit
+``4d087e4`` changed the top's routing procedures, so the top's route stage
+runs again in full (rounds and detailed route); the partitions and the
+top's placement and tree stand.
 
 From the stage times so far, a build from empty takes about 28 minutes for
 the partitions, 9 minutes for the top's synthesis, floorplan and placement,
-4 for its tree, 22 for the repair rounds and over 2 hours for the detailed
-route, so the six hours are taken mostly by the detailed route and by the
-routing of the change after it.
+4 for its tree, 22 for the repair rounds and over 5 hours for a detailed
+route that does not converge, so a build from empty does not finish within
+six hours until the route's stall is removed.

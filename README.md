@@ -29,9 +29,13 @@ placement (run P15, against 33.6 um). The release run V3 (record
 partitions were built side by side to GDS in 27 min 50 s and gave SIGNOFF
 PASS with the figures of runs F9 and F10, and the top's repair rounds
 ended at -54.9 ps by its last global route (parity links into `u_bank3`),
-with no overflow. Its one detailed route had 530 violations after 15
-passes when this was written; the change, mending, finish, hand-off, the
-top's sign-off and the project's scripts on the rebuild have not run. The figures in the table below are
+with no overflow (the same figures when the stage ran again). Its one
+detailed route does not converge: 530 violations after 15 passes, 283
+after passes 22 and 23 (pass 23 alone 1 h 15 min) and 274 after pass 24,
+about 5 hours in all, so the change, mending, finish, hand-off, the top's
+sign-off and the project's scripts on the rebuild have not run. The
+channel script passes every gap on its global-routed database (2.0 um
+under `u_bank0`). The figures in the table below are
 still those of the previous top (runs T26 and F21), which gave SIGNOFF
 PASS at every level but was never built by make from an empty folder.
 
@@ -148,11 +152,16 @@ the flow and of the project's checks, found by reading the runs.
 
 - The plain strip under `u_bank0` measured 33.6 um on the previous top
   (runs T23 to T26) against 12 um. The rebuilt top's placement regions
-  leave at most 4.0 um after placement (run P15); the final figure comes
-  with run V3, and the row stays until then.
-- Release run V3 has not finished: the top's route, change, mending,
-  finish, the hand-off set, the top's sign-off and the project's scripts
-  on it are still to run from its build folder.
+  leave at most 4.0 um after placement (run P15) and every gap passes on
+  run V3's global-routed database (2.0 um under `u_bank0`, 11.0 um in the
+  11 um channels); the final figure comes with run V3's final database,
+  and the row stays until then.
+- Release run V3 has not finished: the top's detailed route does not
+  converge (about 280 violations from pass 21 on, pass 23 alone 1 h 15 min,
+  about 5 hours for 24 passes), so the route, change, mending, finish, the
+  hand-off set, the top's sign-off and the project's scripts on it are
+  still to run. Where the stalled violations lie has not been read; the
+  route now writes its report every four passes.
 - The placement regions are boxes in the top's settings, checked against
   the partitions (the stage stops on a box over one) but not derived from
   their outlines.
