@@ -31,8 +31,11 @@ set eco_setup_margin 25
 set eco_hold_margin 5
 
 # Slew repair, where swaps and drives leave a pin over the limit, buffers
-# every wire over 120 um, as the route stage does
-set eco_max_wire_length 120
+# every wire over 200 um with 20% of slew margin, as the route stage does;
+# at 120 um it would buffer again the junction's links that the route
+# stage leaves unbuffered
+set eco_max_wire_length 200
+set eco_slew_margin 20
 
 # Estimate every net again and read the route's extraction over it. The
 # cells that this change swaps itself (replace_cell) leave the estimator
@@ -256,7 +259,7 @@ global_route -start_incremental
 mend_slew SL
 reload_parasitics
 if {[sta::max_slew_violation_count] > 0} {
-  repair_design -max_wire_length $eco_max_wire_length
+  repair_design -max_wire_length $eco_max_wire_length -slew_margin $eco_slew_margin
   mend_slew SL
   reload_parasitics
 }

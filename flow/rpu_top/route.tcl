@@ -20,7 +20,23 @@ source [file join [file dirname [file normalize [info script]]] routed.tcl]
 # 4,175 endpoints in a probe.
 set route_setup_margin 20
 set route_hold_margin $hold_margin
-set route_max_wire_length 120
+
+# Slew repair in the rounds buffers wires over 200 um, as placement does, and
+# repairs slew to 20% under the limit. With 120 um the rounds put about 860
+# more large buffers (BUFx12f and BUFx16f) into the band's bottom rows at the
+# junction under the notch corner, where about 2,900 nets cross the band on
+# M2, M4 and M6; the detailed route's violations all lay there, at the
+# crossing strip's edges, and stalled at about 280 (run V3). The margin
+# covers the estimate, which reads the link muxes' long wires kinder than
+# the global route: at 200 um without it the last global route read 367
+# slew pins, up to 545 ps, though its detailed route gave 1,549 violations
+# after pass 8 and 382 after pass 12 against V3's 3,665 and 963 (probe
+# J1). Probes J1 on V3's tree with the margin: the junction's
+# rows at 0.43 and 0.41 of their area against 0.46 and 0.46, last global
+# route -62.0 ps, TNS -576.3 ps, hold -0.1 ps, 58 slew pins, no overflow
+# (V3: -54.9, -540.9, -3.7, 73).
+set route_max_wire_length 200
+set route_slew_margin 20
 
 # Global route and repair in rounds. A round's repair reads the nets that it
 # changes by the placement estimate, and the next global route reads them
@@ -53,7 +69,7 @@ for {set round 1} {1} {incr round} {
 
   # Repair slew, setup and hold in both modes
   set cells_before [note_cells]
-  repair_design -max_wire_length $route_max_wire_length
+  repair_design -max_wire_length $route_max_wire_length -slew_margin $route_slew_margin
   repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
   read_sdc $::env(SHIFT_SDC_FILE)
