@@ -581,6 +581,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 274 (pass 24)
      - \-
      - \-
+   * - J1
+     - rpu_top
+     - probes on V3's tree: the detailed route's violations all lie in the junction under the notch corner, where the rounds' wire-length buffers (120 um) crowd the rows; region adjustment of M2 overflows (853); a second route session restarts its schedule; rounds at 200 um: 382 violations after pass 12 against 963; taken with 20% slew margin: last global route -62.0 ps, 58 slew pins
+     - -62.0
+     - -576.3
+     - -0.1
+     - 0
+     - 382 (pass 12, 200 um)
+     - \-
+     - \-
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -633,3 +643,4 @@ Records:
 * ``w1_partition_views.rst``: partition views over the pin's transition, against flat timing
 * ``p5_top_regions.rst``: runs P5 to P15, placement regions for the top's data queues, against the plain strip under ``u_bank0``
 * ``v3_release_1_1.rst``: the release run of 1.1 from an empty build folder, stage by stage
+* ``j1_top_junction.rst``: where the top's detailed route stalls, and the repair that crowds it

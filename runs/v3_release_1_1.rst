@@ -9,7 +9,7 @@ the caller gives.
 Starts
 ------
 
-The run began empty and was started again in the same folder six times,
+The run began empty and was started again in the same folder eight times,
 each time at a newer commit, after a finding that changed the flow or the
 top's placement. make then ran only the stages whose inputs had changed;
 no product in the folder was made or stamped by hand.
@@ -39,6 +39,9 @@ Start  Commit       Time      What stopped it, and what make ran again
 7      ``2e12241``  09:00:58  Only records changed since start 6. make started the top's route
                               stage again (its product was missing); the partitions were signed
                               off again. Ended by the session's stop during pass 25.
+8      ``cb1c459``  18:30:38  The route stage's repair rounds buffer wires over 200 um with
+                              20% slew margin (record J1). make ran the top's route stage
+                              again from V3's tree; the partitions were signed off again.
 =====  ===========  ========  =================================================================
 
 Stage times
