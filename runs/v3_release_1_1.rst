@@ -152,23 +152,77 @@ eight hours that any run may last on this machine. The route's
 stall is the cause to remove next: its report places the violations, and
 the placement or rows there get the fix, judged again at global route.
 
+Start 8: the rounds at 200 um
+-----------------------------
+
+Probe J1 (record ``j1_top_junction.rst``) found every violation of the
+stalled route in the junction under the notch corner, where the rounds'
+buffering of every wire over 120 um had put about 860 more large buffers
+into the rows beside the crossing strip. Commit ``cb1c459`` has the rounds
+buffer wires over 200 um with 20% slew margin. make ran the top's route
+stage again from the tree of start 6 at 18:30:40; the partitions were
+signed off again (SIGNOFF PASS, 28 checks each, the same figures).
+
+===================  ========  ============================================
+Stage                End       Result
+===================  ========  ============================================
+route, round 1       18:42     global route -148.4 ps (as before), repaired
+                               -30.5 ps; 1,232 slew and wire buffers (V3
+                               before: about 4,070), 489 hold buffers
+route, round 2       18:48     global route -136.2 ps, repaired -32.2 ps;
+                               209 and 205
+route, round 3       18:53     global route -73.7 ps, repaired -21.7 ps;
+                               93 and 93
+last global route    18:53:35  -62.0 ps, TNS -576.3 ps, hold -0.1 ps, 58
+                               slew pins, no overflow (probe J1's figures
+                               exactly)
+===================  ========  ============================================
+
+The channel script on this global-routed database: every gap passes, 2.0
+um under ``u_bank0``, 4.0 um under the scoreboard, 11.0 um in the three 11
+um channels, 59,268 top cells (start 7: 62,372).
+
+The detailed route began at about 18:54. Violations after each pass (the
+router's end-of-pass count), against start 7:
+
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+Pass     0       1       2       3       4       5       6       7
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+Start 7  54,780  26,411  24,534  11,526  7,866   6,083   4,934   4,332
+Start 8  48,783  20,415  18,798  7,253   4,544   3,456   2,642   2,318
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+Pass     8       9       10      11      12      13      14      15
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+Start 7  3,665   3,229   1,937   1,399   963     726     613     533
+Start 8  2,148   1,491   896     612     473     365     334     283
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Start 7's counts are those of its log (probe J1's repeat of its route gave
+the same to pass 12). After pass
+15 (about 20:24) the route of start 8 was still running, with most of its
+violations at the notch corner and at the crossing strip's edges (pass 12
+report: 110 at x 220 to 240, y 140 to 160 um). Whether it converges, and
+in what time, is not known at this record.
+
 Not run yet
 -----------
 
-At the end of start 7 the detailed route was still running (pass 25).
+At the time of this record the detailed route of start 8 was running.
 The top's change (extraction, swaps, drives and buffers), the routing of
 the changed nets, the mending stage, the finish, GDS, the hand-off set, the
 top's sign-off and the project's scripts on the rebuilt levels have not
 run, so run V3 gives no figure for the top beyond its global route, and
 release 1.1 is not marked. The run goes on by ``make signoff`` in a clone of
 main with ``build/`` linked to the same folder; make then starts again at
-the first stage whose inputs changed or whose product is missing. Commit
-``4d087e4`` changed the top's routing procedures, so the top's route stage
-runs again in full (rounds and detailed route); the partitions and the
-top's placement and tree stand.
+the first stage whose inputs changed or whose product is missing. A stop
+during the route stage loses the stage: it runs again in full (rounds and
+detailed route), since a second routing session on a routed database
+restarts the router's schedule (probe J1).
 
 From the stage times so far, a build from empty takes about 28 minutes for
 the partitions, 9 minutes for the top's synthesis, floorplan and placement,
-4 for its tree, 22 for the repair rounds and over 5 hours for a detailed
-route that does not converge, so a build from empty does not finish within
-six hours until the route's stall is removed.
+4 for its tree, 23 for the repair rounds and then the detailed route, whose
+time at the new setting is not known until it ends; with start 7's 5 hours
+it did not fit within six hours.

@@ -29,13 +29,20 @@ placement (run P15, against 33.6 um). The release run V3 (record
 partitions were built side by side to GDS in 27 min 50 s and gave SIGNOFF
 PASS with the figures of runs F9 and F10, and the top's repair rounds
 ended at -54.9 ps by its last global route (parity links into `u_bank3`),
-with no overflow (the same figures when the stage ran again). Its one
-detailed route does not converge: 530 violations after 15 passes, 283
-after passes 22 and 23 (pass 23 alone 1 h 15 min) and 274 after pass 24,
-about 5 hours in all, so the change, mending, finish, hand-off, the top's
-sign-off and the project's scripts on the rebuild have not run. The
-channel script passes every gap on its global-routed database (2.0 um
-under `u_bank0`). The figures in the table below are
+with no overflow (the same figures when the stage ran again). That
+detailed route did not converge: 274 violations after pass 24, about 5
+hours. Its violations all lie in the junction under the notch corner,
+where about 2,900 nets cross the band and where each repair round's
+buffering of every wire over 120 um had put about 860 more large buffers
+(record `runs/j1_top_junction.rst`, probe J1). The rounds now buffer wires
+over 200 um with 20% slew margin (commit `cb1c459`): the last global route
+reads -62.0 ps, hold -0.1 ps, 58 slew pins, no overflow, and the detailed
+route of start 8, at 10 threads, began at 48,783 violations after pass 0
+(V3 before: 54,780) and was still running when this was written; the
+change, mending, finish, hand-off, the top's sign-off and the project's
+scripts on the rebuild have not run. The channel script passes every gap
+on start 8's global-routed database (2.0 um under `u_bank0`, 4.0 um under
+the scoreboard; 59,268 top cells against 62,372 before). The figures in the table below are
 still those of the previous top (runs T26 and F21), which gave SIGNOFF
 PASS at every level but was never built by make from an empty folder.
 
@@ -134,7 +141,7 @@ package `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | the project's tests: the bank through global placement, the reset X check, the floorplan and scan target check (with pins on power straps), SLVT share, scan shift and the cell growth count, each with its bad input, and the partition view merge on models that differ outside their checks |
-| `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (about 15 to 30 minutes on 4 threads; commit `4d087e4`: 10 passed, 0 failed, 877 s with an empty environment and HOME) |
+| `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (about 15 to 30 minutes on 4 threads; commit `4aa97f7`: 10 passed, 0 failed, 833 s with an empty environment and HOME) |
 | `make finish BLOCK=rpu_bank` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`, `views`), every stage at the level's own thread count (`flow_threads` in `flow/<level>/setup.tcl`: 4, 4 and 10), whatever `NUM_THREADS` says; the top's `route` repairs in rounds against its global route and routes in detail once, its `eco` makes the change on that (`6_eco_cells`), routes the changed nets in a session of their own (`6_eco_routed`) and gives guides to new nets, moves clock pins off inner tree nets and swaps slew drivers (`6_eco`), and its `finish` starts from that |
 | `make handoff` | the hand-off set in `build/handoff` from the final databases of every level: the top's GDS and netlists, each partition's LEF, Liberty at three corners, netlists and budgets, SPEF and SDC per mode of every level; it builds no stage |
 | `make signoff` | every level from a clean checkout to GDS (both partitions side by side, then the top while the partitions' sign-off runs beside it), the hand-off set, the sign-off command at each level (the top on the hand-off set), and the project's own checks; each step's start time is printed |
@@ -153,15 +160,17 @@ the flow and of the project's checks, found by reading the runs.
 - The plain strip under `u_bank0` measured 33.6 um on the previous top
   (runs T23 to T26) against 12 um. The rebuilt top's placement regions
   leave at most 4.0 um after placement (run P15) and every gap passes on
-  run V3's global-routed database (2.0 um under `u_bank0`, 11.0 um in the
-  11 um channels); the final figure comes with run V3's final database,
+  run V3's global-routed databases of starts 7 and 8 (2.0 um under
+  `u_bank0`, 2.0 and 4.0 um under the scoreboard, 11.0 um in the 11 um
+  channels); the final figure comes with run V3's final database,
   and the row stays until then.
-- Release run V3 has not finished: the top's detailed route does not
-  converge (about 280 violations from pass 21 on, pass 23 alone 1 h 15 min,
-  about 5 hours for 24 passes), so the route, change, mending, finish, the
-  hand-off set, the top's sign-off and the project's scripts on it are
-  still to run. Where the stalled violations lie has not been read; the
-  route now writes its report every four passes.
+- Release run V3 has not finished: its top is in the detailed route of
+  start 8, after the repair rounds' change of probe J1; the change,
+  mending, finish, the hand-off set, the top's sign-off and the project's
+  scripts on it are still to run. A stop during a stage loses that stage:
+  the top's route stage (rounds about 25 minutes, then the detailed
+  route) cannot be resumed halfway, since a second routing session
+  restarts the router's schedule (probe J1).
 - The placement regions are boxes in the top's settings, checked against
   the partitions (the stage stops on a box over one) but not derived from
   their outlines.
