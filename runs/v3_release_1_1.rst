@@ -200,8 +200,9 @@ Start 8  2,148   1,491   896     612     473     365     334     283
 =======  ======  ======  ======  ======  ======  ======  ======  ======
 
 Start 7's counts are those of its log (probe J1's repeat of its route gave
-the same to pass 12). After pass
-15 (about 20:24) the route of start 8 was still running, with most of its
+the same to pass 12). Passes 16 and 17 of start 8 read 265 and 276 (start
+7: 503 and 504). After pass
+17 (about 20:38) the route of start 8 was still running, with most of its
 violations at the notch corner and at the crossing strip's edges (pass 12
 report: 110 at x 220 to 240, y 140 to 160 um). Whether it converges, and
 in what time, is not known at this record.
