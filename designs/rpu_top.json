@@ -51,7 +51,7 @@
       "+test=workload +fetch_ns=850",
       "+test=skew",
       "+test=latency",
-      "+test=chains",
+      "+test=chains,rate",
       "+test=full",
       "+test=config",
       "+test=errors",

@@ -86,8 +86,11 @@ module rpu_tb;
     .scan_out(scan_out)
   );
 
+  localparam int RATE_COMMANDS = 40;
+
   // run settings
   string test_name;
+  longint test_start;
   real period_ns;
   real fetch_ns;
   int seed;
@@ -121,6 +124,7 @@ module rpu_tb;
   } command_t;
   command_t command_queue [$];
   int command_credits;
+  longint command_cycles [$];
 
   // host DMA: data senders, 0 new and 1 old
   typedef struct {
@@ -633,6 +637,7 @@ module rpu_tb;
     command = command_queue.pop_front();
     command_credits--;
     transfer_cycles[0].push_back(t);
+    command_cycles.push_back(t);
     cmd_valid <= 1'b1;
     cmd_data <= command.word;
     if (command.is_config) begin
@@ -880,7 +885,7 @@ module rpu_tb;
       drive_egress_credits(now + 1);
     end
 
-    if (now >= watchdog_cycles) begin
+    if (now - test_start >= watchdog_cycles) begin
       fail($sformatf("watchdog: %s still running after %0d cycles", test_name, now));
       $finish;
     end
@@ -2492,8 +2497,162 @@ module rpu_tb;
     check_credits_full("random");
   endtask
 
+  // release data held at the host, of one update or of all
+  function automatic void release_data(input int update_id);
+    for (int port = 0; port < 2; port++) begin
+      foreach (data_queue[port][i]) begin
+        if (update_id < 0 || data_queue[port][i].update_id == update_id) begin
+          data_queue[port][i].ready = 0;
+        end
+      end
+      data_base[port] = cycle;
+    end
+    if (update_id < 0) begin
+      dma_delay = 0;
+    end
+  endfunction
+
+  function automatic string gap_list(input longint cycles [$], input int first, input int count);
+    string line;
+    int gaps;
+    line = "";
+    gaps = 0;
+    for (int i = first + 1; i < first + count; i++) begin
+      if (cycles[i] != cycles[i - 1] + 1 && gaps < 8) begin
+        line = {line, $sformatf(" %0d", i - first)};
+        gaps++;
+      end
+    end
+    return line == "" ? " none" : line;
+  endfunction
+
+  // commands sent on every credit from reset, with no data until all are allocated
+  task automatic rate_stream(input string label, input int stripe_count, input bit configs);
+    logic [39:0] stripes [2];
+    update_record updates [$];
+    longint alloc_list [$];
+    string phase;
+    int first;
+    int waited;
+    longint command_span;
+    longint alloc_span;
+    phase = {"rate ", label};
+    for (int i = 0; i < 2; i++) begin
+      stripes[i] = fresh_stripe();
+    end
+
+    // start from reset with every command credit at the sequencer
+    apply_reset(RESET_MIN_CYCLES);
+    while (command_credits != CMD_DEPTH) begin
+      settle(1);
+    end
+    dma_delay = 100000;
+
+    // queue every command at once
+    first = command_cycles.size();
+    for (int i = 0; i < RATE_COMMANDS; i++) begin
+      if (configs) begin
+        send_config(rng.below(STRIPS), 8'(rng.below(256)));
+      end else begin
+        updates.push_back(send_update(stripe_count == 0 ? fresh_stripe() : stripes[i % stripe_count],
+                                      rng.below(STRIPS)));
+      end
+    end
+    waited = 0;
+    while (command_cycles.size() < first + RATE_COMMANDS && waited < 400) begin
+      settle(1);
+      waited++;
+    end
+    if (command_cycles.size() < first + RATE_COMMANDS) begin
+      fail($sformatf("%s: %0d of %0d commands sent after %0d cycles", phase, command_cycles.size() - first,
+                     RATE_COMMANDS, waited));
+      release_data(-1);
+      return;
+    end
+    command_span = command_cycles[first + RATE_COMMANDS - 1] - command_cycles[first] + 1;
+
+    // CONFIG needs only the command link
+    if (configs) begin
+      $display("rpu_tb: rate: %0d CONFIGs sent in %0d cycles, gaps after command:%s", RATE_COMMANDS, command_span,
+               gap_list(command_cycles, first, RATE_COMMANDS));
+      if (command_span != RATE_COMMANDS) begin
+        fail($sformatf("%s: %0d CONFIGs took %0d cycles, expected %0d", phase, RATE_COMMANDS, command_span,
+                       RATE_COMMANDS));
+      end
+      release_data(-1);
+      return;
+    end
+
+    // compare UPDATE and ALLOC cycles with one per cycle
+    wait_for(updates[RATE_COMMANDS - 1], KIND_ALLOC, phase, 400);
+    foreach (updates[i]) begin
+      alloc_list.push_back(updates[i].alloc_cycle);
+    end
+    alloc_span = alloc_list[RATE_COMMANDS - 1] - alloc_list[0] + 1;
+    $display("rpu_tb: rate: %0d UPDATEs, %s: sent in %0d cycles, gaps after command:%s", RATE_COMMANDS, label,
+             command_span, gap_list(command_cycles, first, RATE_COMMANDS));
+    $display("rpu_tb: rate: %0d ALLOCs, %s: sent in %0d cycles, gaps after ALLOC:%s", RATE_COMMANDS, label,
+             alloc_span, gap_list(alloc_list, 0, RATE_COMMANDS));
+    if (command_span != RATE_COMMANDS) begin
+      fail($sformatf("%s: %0d UPDATEs took %0d cycles, expected %0d", phase, RATE_COMMANDS, command_span,
+                     RATE_COMMANDS));
+    end
+    if (alloc_span != RATE_COMMANDS) begin
+      fail($sformatf("%s: %0d ALLOCs took %0d cycles, expected %0d", phase, RATE_COMMANDS, alloc_span,
+                     RATE_COMMANDS));
+    end
+
+    // send the data and let every update finish
+    release_data(-1);
+    wait_idle(phase, 4000);
+  endtask
+
+  // command acceptance at one per cycle
+  task automatic run_rate();
+    watchdog_cycles = 12000;
+    strict_latency = 1'b0;
+    fetch_cycles = 0;
+    $display("rpu_tb: rate: %0d commands from reset, each in the first cycle with a command credit", RATE_COMMANDS);
+    rate_stream("all stripes different", 0, 1'b0);
+    rate_stream("two stripes alternating", 2, 1'b0);
+    rate_stream("all one stripe", 1, 1'b0);
+    rate_stream("CONFIG", 0, 1'b1);
+    check_credits_full("rate");
+  endtask
+
+  // split a comma-separated list of test names
+  function automatic void split_names(input string text, output string names [$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": run_workload();
+      "skew": run_skew();
+      "latency": run_latency();
+      "chains": run_chains();
+      "full": run_full();
+      "config": run_config();
+      "errors": run_errors();
+      "reset": run_reset();
+      "random": run_random();
+      "ordering": run_ordering();
+      "rate": run_rate();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // run start
   initial begin : scenario
+    string test_list [$];
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -2509,6 +2668,7 @@ module rpu_tb;
 
     // bench state before the first edge
     cycle = 0;
+    test_start = 0;
     failures = 0;
     watchdog_cycles = 20000;
     model = new();
@@ -2583,19 +2743,16 @@ module rpu_tb;
     $display("rpu_tb: test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
     settle(2 * RESET_MIN_CYCLES + 2);
 
-    case (test_name)
-      "workload": run_workload();
-      "skew": run_skew();
-      "latency": run_latency();
-      "chains": run_chains();
-      "full": run_full();
-      "config": run_config();
-      "errors": run_errors();
-      "reset": run_reset();
-      "random": run_random();
-      "ordering": run_ordering();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // run each listed test, the later ones after a reset
+    split_names(test_name, test_list);
+    foreach (test_list[i]) begin
+      if (i > 0) begin
+        $display("rpu_tb: %s: reset before the next test at cycle %0d", test_list[i], cycle);
+        apply_reset(RESET_MIN_CYCLES);
+      end
+      test_start = cycle;
+      run_test(test_list[i]);
+    end
 
     if (pqo_overruns + cpl_overruns > 0) begin
       $display("rpu_tb: %s: %0d result beats and %0d completions were sent without a credit", test_name,
