@@ -54,7 +54,7 @@
       "+test=chains,rate",
       "+test=full",
       "+test=config",
-      "+test=errors",
+      "+test=errors,stray,boundary",
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -214,6 +214,8 @@ package rpu_ref_pkg;
     longint done_cycle;
     longint last_pqo_cycle;
     longint last_parity_cycle;
+    longint data_cycle [2][DATA_BEATS];
+    longint parity_cycle [PARITY_BEATS];
     bit allocated;
     bit fetched;
     bit done;
@@ -247,6 +249,13 @@ package rpu_ref_pkg;
       done_cycle = -1;
       last_pqo_cycle = -1;
       last_parity_cycle = -1;
+      for (int beat = 0; beat < DATA_BEATS; beat++) begin
+        data_cycle[0][beat] = -1;
+        data_cycle[1][beat] = -1;
+      end
+      for (int beat = 0; beat < PARITY_BEATS; beat++) begin
+        parity_cycle[beat] = -1;
+      end
       allocated = 1'b0;
       fetched = 1'b0;
       done = 1'b0;

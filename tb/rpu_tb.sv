@@ -697,6 +697,7 @@ module rpu_tb;
                          item.required);
     end else if (item.update_id >= 0) begin
       records[item.update_id].beats_sent[port]++;
+      records[item.update_id].data_cycle[port][item.beat] = t;
     end
   endfunction
 
@@ -770,6 +771,9 @@ module rpu_tb;
       key = 8 * job.entry + beat;
       if (beat == PARITY_BEATS - 1 && job.update_id >= 0) begin
         records[job.update_id].last_parity_cycle = t;
+      end
+      if (job.update_id >= 0) begin
+        records[job.update_id].parity_cycle[beat] = t;
       end
       send_cycle[key] = t;
       predicted_cycle[key] = accept + PQ_LATENCY - 1;
@@ -2512,6 +2516,33 @@ module rpu_tb;
     end
   endfunction
 
+  // let the stripe cache send the first beats of one entry, then hold it again
+  task automatic send_parity_beats(input update_record update, input int count, input string phase);
+    int waited;
+    update.parity_held = 1'b0;
+    waited = 0;
+    while (update.parity_cycle[count - 1] < 0 && waited < 400) begin
+      settle(1);
+      waited++;
+    end
+    update.parity_held = 1'b1;
+    if (update.parity_cycle[count - 1] < 0) begin
+      fail($sformatf("%s: parity beat %0d of entry %0d was never sent", phase, count - 1, update.entry));
+    end
+  endtask
+
+  task automatic wait_strays_sent(input string phase);
+    int waited;
+    waited = 0;
+    while (stray_pending() && waited < 400) begin
+      settle(1);
+      waited++;
+    end
+    if (stray_pending()) begin
+      fail($sformatf("%s: the stray beat was never sent", phase));
+    end
+  endtask
+
   function automatic string gap_list(input longint cycles [$], input int first, input int count);
     string line;
     int gaps;
@@ -2620,6 +2651,330 @@ module rpu_tb;
     check_credits_full("rate");
   endtask
 
+  // the second update's parity goes behind a beat of the first that has no pqo_ credit
+  task automatic parity_behind_credit(input int stray_beat);
+    update_record first;
+    update_record second;
+    string phase;
+    phase = stray_beat < 0 ? "boundary parity" : "stray early parity";
+
+    // start with no pqo_ credit
+    pqo_depth = 0;
+    apply_reset(RESET_MIN_CYCLES);
+    pqo_depth = 15;
+
+    // the first update fetched, the second allocated with its data held
+    first = send_update(fresh_stripe(), rng.below(STRIPS));
+    first.parity_held = 1'b1;
+    wait_for(first, KIND_FETCH, phase, 400);
+    dma_delay = 100000;
+    second = send_update(fresh_stripe(), rng.below(STRIPS));
+    second.parity_held = stray_beat >= 0;
+    wait_for(second, KIND_ALLOC, phase, 400);
+
+    // park the first update's beat 0 at the head of the parity queue
+    send_parity_beats(first, 1, phase);
+    settle(8);
+
+    // send parity for the second entry before its FETCH
+    if (stray_beat >= 0) begin
+      $display("rpu_tb: stray: parity beat %0d for entry %0d before its FETCH, behind a beat with no pqo_ credit",
+               stray_beat, second.entry);
+      push_stray_parity(second.entry, stray_beat);
+      wait_strays_sent(phase);
+      settle(8);
+    end else begin
+      $display("rpu_tb: boundary: parity beat 0 of entry %0d one cycle after its FETCH, behind a beat with no pqo_ credit",
+               second.entry);
+    end
+
+    // send the second entry's data, which brings its FETCH
+    release_data(second.id);
+    dma_delay = 0;
+    wait_for(second, KIND_FETCH, phase, 400);
+    settle(8);
+
+    // return the pqo_ credits
+    pqo_returns += pqo_depth;
+    first.parity_held = 1'b0;
+    second.parity_held = 1'b0;
+    wait_errors(phase);
+    wait_idle(phase, 1000);
+    if (stray_beat < 0) begin
+      $display("rpu_tb: boundary: entry %0d FETCH in cycle %0d, beat 0 in cycle %0d, behind a beat sent in cycle %0d",
+               second.entry, second.fetch_cycle, second.parity_cycle[0], first.parity_cycle[0]);
+      check_first_beats(phase, second, 1'b0, 1'b0, 1'b1);
+    end
+  endtask
+
+  // a seventeenth new-data beat waits behind beats that the merge rule holds
+  task automatic stray_data_extra(input int beat);
+    update_record fillers [$];
+    update_record burst [$];
+    update_record next;
+    update_record waiting;
+    string phase;
+    int remaining;
+    phase = "stray seventeenth beat";
+    $display("rpu_tb: stray: new beat %0d after the sixteenth, held by the merge rule until the entry is given again",
+             beat);
+    apply_reset(RESET_MIN_CYCLES);
+
+    // hold all entries but 13 in their parity phase
+    for (int i = 0; i < ENTRIES - 13; i++) begin
+      fillers.push_back(send_update(fresh_stripe(), rng.below(STRIPS)));
+      fillers[i].parity_held = 1'b1;
+    end
+    foreach (fillers[i]) begin
+      wait_for(fillers[i], KIND_FETCH, phase, 2000);
+    end
+
+    // twelve updates and the next take the free entries, one more waits
+    dma_delay = 100000;
+    for (int i = 0; i < 12; i++) begin
+      burst.push_back(send_update(fresh_stripe(), rng.below(STRIPS)));
+    end
+    next = send_update(fresh_stripe(), rng.below(STRIPS));
+    waiting = send_update(fresh_stripe(), rng.below(STRIPS));
+    wait_for(next, KIND_ALLOC, phase, 400);
+    settle(20);
+    if (waiting.allocated) begin
+      fail($sformatf("%s: the update after a full table got entry %0d", phase, waiting.entry));
+    end
+
+    // new data of the twelve alone
+    foreach (data_queue[0][i]) begin
+      if (data_queue[0][i].update_id != next.id) begin
+        data_queue[0][i].ready = 0;
+      end
+    end
+    while (data_queue[0][0].update_id != next.id) begin
+      settle(1);
+    end
+    settle(4);
+
+    // old data of the twelve, which holds the new-data queue
+    foreach (data_queue[1][i]) begin
+      if (data_queue[1][i].update_id != next.id) begin
+        data_queue[1][i].ready = 0;
+      end
+    end
+    settle(4);
+
+    // two beats of the next entry and the extra beat go behind them
+    data_queue[0][0].ready = 0;
+    data_queue[0][1].ready = 0;
+    data_queue[0].insert(2, stray_item(burst[0].entry, beat, 0));
+    wait_strays_sent(phase);
+
+    // the waiting update gets the first entry while the queue is held
+    wait_for(waiting, KIND_ALLOC, phase, 400);
+    remaining = 0;
+    foreach (data_queue[1][i]) begin
+      if (data_queue[1][i].update_id != next.id && data_queue[1][i].update_id != waiting.id) begin
+        remaining++;
+      end
+    end
+    $display("rpu_tb: stray: entry %0d given again in cycle %0d, %0d old beats of the twelve still to send",
+             waiting.entry, waiting.alloc_cycle, remaining);
+    if (waiting.entry != burst[0].entry) begin
+      fail($sformatf("%s: the waiting update got entry %0d, the case needs %0d", phase, waiting.entry,
+                     burst[0].entry));
+    end
+    if (remaining == 0) begin
+      fail($sformatf("%s: the old-data port had no beat left to hold the new-data queue", phase));
+    end
+
+    // send the rest and let every entry finish
+    while (data_queue[1].size() != 0 && data_queue[1][0].update_id != next.id) begin
+      settle(1);
+    end
+    settle(8);
+    release_data(-1);
+    wait_errors(phase);
+    foreach (fillers[i]) begin
+      fillers[i].parity_held = 1'b0;
+    end
+    wait_idle(phase, 3000);
+  endtask
+
+  // a ninth parity beat waits behind a beat with no pqo_ credit until the entry is given again
+  task automatic stray_parity_ninth(input int beat);
+    update_record fillers [$];
+    update_record finished;
+    update_record held;
+    update_record waiting;
+    string phase;
+    phase = "stray ninth parity beat";
+    $display("rpu_tb: stray: parity beat %0d after the eighth, behind a beat with no pqo_ credit until the entry is given again",
+             beat);
+
+    // the stripe cache gives eight pqo_ credits
+    pqo_depth = PARITY_BEATS;
+    apply_reset(RESET_MIN_CYCLES);
+    pqo_depth = 15;
+
+    // hold all entries but two in their parity phase
+    for (int i = 0; i < ENTRIES - 2; i++) begin
+      fillers.push_back(send_update(fresh_stripe(), rng.below(STRIPS)));
+      fillers[i].parity_held = 1'b1;
+    end
+    finished = send_update(fresh_stripe(), rng.below(STRIPS));
+    finished.parity_held = 1'b1;
+    held = send_update(fresh_stripe(), rng.below(STRIPS));
+    held.parity_held = 1'b1;
+    waiting = send_update(fresh_stripe(), rng.below(STRIPS));
+    waiting.parity_held = 1'b1;
+    foreach (fillers[i]) begin
+      wait_for(fillers[i], KIND_FETCH, phase, 2000);
+    end
+    wait_for(held, KIND_FETCH, phase, 400);
+    settle(20);
+    if (waiting.allocated) begin
+      fail($sformatf("%s: the update after a full table got entry %0d", phase, waiting.entry));
+    end
+
+    // no pqo_ credit after the first eight
+    while (pqo_returns != 0) begin
+      settle(1);
+    end
+    pqo_starve = 1'b1;
+
+    // all eight beats of one entry, then beat 0 of another, which waits for a credit
+    send_parity_beats(finished, PARITY_BEATS, phase);
+    send_parity_beats(held, 1, phase);
+    settle(4);
+
+    // send a ninth beat for the first entry
+    push_stray_parity(finished.entry, beat);
+    wait_strays_sent(phase);
+
+    // the first entry completes and the waiting update gets it and its FETCH
+    wait_for(waiting, KIND_FETCH, phase, 600);
+    $display("rpu_tb: stray: entry %0d given again in cycle %0d and fetched in cycle %0d", waiting.entry,
+             waiting.alloc_cycle, waiting.fetch_cycle);
+    if (waiting.entry != finished.entry) begin
+      fail($sformatf("%s: the waiting update got entry %0d, the case needs %0d", phase, waiting.entry,
+                     finished.entry));
+    end
+    settle(8);
+
+    // return the credits and let every entry finish
+    pqo_starve = 1'b0;
+    pqo_returns += pqo_depth - PARITY_BEATS;
+    held.parity_held = 1'b0;
+    waiting.parity_held = 1'b0;
+    wait_errors(phase);
+    foreach (fillers[i]) begin
+      fillers[i].parity_held = 1'b0;
+    end
+    wait_idle(phase, 3000);
+  endtask
+
+  // stray beats judged by their entry's state when they arrived
+  task automatic run_stray();
+    int early_beats [2];
+    int extra_beats [2];
+    int ninth_beats [2];
+    watchdog_cycles = 30000;
+    strict_latency = 1'b0;
+    fetch_cycles = 0;
+    early_beats[0] = 0;
+    early_beats[1] = 5;
+    extra_beats[0] = 0;
+    extra_beats[1] = 1;
+    ninth_beats[0] = 0;
+    ninth_beats[1] = 3;
+    foreach (early_beats[i]) begin
+      parity_behind_credit(early_beats[i]);
+    end
+    foreach (extra_beats[i]) begin
+      stray_data_extra(extra_beats[i]);
+    end
+    foreach (ninth_beats[i]) begin
+      stray_parity_ninth(ninth_beats[i]);
+    end
+    check_credits_full("stray");
+  endtask
+
+  // first beats of an update one cycle after its ALLOC and FETCH
+  function automatic void check_first_beats(input string phase, input update_record update, input bit new_port,
+                                            input bit old_port, input bit parity);
+    if (new_port && update.data_cycle[0][0] != update.alloc_cycle + 1) begin
+      fail($sformatf("%s: new beat 0 of entry %0d went %0d cycles after its ALLOC, the case needs 1", phase,
+                     update.entry, update.data_cycle[0][0] - update.alloc_cycle));
+    end
+    if (old_port && update.data_cycle[1][0] != update.alloc_cycle + 1) begin
+      fail($sformatf("%s: old beat 0 of entry %0d went %0d cycles after its ALLOC, the case needs 1", phase,
+                     update.entry, update.data_cycle[1][0] - update.alloc_cycle));
+    end
+    if (parity && update.parity_cycle[0] != update.fetch_cycle + 1) begin
+      fail($sformatf("%s: parity beat 0 of entry %0d went %0d cycles after its FETCH, the case needs 1", phase,
+                     update.entry, update.parity_cycle[0] - update.fetch_cycle));
+    end
+  endfunction
+
+  // a first data beat queued behind two beats that the merge rule holds
+  task automatic data_behind_held_beats(input int port);
+    update_record first;
+    update_record second;
+    string phase;
+    int other;
+    phase = "boundary held data";
+    other = 1 - port;
+    $display("rpu_tb: boundary: %s beat 0 one cycle after its ALLOC, behind two beats that the merge rule holds",
+             port == 0 ? "new" : "old");
+
+    // beats 0 to 13 of the first update on one port alone
+    dma_delay = 100000;
+    first = send_update(fresh_stripe(), rng.below(STRIPS));
+    wait_for(first, KIND_ALLOC, phase, 400);
+    for (int i = 0; i < DATA_BEATS - 2; i++) begin
+      data_queue[port][i].ready = 0;
+    end
+    while (first.data_cycle[port][DATA_BEATS - 3] < 0) begin
+      settle(1);
+    end
+    settle(4);
+
+    // the other port then holds beats 14 and 15 while the second update is allocated
+    release_data(-1);
+    second = send_update(fresh_stripe(), rng.below(STRIPS));
+    wait_for(second, KIND_DONE, phase, 600);
+    wait_idle(phase, 400);
+    check_first_beats(phase, second, port == 0, port == 1, 1'b1);
+    $display("rpu_tb: boundary: entry %0d ALLOC in cycle %0d, beat 0 in cycle %0d, partner of the held beat 14 in cycle %0d",
+             second.entry, second.alloc_cycle, second.data_cycle[port][0], first.data_cycle[other][DATA_BEATS - 2]);
+    if (second.data_cycle[port][0] >= first.data_cycle[other][DATA_BEATS - 2]) begin
+      fail($sformatf("%s: beat 0 went in cycle %0d, after the partner of the held beat 14 (%0d)", phase,
+                     second.data_cycle[port][0], first.data_cycle[other][DATA_BEATS - 2]));
+    end
+  endtask
+
+  // beats sent in the first cycle after ALLOC and FETCH are taken
+  task automatic run_boundary();
+    update_record update;
+    watchdog_cycles = 8000;
+    strict_latency = 1'b0;
+    fetch_cycles = 0;
+
+    // one update at a time, every bank twice
+    $display("rpu_tb: boundary: first data beats one cycle after ALLOC, first parity beat one cycle after FETCH, queues empty");
+    for (int i = 0; i < 2 * BANKS; i++) begin
+      update = send_update(fresh_stripe(), rng.below(STRIPS));
+      wait_for(update, KIND_DONE, "boundary", 400);
+      check_first_beats("boundary", update, 1'b1, 1'b1, 1'b1);
+    end
+    wait_idle("boundary", 400);
+    $display("rpu_tb: boundary: %0d updates done, the last in entry %0d at cycle %0d", 2 * BANKS, update.entry, cycle);
+
+    // queued behind held beats
+    data_behind_held_beats(0);
+    data_behind_held_beats(1);
+    parity_behind_credit(-1);
+    check_credits_full("boundary");
+  endtask
+
   // split a comma-separated list of test names
   function automatic void split_names(input string text, output string names [$]);
     int start;
@@ -2646,6 +3001,8 @@ module rpu_tb;
       "random": run_random();
       "ordering": run_ordering();
       "rate": run_rate();
+      "stray": run_stray();
+      "boundary": run_boundary();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
