@@ -28,9 +28,11 @@ set_input_delay {*}$outside -max $input_budget [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max $output_budget [get_ports scan_out]
 
 # hold at every port
-# Every input but scan_en comes from a top register, whose clock-to-output
-# at the fast corner is at least 29 ps (SDFHx1 LVT, less the 5% early
-# derate), so 30 ps is the shortest arrival; scan_en comes from a pin.
-set_input_delay {*}$outside -min 30 [all_inputs -no_clocks]
+# Every input but scan_en comes from a register of the top or of another
+# partition. The fastest flop that any level may hold is DFFHQNx1 in SLVT,
+# since the top's change swaps cells to SLVT: its QN falls 22.3 ps after
+# the clock at the fast corner's smallest table point, 21.1 ps after the 5%
+# early derate, so 20 ps is the shortest arrival. scan_en comes from a pin.
+set_input_delay {*}$outside -min 20 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -min 0 [all_outputs]

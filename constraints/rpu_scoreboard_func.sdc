@@ -14,9 +14,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Every port is registered on both sides of the boundary, and no line runs
-# further than the parity enable and last-beat lines to the crossbar
-# junction, so the bank's budgets serve here too.
+# Every port is registered on both sides of the boundary. The allocation
+# and ready lines pass a top register at the junction on their way to and
+# from the banks, so no line runs further than the parity enable and
+# last-beat lines to the crossbar junction, and the bank's budgets serve
+# here too.
 set input_budget 600
 set output_budget 500
 

@@ -33,13 +33,23 @@ module rpu_data_port
 );
 
   localparam int ENTRIES = 2 ** ENTRY_W;
-  localparam int WORD_W = ENTRY_W + 4 + DATA_W;
+  localparam int WORD_W = ENTRY_W + 1 + 4 + DATA_W;
 
   logic local_rst_n;
 
   always_ff @(posedge clk) begin
     local_rst_n <= rst_n;
   end
+
+  // Each beat takes the allocation count of its entry as it arrives. A beat
+  // whose count differs when it is checked arrived before the entry's
+  // latest ALLOC, so it never counts for that update. One bit serves,
+  // because the new owner's beats queue behind the stale beat, so the entry
+  // cannot be allocated again before the stale beat is checked.
+  logic generation [ENTRIES];
+  logic in_generation;
+
+  assign in_generation = generation[in_entry];
 
   // The queue is one place short of the depth, because the checked head holds
   // the last credited beat.
@@ -55,7 +65,7 @@ module rpu_data_port
     .rst_n(local_rst_n),
     .scan_en(scan_en),
     .in_valid(in_valid),
-    .in_data({in_entry, in_beat, in_data}),
+    .in_data({in_entry, in_generation, in_beat, in_data}),
     .head_valid(queue_valid),
     .head_data(queue_word),
     .pop(queue_pop),
@@ -65,9 +75,11 @@ module rpu_data_port
   );
 
   logic [ENTRY_W-1:0] queue_entry;
+  logic queue_generation;
   logic [3:0] queue_beat;
 
   assign queue_entry = queue_word[WORD_W-1 -: ENTRY_W];
+  assign queue_generation = queue_word[DATA_W + 4];
   assign queue_beat = queue_word[DATA_W +: 4];
 
   // data phase and next beat of every entry on this port
@@ -84,6 +96,7 @@ module rpu_data_port
 
   // check the queue head against its entry
   logic follows;
+  logic stale;
   logic expect_phase;
   logic [3:0] expect_beat;
   logic beat_ok;
@@ -91,7 +104,8 @@ module rpu_data_port
   // A beat that follows the checked head of its own entry is checked against
   // that head, because the head's own update lands only at the end of this cycle.
   assign follows = checked_valid && checked_ok && checked_entry == queue_entry;
-  assign expect_phase = follows ? checked_beat != 4'd15 : in_phase[queue_entry];
+  assign stale = queue_generation != generation[queue_entry];
+  assign expect_phase = !stale && (follows ? checked_beat != 4'd15 : in_phase[queue_entry]);
   assign expect_beat = follows ? checked_beat + 4'd1 : next_beat[queue_entry];
   assign beat_ok = expect_beat == queue_beat;
 
@@ -137,6 +151,16 @@ module rpu_data_port
         in_phase[index] <= 1'b1;
       end else if (forward && checked_entry == ENTRY_W'(index)) begin
         in_phase[index] <= checked_beat != 4'd15;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (!local_rst_n) begin
+        generation[index] <= 1'b0;
+      end else if (al_valid && al_entry == ENTRY_W'(index)) begin
+        generation[index] <= !generation[index];
       end
     end
   end

@@ -48,7 +48,7 @@ module rpu_parity_port
 
   localparam int ENTRIES = 2 ** ENTRY_W;
   localparam int BANK_W = $clog2(BANKS);
-  localparam int WORD_W = ENTRY_W + 3 + 2 * PAR_W;
+  localparam int WORD_W = ENTRY_W + 1 + 3 + 2 * PAR_W;
   localparam int EGRESS_W = $clog2(EGRESS_CREDIT_MAX + 1);
 
   logic local_rst_n;
@@ -57,24 +57,34 @@ module rpu_parity_port
     local_rst_n <= rst_n;
   end
 
+  // Each beat takes the FETCH count of its entry as it arrives. A beat in the
+  // store whose count differs when it moves to the port register arrived
+  // before the entry's latest FETCH, so it never counts for that update. One
+  // bit serves, because the new owner's beats queue behind the stale beat, so
+  // the entry cannot be fetched again before the stale beat is checked.
+  logic generation [ENTRIES];
+  logic par_generation;
+
+  assign par_generation = generation[par_entry];
+
   // parity queue, whose head is the port register
   logic head_valid;
   logic [WORD_W-1:0] head;
   logic pop;
   logic head_load;
   logic from_store;
-  logic [ENTRY_W+2:0] store_key;
+  logic [ENTRY_W+3:0] store_key;
 
   rpu_credit_queue #(
     .WIDTH(WORD_W),
     .DEPTH(PAR_DEPTH),
-    .KEY_W(ENTRY_W + 3)
+    .KEY_W(ENTRY_W + 4)
   ) u_queue (
     .clk(clk),
     .rst_n(local_rst_n),
     .scan_en(scan_en),
     .in_valid(par_valid),
-    .in_data({par_entry, par_beat, par_p, par_q}),
+    .in_data({par_entry, par_generation, par_beat, par_p, par_q}),
     .head_valid(head_valid),
     .head_data(head),
     .pop(pop),
@@ -154,14 +164,18 @@ module rpu_parity_port
 
   // store's next entry, from registers
   logic [ENTRY_W-1:0] store_entry;
+  logic store_generation;
   logic [2:0] store_beat;
+  logic store_stale;
   logic store_follows;
   logic [2:0] store_expected;
 
-  assign store_entry = store_key[ENTRY_W+2:3];
+  assign store_entry = store_key[ENTRY_W+3:4];
+  assign store_generation = store_key[3];
   assign store_beat = store_key[2:0];
+  assign store_stale = store_generation != generation[store_entry];
   assign store_follows = accept && head_entry == store_entry;
-  assign source_enabled[1] = store_follows ? head_beat != 3'd7 : enabled[store_entry];
+  assign source_enabled[1] = !store_stale && (store_follows ? head_beat != 3'd7 : enabled[store_entry]);
   assign store_expected = store_follows ? head_beat + 3'd1 : expected[store_entry];
   assign source_ok[1] = source_enabled[1] && store_expected == store_beat;
 
@@ -187,6 +201,17 @@ module rpu_parity_port
   assign error_code = head_enabled ? ERR_PAR_ORDER : ERR_PAR_ENTRY;
   assign error_entry = head_entry;
   assign error_beat = head_beat;
+
+  // count the FETCHes of every entry
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (!local_rst_n) begin
+        generation[index] <= 1'b0;
+      end else if (fe_valid && fe_entry == ENTRY_W'(index)) begin
+        generation[index] <= !generation[index];
+      end
+    end
+  end
 
   // advance the entry, or enable it on FETCH
   always_ff @(posedge clk) begin

@@ -25,7 +25,11 @@ package rpu_pkg;
   localparam int CMD_DEPTH = 4;
   localparam int DAT_DEPTH = 5;
   localparam int PAR_DEPTH = 3;
-  localparam int UPD_DEPTH = 4;
+
+  // The update link and each bank's data link take five cycles from a send
+  // to the next send on its returned credit, so each needs five credits to
+  // carry one item every cycle. Errors are rare and need no full rate.
+  localparam int UPD_DEPTH = 5;
   localparam int BANK_DAT_DEPTH = 5;
   localparam int ERR_DEPTH = 2;
 

@@ -126,6 +126,37 @@ module rpu_top
   always_ff @(posedge clk) begin
     rd_slot <= bank_rd_slot;
   end
+
+  // Register the allocation link once at the junction as well, one copy for
+  // each bank, so that every bank's allocation inputs come from a top
+  // register within the bank's input budget. The data ports take the link
+  // unregistered. The bank then clears the slot a cycle later than before,
+  // still two cycles ahead of the entry's earliest beat at the bank's pins.
+  logic [BANKS-1:0] bank_al_valid;
+  logic [BANKS-1:0][SLOT_W-1:0] bank_al_slot;
+  logic [BANKS-1:0][7:0] bank_al_coef;
+
+  for (genvar index = 0; index < BANKS; index++) begin : gen_allocation
+    logic [SLOT_W-1:0] al_slot_copy;
+    logic [7:0] al_coef_copy;
+
+    always_ff @(posedge clk) begin
+      if (!partition_rst_n) begin
+        bank_al_valid[index] <= 1'b0;
+      end else begin
+        bank_al_valid[index] <= al_valid && al_entry[BANK_W-1:0] == BANK_W'(index);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      al_slot_copy <= al_entry[ENTRY_W-1:BANK_W];
+      al_coef_copy <= al_coef;
+    end
+
+    assign bank_al_slot[index] = al_slot_copy;
+    assign bank_al_coef[index] = al_coef_copy;
+  end
+
   logic lb_valid;
   logic [ENTRY_W-1:0] lb_entry;
   logic er_valid;
@@ -382,9 +413,9 @@ module rpu_top
     .scan_en(scan_en),
     .scan_in(scan_board_out),
     .scan_out(scan_bank0_out),
-    .al_valid(al_valid && al_entry[BANK_W-1:0] == BANK_W'(0)),
-    .al_slot(al_entry[ENTRY_W-1:BANK_W]),
-    .al_coef(al_coef),
+    .al_valid(bank_al_valid[0]),
+    .al_slot(bank_al_slot[0]),
+    .al_coef(bank_al_coef[0]),
     .dl_valid(dl_valid[0]),
     .dl_kind(dl_kind),
     .dl_slot(dl_slot),
@@ -412,9 +443,9 @@ module rpu_top
     .scan_en(scan_en),
     .scan_in(scan_bank2_out),
     .scan_out(scan_bank1_out),
-    .al_valid(al_valid && al_entry[BANK_W-1:0] == BANK_W'(1)),
-    .al_slot(al_entry[ENTRY_W-1:BANK_W]),
-    .al_coef(al_coef),
+    .al_valid(bank_al_valid[1]),
+    .al_slot(bank_al_slot[1]),
+    .al_coef(bank_al_coef[1]),
     .dl_valid(dl_valid[1]),
     .dl_kind(dl_kind),
     .dl_slot(dl_slot),
@@ -442,9 +473,9 @@ module rpu_top
     .scan_en(scan_en),
     .scan_in(scan_bank3_out),
     .scan_out(scan_bank2_out),
-    .al_valid(al_valid && al_entry[BANK_W-1:0] == BANK_W'(2)),
-    .al_slot(al_entry[ENTRY_W-1:BANK_W]),
-    .al_coef(al_coef),
+    .al_valid(bank_al_valid[2]),
+    .al_slot(bank_al_slot[2]),
+    .al_coef(bank_al_coef[2]),
     .dl_valid(dl_valid[2]),
     .dl_kind(dl_kind),
     .dl_slot(dl_slot),
@@ -472,9 +503,9 @@ module rpu_top
     .scan_en(scan_en),
     .scan_in(scan_bank0_out),
     .scan_out(scan_bank3_out),
-    .al_valid(al_valid && al_entry[BANK_W-1:0] == BANK_W'(3)),
-    .al_slot(al_entry[ENTRY_W-1:BANK_W]),
-    .al_coef(al_coef),
+    .al_valid(bank_al_valid[3]),
+    .al_slot(bank_al_slot[3]),
+    .al_coef(bank_al_coef[3]),
     .dl_valid(dl_valid[3]),
     .dl_kind(dl_kind),
     .dl_slot(dl_slot),
