@@ -31,8 +31,10 @@ is driven on its rising edge. There is no asynchronous input.
 least 8 consecutive cycles. It resets the whole engine and both ends of every
 link together: the sequencer, the host DMA and the stripe cache must be reset
 in the same cycles, drop the credits that they hold, and discard any fetch
-that the engine asked for before the reset. Data and parity of updates that
-were in flight are lost, and their updates must be sent again.
+that the engine asked for before the reset. The stripe cache applies an
+entry's eight P'/Q' beats together once the eighth has come. After a reset,
+the updates in flight whose eighth P'/Q' beat did not reach the stripe cache
+are sent again; the others are complete.
 
 While the engine is in reset it accepts nothing, because every sender's
 credit count is zero. The engine returns the credits of its ingress queues
@@ -107,8 +109,9 @@ Link          Receiver                         Depth
 
 The engine counts up to 15 credits on each of ``pqo_`` and ``cpl_``. A
 receiver that returns more than 15 without receiving items in between loses
-the excess. If ``rst_n`` is first high in cycle r, the engine's first
-ingress credit pulse comes in cycle r + 4. A command place is returned two
+the excess. If ``rst_n`` is first high in cycle r, each ingress link's first
+credit pulse comes in cycle r + 4, and its whole depth follows as one pulse
+per cycle. A command place is returned two
 cycles after its transfer at the earliest, a data place three cycles after,
 and a parity place in the cycle after the beat was accepted, so the data
 ports run at one beat per cycle. A ``pqo_`` credit pulse in cycle t can pay
@@ -181,15 +184,18 @@ sent on ``cpl_`` in a later cycle than the entry's last result beat on
 Updates in flight
 -----------------
 
-The engine holds up to 64 updates in flight, one per entry. An update takes an
-entry when it is accepted and releases it when its DONE is sent. When all
-entries are in use, further commands wait in the command queue and then on
-the link.
+The engine has ``SB_DEPTH`` entries, 64 as delivered and 48 to 64 accepted,
+numbered 0 to ``SB_DEPTH`` - 1. A beat for a higher entry is dropped with
+code 2 or 4. The engine holds one update in flight per entry. An update takes
+an entry when it is accepted and releases it when its DONE is sent. When all
+entries are in use, further commands wait in the engine and then on the
+link. How many commands the engine takes before its command credits stop is
+free.
 
 An update to a stripe that already has an update in flight is linked behind
-the youngest of them. Its FETCH is sent only once the earlier update's DONE
-condition holds, so the stripe cache always fetches parity that already
-contains every earlier update to that stripe. The stripe cache must apply the
+the youngest of them. Its FETCH is sent only once the earlier update's last
+P'/Q' beat has left on ``pqo_``, so the stripe cache always fetches parity
+that already contains every earlier update to that stripe. The stripe cache must apply the
 P'/Q' beats that it has received to its copy of the stripe before it serves a
 later fetch of that stripe. Updates to different stripes are independent,
 and their completions may come in any order.
@@ -198,7 +204,7 @@ FETCH for an entry is sent only when both conditions hold:
 
 * all 16 new and all 16 old beats of the entry have been received and their
   delta has been written, and
-* no earlier update to the same stripe is still in flight.
+* every earlier update to the same stripe has sent its last P'/Q' beat.
 
 Data beats
 ----------
@@ -227,8 +233,10 @@ does not change. After a data error the
 streams can stay offset by a few beats and no longer pair, which costs up to
 half the data rate until the next reset; no beat waits forever.
 
-A beat that breaks these rules is dropped and reported (see Errors). The
-engine does not check the order of entries on a port: a port that
+A beat that breaks these rules is dropped and reported (see Errors). A beat
+is judged against the state of its entry in the cycle in which it arrives,
+so a beat sent before an entry's ALLOC never counts for that update, however
+long it waits in the queue. The engine does not check the order of entries on a port: a port that
 interleaves the beats of two entries still gives correct results, at a lower
 rate, because its beats no longer pair with the other port's.
 
@@ -239,7 +247,9 @@ The stripe cache sends old P and Q as 8 beats per entry on ``par_``. Beat k
 carries bytes 64k to 64k + 63 of P in ``par_p`` and of Q in ``par_q``, with
 byte 64k + b in bits ``[8b+7:8b]``. Beats of an entry must be sent only after
 its FETCH, in order 0 to 7. The beats of different entries may be
-interleaved.
+interleaved. A beat is judged against the state of its entry in the cycle in
+which it arrives, so a beat sent before an entry's FETCH never counts for
+that update, however long it waits in the queue.
 
 Bank b = entry ``[1:0]`` processes the entry, and a bank takes one parity beat
 every two cycles. The stripe cache must send two beats whose entries share a
@@ -264,7 +274,9 @@ the ``par_`` link.
 Errors
 ------
 
-An error drops the transfer and sends one ERROR completion.
+An error drops the transfer and sends one ERROR completion. A beat is judged
+against the state of its entry in the cycle in which it arrives, so a beat
+sent before an entry's ALLOC or FETCH never counts for that update.
 
 ====  =====================  ======  =====================================================================
 Code  Name                   Source  Cause
@@ -288,12 +300,12 @@ reported. For codes 2 to 5, the entry field holds the entry of the dropped
 beat and the information field holds its beat index. A dropped beat does not
 advance the expected beat index, so after a missing beat every later beat of
 that entry on that port is dropped too, the entry never sends FETCH, and
-updates linked behind it wait until reset. The engine holds one unreported
-error for each of five sources (``cmd_``, ``dat_new_``, ``dat_old_``,
-``par_`` and the banks together). The first error from a source whose slot is
-empty is always reported. A further error from a source whose held error has
-not been sent yet is not reported, although its beat is still
-dropped. Held errors are sent in turn. If several banks report a duplicate in
+updates linked behind it wait until reset. Each of five sources (``cmd_``,
+``dat_new_``, ``dat_old_``, ``par_`` and the banks together) holds one error
+until it moves to a queue of two errors in front of ``cpl_``. The first
+error from a source that holds none is always reported. A further error from
+a source whose error is still held is dropped without a report, although its
+beat is still dropped. Held errors move to the queue in turn. If several banks report a duplicate in
 one cycle, only the lowest-numbered bank's is kept.
 
 Code 6 can only be seen if the engine's own port check fails, because the data

@@ -90,7 +90,7 @@ typical-only views, so they are estimates.
 | Flat timing across levels | clean | every net annotated; func setup +6.3 ps at SS, hold +2.3 ps at FF; shift hold +25.3 ps SS, +6.3 ps FF | T26 |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.52 with 850 ns | bench `workload` |
 | Parity to P'/Q' latency | at most 8 cycles, equal at every bank | 7 cycles at each of the four banks | bench `latency` |
-| Skewed data streams | full rate | 16.00 cycles (old lagging 2 and 64 beats, leading 16) | bench `skew` |
+| Skewed data streams | full rate | 16.00 cycles with old data 2 or 64 cycles behind the new data of every entry (64-cycle fetch), or 16 cycles ahead (fetch of 650 cycles spread by up to 400), counted at FETCH | bench `skew` |
 | Utilization | bank 53%, scoreboard 52% | 52.9% and 51.7% at sign-off (`scripts/utilization.tcl`) | F9, F10 |
 | Plain channels | at most 12 um | 11.0 um between the partitions; a 33.6 um plain strip under `u_bank0` (missed) | T26 |
 | SLVT share | at most 32% of cells | 2.3% of 176,956 cells over all levels, final | T26, F9, F10 |
