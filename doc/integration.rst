@@ -264,12 +264,15 @@ partition alone.
 ======================================  ============  ============  ============  ============
 Every partition port but ``clk``        Input max     Input min     Output max    Output min
 ======================================  ============  ============  ============  ============
-mode ``func``                           600 ps        30 ps         500 ps        0
-mode ``shift``                          2,000 ps      30 ps         2,000 ps      0
+mode ``func``                           600 ps        20 ps         500 ps        0
+mode ``shift``                          2,000 ps      20 ps         2,000 ps      0
 ======================================  ============  ============  ============  ============
 
-``scan_en`` of a partition keeps a minimum input delay of 0, because it comes
-from a pin of the block.
+``scan_en`` of a partition and ``scan_in`` of the scoreboard keep a minimum
+input delay of 0, because they come straight from pins of the block. Every
+other input comes from a register, and 20 ps lies below the fastest flop's
+clock-to-output at the fast corner (``DFFHQNx1_ASAP7_75t_SL``, 21.1 ps after
+the 5% early derate).
 
 Parity to P'/Q' latency
 -----------------------

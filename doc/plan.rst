@@ -35,8 +35,10 @@ Decoder
 
 The decoder takes one command per cycle from the command queue. An UPDATE
 looks up the coefficient of its strip index and goes to the scoreboard on the
-update link (``UPD_DEPTH`` = 4 credits) with its stripe, strip index, tag and
-coefficient. A CONFIG writes the table and goes no further. Because the
+update link with its stripe, strip index, tag and coefficient. The link's
+credit loop is five cycles (send, the decoder's link register, the
+scoreboard's input register, its queue head, the credit register), so
+``UPD_DEPTH`` = 5 credits carry one update per cycle. A CONFIG writes the table and goes no further. Because the
 coefficient travels with the update, a CONFIG changes only the updates decoded
 after it. The table resets to ``gf_pow2(i)`` for strip i.
 
@@ -54,7 +56,8 @@ entries and completion credits last.
   that was in S2, then the one that was in S3, then the table's tail for that
   stripe. S3 writes the table row and the attribute row (tag 14 bits, strip
   6, coefficient 8, 28 bits in all), sends ALLOC and drives ``al_valid``,
-  ``al_entry`` and ``al_coef`` toward the bank.
+  ``al_entry`` and ``al_coef`` toward the crossbar, which passes them to the
+entry's bank through one register at the junction.
 
 Each table row holds the stripe, a valid bit, a tail bit for the youngest
 update of its stripe, a predecessor bit, a successor pointer, a ready bit and
@@ -81,7 +84,14 @@ The entry selects the bank and the slot (bank = ``entry[1:0]``, slot =
 expected beat of that entry on that port before anything is merged. The
 expected counters are reset by the allocation link, which also marks the
 entry as in its data phase. A beat that fails the check is dropped and
-reported, and the expected index does not advance.
+reported, and the expected index does not advance. A queue can be held for
+long by the merge rule, so each beat takes a one-bit allocation count of its
+entry as it arrives. A beat whose count differs from its entry's at the
+check arrived before the entry's latest ALLOC and fails as not in its data
+phase. The new owner's beats queue behind it, so the entry cannot be
+allocated twice while it waits, and one bit is enough. The parity port
+keeps a FETCH count the same way for beats that wait in its store for a
+``pqo_`` credit.
 
 The two checked heads are then arbitrated as follows.
 
@@ -148,7 +158,8 @@ data               top to bank              ``dl_valid``, ``dl_kind[1:0]``, ``dl
 parity             top to bank              ``pl_valid``, ``pl_half``, ``pl_slot[3:0]``,            521
                                             ``pl_beat[2:0]``, ``pl_p[255:0]``, ``pl_q[255:0]``
 result             bank to top              ``rl_valid``, ``rl_p[255:0]``, ``rl_q[255:0]``          513
-allocation         top to bank              ``al_valid``, ``al_slot[3:0]``, ``al_coef[7:0]``        13
+allocation         junction register to     ``al_valid``, ``al_slot[3:0]``, ``al_coef[7:0]``        13
+                   bank
 ready and error    bank to top              ``rd_valid``, ``rd_slot[3:0]``, ``er_valid``,           10
                                             ``er_slot[3:0]``
 reset and scan     top to bank              ``rst_n``, ``scan_en``, ``scan_in[7:0]``,               18
@@ -682,19 +693,23 @@ a register beside it, so one budget serves every port.
      - Output delay
      - Left inside
    * - mode ``func``
-     - 600 ps max, 30 ps min
+     - 600 ps max, 20 ps min
      - 500 ps max, 0 min
      - 208 ps in, 308 ps out
    * - mode ``shift``
-     - 2,000 ps max, 30 ps min
+     - 2,000 ps max, 20 ps min
      - 2,000 ps max, 0 min
      - 1,975 ps
 
-Every partition input but ``scan_en`` is launched by a top register, whose
-clock-to-output at the fast corner is at least 29 ps after the 5% early
-derate, so the minimum input delay is 30 ps. ``scan_en`` comes from a pin and
-keeps 0. With a minimum of 0 ps the bank's hold repair had put 2,357 buffers
-on its inputs (run F1).
+Every partition input but ``scan_en``, and the scoreboard's ``scan_in``, is
+launched by a register of the top or of another partition. The fastest flop
+that any level may hold is ``DFFHQNx1_ASAP7_75t_SL``, because the top's
+engineering change swaps cells to SLVT. Its QN falls 22.3 ps after the clock
+at the fast corner's smallest table point, 21.1 ps after the 5% early
+derate, so the minimum input delay is 20 ps. ``scan_en`` and the
+scoreboard's ``scan_in`` come straight from pins of the block and keep 0.
+With a minimum of 0 ps on every input the bank's hold repair had put 2,357
+buffers on its inputs (run F1).
 
 The two boundary paths that carry logic put it on the top's side. Their
 estimates below use the Liberty clock-to-output of ``SDFHx1_ASAP7_75t_R`` at
@@ -721,6 +736,11 @@ with extracted parasitics across both levels confirms them.
      - 95 clock to output, 315 for 350 um
      - 410 ps
      - 70 ps
+   * - junction allocation register, bank's allocation input register
+       (``u_bank3``)
+     - 95 clock to output, 270 for 300 um
+     - 365 ps
+     - 70 ps
 
 Each top side is within the 600 ps that the partition input budget leaves,
 and each partition side within 208 ps. The output budget is 500 ps rather
@@ -728,16 +748,15 @@ than 600 ps, because in the placed bank the output buffer and the wire to the
 port edge took up to 193 ps, more than 208 ps would safely cover. The parity launch to the far bank has the least
 in hand, about 90 ps. If it fails, the spare latency stage goes there first.
 
-A line from one partition to another through top wiring keeps only
-808 - 208 - 308 = 292 ps for the top by the budgets alone. The allocation,
-ready and error lines between ``u_scoreboard`` and ``u_bank3`` run about
-520 um, about 470 ps (estimate), so they fit only because both partitions
-use far less than their budgets on these registered ports. The top's timing
-with the partitions' views, and flat timing, decide. If such a line fails,
-the top registers it once at the junction. None of these lines has a fixed
-latency, so the extra cycle changes nothing at the ports. The ready lines
-missed setup by 117 ps in run C3, so each bank's ``rd_valid`` and
-``rd_slot`` now pass one register at the top.
+No line runs from one partition to another through top wiring alone. Such
+a line would keep only 808 - 208 - 308 = 292 ps for the top by the budgets,
+and the lines between ``u_scoreboard`` and ``u_bank3`` run about 520 um,
+about 470 ps (estimate). So the allocation link passes one register for
+each bank at the junction, each bank's ``rd_valid`` and ``rd_slot`` pass one
+register there on their way back (they missed setup by 117 ps unregistered
+in run C3), and a bank's dropped-beat lines end in the error collector's
+registers. None of these lines has a fixed latency, so the extra cycle
+changes nothing at the ports.
 
 Two stages inside the partitions are worth watching. In a bank the SRAM read
 and group select share one cycle ahead of the GF multiply, about 240 ps of
