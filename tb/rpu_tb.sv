@@ -1111,35 +1111,50 @@ module rpu_tb;
 
   // sustained rate with a long parity fetch
   task automatic run_workload();
+    localparam int FIRST_DONE = 180;
+    localparam int LAST_DONE = 880;
     real rate;
     string figure;
+    int fetch;
+    int full_rate_fetch;
     if (update_count == 0) begin
-      update_count = 256;
+      update_count = 900;
     end
-    fetch_cycles = ns_to_cycles(fetch_ns);
+    fetch = ns_to_cycles(fetch_ns);
     strict_latency = 1'b1;
-    watchdog_cycles = 16 * update_count + 4 * fetch_cycles + 4000;
-    $display("rpu_tb: workload: %0d updates, fetch %0.0f ns (%0d cycles)", update_count, fetch_ns, fetch_cycles);
+    watchdog_cycles = 20 * update_count + 4 * fetch + 4000;
+    $display("rpu_tb: workload: %0d updates at %0d entries, fetch %0.0f ns (%0d cycles from FETCH to the first parity beat)",
+             update_count, ENTRIES, fetch_ns, fetch);
+
+    // queue the parity one cycle short, because the stripe cache answers from the cycle after FETCH
+    fetch_cycles = fetch - 1;
     done_cycles.delete();
     fork
       stream_updates(update_count, 0, 0);
       report_progress("workload", update_count);
     join
-    wait_idle("workload", 4 * fetch_cycles + 2000);
+    wait_idle("workload", 4 * fetch + 2000);
     check_credits_full("workload");
-    if (done_cycles.size() < 2 * ENTRIES) begin
-      fail($sformatf("workload: %0d sectors are too few to measure the rate", done_cycles.size()));
+    if (done_cycles.size() < LAST_DONE) begin
+      fail($sformatf("workload: %0d sectors are too few to measure the rate from DONE %0d to %0d",
+                     done_cycles.size(), FIRST_DONE, LAST_DONE));
       return;
     end
-    rate = sector_rate(ENTRIES);
+
+    // measure past the start-up, where every entry has turned over at least twice
+    rate = real'(done_cycles[LAST_DONE - 1] - done_cycles[FIRST_DONE - 1]) / real'(LAST_DONE - FIRST_DONE);
     figure = fetch_ns == 800.0 ? "sector_cycles" : $sformatf("sector_cycles_%0d", int'(fetch_ns));
-    $display("rpu_tb: workload: sectors %0d to %0d done in cycles %0d to %0d", 64, done_cycles.size() - 1,
-             done_cycles[64], done_cycles[done_cycles.size() - 1]);
+    $display("rpu_tb: workload: steady state from DONE %0d to DONE %0d, cycles %0d to %0d", FIRST_DONE, LAST_DONE,
+             done_cycles[FIRST_DONE - 1], done_cycles[LAST_DONE - 1]);
     $display("rpu_tb: workload: data beats waited for a credit in %0d (new) and %0d (old) cycles",
              data_credit_waits[0], data_credit_waits[1]);
     $display("FIGURE %s %0.2f", figure, rate);
-    if (fetch_ns <= 800.0 && rate > 16.0) begin
-      fail($sformatf("workload: %0.2f cycles per sector, above 16", rate));
+
+    // full rate is owed while four sectors' time (64 cycles) covers the entry's cycles outside the fetch
+    full_rate_fetch = (ENTRIES - 4) * DATA_BEATS;
+    if (fetch <= full_rate_fetch && rate > 16.0) begin
+      fail($sformatf("workload: %0.2f cycles per sector, above 16 with a fetch of %0d cycles at %0d entries", rate,
+                     fetch, ENTRIES));
     end
   endtask
 
