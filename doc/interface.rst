@@ -331,9 +331,13 @@ Throughput
 ----------
 
 The engine sustains one sector update every 16 cycles (38.4 GB/s of written
-data at 1.2 GHz) when both data ports send one beat per cycle and the stripe
-cache answers a FETCH within about 800 ns. An entry stays in use from its
-ALLOC to its DONE, which is the parity fetch time plus about 45 cycles for
-the data phase, the parity beats and the completion path, so 64 entries hide
-a fetch of about 815 ns at the full rate. With an 850 ns fetch the rate falls
-to about 16.6 cycles per sector.
+data at 1.2 GHz) when both data ports send one beat per cycle, the stripe
+cache sends each entry's parity beats two cycles apart, and the parity fetch
+is short enough for the entries to hide it. The fetch is counted from the
+FETCH to the first parity beat. An update holds its entry from its ALLOC
+until two cycles after its DONE, when the entry can be given again. With its
+data from the cycle after ALLOC, that is the fetch plus 53 cycles for the
+data phase, the parity beats and the completion path. At 64 entries a fetch
+of up to 971 cycles (809 ns) is hidden at the full rate. With an 850 ns fetch
+(1,020 cycles) an entry is held for 1,073 cycles, and the rate falls to 16.77
+cycles per sector.

@@ -88,7 +88,9 @@ typical-only views, so they are estimates.
 | Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | F21, V2 |
 | Clock, function mode | 833 ps at every corner | bank +4.0 ps setup, +6.0 ps hold; scoreboard +11.7 ps, +2.4 ps; top +20.3 ps setup at SS (+129.4 TT, +169.2 FF), hold +2.3 ps at FF (+13.4 TT, +16.3 SS) | F9, F10, F21 |
 | Flat timing across levels | clean | every net annotated; func setup +6.3 ps at SS, hold +2.3 ps at FF; shift hold +25.3 ps SS, +6.3 ps FF | T26 |
-| Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch, 16.52 with 850 ns | bench `workload` |
+| Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch | bench `workload` |
+| Fetch hidden at 64 entries | 850 ns at full rate | 16.77 cycles with an 850 ns fetch (missed) | bench `workload` |
+| Fetch hidden at 48 entries | about 640 ns at full rate | 17.14 cycles with a 640 ns fetch (missed), 16.00 with 586 ns | `scripts/workload_depth.sh 48 640 586` |
 | Parity to P'/Q' latency | at most 8 cycles, equal at every bank | 7 cycles at each of the four banks | bench `latency` |
 | Skewed data streams | full rate | 16.00 cycles (old lagging 2 and 64 beats, leading 16) | bench `skew` |
 | Utilization | bank 53%, scoreboard 52% | 52.9% and 51.7% at sign-off (`scripts/utilization.tcl`) | F9, F10 |
