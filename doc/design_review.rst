@@ -117,14 +117,15 @@ Cases
    * - R9
      - moderate
      - 64 entries of 16 cycles hide 853 ns only if an entry lives no longer
-       than its fetch. It lives about 45 cycles longer, so an 850 ns fetch
-       gives about 16.6 cycles per sector, which a workload at a shorter
-       fetch would not show.
-     - The plan derives the hidden fetch from the lifetime. The workload
-       runs with an 800 ns fetch, and a second run reports the rate at
-       850 ns.
+       than its fetch. It lives 53 cycles longer (measured), so an 850 ns
+       fetch gives 16.77 cycles per sector in steady state, which a workload
+       at a shorter fetch would not show.
+     - The plan derives the hidden fetch from the measured lifetime and
+       lists the requirements' 850 ns at 64 entries and 640 ns at 48 as
+       misses. The workload runs with an 800 ns fetch and measures from the
+       180th to the 880th DONE, and a second run reports the rate at 850 ns.
      - ``+test=workload`` (goal) and ``+test=workload +fetch_ns=850``, both
-       printing sector_cycles.
+       printing sector_cycles; ``scripts/workload_depth.sh`` at 48 entries.
    * - R10
      - moderate
      - A bank stalls its data link when a parity read takes the SRAM, but its
