@@ -2915,6 +2915,10 @@ module rpu_tb;
   // first beats of an update one cycle after its ALLOC and FETCH
   function automatic void check_first_beats(input string phase, input update_record update, input bit new_port,
                                             input bit old_port, input bit parity);
+    if (update.data_cycle[0][0] < 0 || update.data_cycle[1][0] < 0 || (parity && update.parity_cycle[0] < 0)) begin
+      fail($sformatf("%s: a first beat of entry %0d was never sent", phase, update.entry));
+      return;
+    end
     if (new_port && update.data_cycle[0][0] != update.alloc_cycle + 1) begin
       fail($sformatf("%s: new beat 0 of entry %0d went %0d cycles after its ALLOC, the case needs 1", phase,
                      update.entry, update.data_cycle[0][0] - update.alloc_cycle));
@@ -2972,6 +2976,11 @@ module rpu_tb;
     watchdog_cycles = 8000;
     strict_latency = 1'b0;
     fetch_cycles = 0;
+
+    // use every entry once, so that the next ones are given again
+    $display("rpu_tb: boundary: %0d updates streamed to use every entry", ENTRIES);
+    stream_updates(ENTRIES, 0, 0);
+    wait_idle("boundary", 2000);
 
     // one update at a time, every bank twice
     $display("rpu_tb: boundary: first data beats one cycle after ALLOC, first parity beat one cycle after FETCH, queues empty");
