@@ -2617,7 +2617,7 @@ module rpu_tb;
     end
     command_span = command_cycles[first + RATE_COMMANDS - 1] - command_cycles[first] + 1;
 
-    // CONFIG needs only the command link
+    // check CONFIG on the command link alone
     if (configs) begin
       $display("rpu_tb: rate: %0d CONFIGs sent in %0d cycles, gaps after command:%s", RATE_COMMANDS, command_span,
                gap_list(command_cycles, first, RATE_COMMANDS));
@@ -2678,7 +2678,7 @@ module rpu_tb;
     apply_reset(RESET_MIN_CYCLES);
     pqo_depth = 15;
 
-    // the first update fetched, the second allocated with its data held
+    // fetch the first update and allocate the second with its data held
     first = send_update(fresh_stripe(), rng.below(STRIPS));
     first.parity_held = 1'b1;
     wait_for(first, KIND_FETCH, phase, 400);
@@ -2744,7 +2744,7 @@ module rpu_tb;
       wait_for(fillers[i], KIND_FETCH, phase, 2000);
     end
 
-    // twelve updates and the next take the free entries, one more waits
+    // fill the free entries with twelve updates and the next, and let one more wait
     dma_delay = 100000;
     for (int i = 0; i < 12; i++) begin
       burst.push_back(send_update(fresh_stripe(), rng.below(STRIPS)));
@@ -2757,7 +2757,7 @@ module rpu_tb;
       fail($sformatf("%s: the update after a full table got entry %0d", phase, waiting.entry));
     end
 
-    // new data of the twelve alone
+    // send the new data of the twelve alone
     foreach (data_queue[0][i]) begin
       if (data_queue[0][i].update_id != next.id) begin
         data_queue[0][i].ready = 0;
@@ -2768,7 +2768,7 @@ module rpu_tb;
     end
     settle(4);
 
-    // old data of the twelve, which holds the new-data queue
+    // send their old data, which holds the new-data queue
     foreach (data_queue[1][i]) begin
       if (data_queue[1][i].update_id != next.id) begin
         data_queue[1][i].ready = 0;
@@ -2776,13 +2776,13 @@ module rpu_tb;
     end
     settle(4);
 
-    // two beats of the next entry and the extra beat go behind them
+    // queue two beats of the next entry and the extra beat behind them
     data_queue[0][0].ready = 0;
     data_queue[0][1].ready = 0;
     data_queue[0].insert(2, stray_item(burst[0].entry, beat, 0));
     wait_strays_sent(phase);
 
-    // the waiting update gets the first entry while the queue is held
+    // give the first entry to the waiting update while the queue is held
     wait_for(waiting, KIND_ALLOC, phase, 400);
     remaining = 0;
     foreach (data_queue[1][i]) begin
@@ -2824,7 +2824,7 @@ module rpu_tb;
     $display("rpu_tb: stray: parity beat %0d after the eighth, behind a beat with no pqo_ credit until the entry is given again",
              beat);
 
-    // the stripe cache gives eight pqo_ credits
+    // give eight pqo_ credits from reset
     pqo_depth = PARITY_BEATS;
     apply_reset(RESET_MIN_CYCLES);
     pqo_depth = 15;
@@ -2849,13 +2849,13 @@ module rpu_tb;
       fail($sformatf("%s: the update after a full table got entry %0d", phase, waiting.entry));
     end
 
-    // no pqo_ credit after the first eight
+    // return no pqo_ credit after the first eight
     while (pqo_returns != 0) begin
       settle(1);
     end
     pqo_starve = 1'b1;
 
-    // all eight beats of one entry, then beat 0 of another, which waits for a credit
+    // send all eight beats of one entry, then beat 0 of another, which waits for a credit
     send_parity_beats(finished, PARITY_BEATS, phase);
     send_parity_beats(held, 1, phase);
     settle(4);
@@ -2864,7 +2864,7 @@ module rpu_tb;
     push_stray_parity(finished.entry, beat);
     wait_strays_sent(phase);
 
-    // the first entry completes and the waiting update gets it and its FETCH
+    // wait until the waiting update has the first entry and its FETCH
     wait_for(waiting, KIND_FETCH, phase, 600);
     $display("rpu_tb: stray: entry %0d given again in cycle %0d and fetched in cycle %0d", waiting.entry,
              waiting.alloc_cycle, waiting.fetch_cycle);
@@ -2944,7 +2944,7 @@ module rpu_tb;
     $display("rpu_tb: boundary: %s beat 0 one cycle after its ALLOC, behind two beats that the merge rule holds",
              port == 0 ? "new" : "old");
 
-    // beats 0 to 13 of the first update on one port alone
+    // send beats 0 to 13 of the first update on one port alone
     dma_delay = 100000;
     first = send_update(fresh_stripe(), rng.below(STRIPS));
     wait_for(first, KIND_ALLOC, phase, 400);
@@ -2956,7 +2956,7 @@ module rpu_tb;
     end
     settle(4);
 
-    // the other port then holds beats 14 and 15 while the second update is allocated
+    // hold beats 14 and 15 with the other port's beats while the second update is allocated
     release_data(-1);
     second = send_update(fresh_stripe(), rng.below(STRIPS));
     wait_for(second, KIND_DONE, phase, 600);
@@ -2982,7 +2982,7 @@ module rpu_tb;
     stream_updates(ENTRIES, 0, 0);
     wait_idle("boundary", 2000);
 
-    // one update at a time, every bank twice
+    // send one update at a time, every bank twice
     $display("rpu_tb: boundary: first data beats one cycle after ALLOC, first parity beat one cycle after FETCH, queues empty");
     for (int i = 0; i < 2 * BANKS; i++) begin
       update = send_update(fresh_stripe(), rng.below(STRIPS));
@@ -2992,7 +2992,7 @@ module rpu_tb;
     wait_idle("boundary", 400);
     $display("rpu_tb: boundary: %0d updates done, the last in entry %0d at cycle %0d", 2 * BANKS, update.entry, cycle);
 
-    // queued behind held beats
+    // queue first beats behind held beats
     data_behind_held_beats(0);
     data_behind_held_beats(1);
     parity_behind_credit(-1);
