@@ -4,7 +4,8 @@ Modra-RPU design review
 Before design work the plan was reviewed by readers who had no part in it and
 had only the requirements and the plan. They worked concrete cases through
 it, recomputed its budgets and reported only faults that they could show. A
-second reading of the plan found six more cases, R11 to R16. Every case below
+second reading of the plan found six more cases, R11 to R16, and a reading of
+the built design four more, R17 to R20. Every case below
 held for the plan as it then stood, and the fix now stands in Modra-RPU plan
 and Modra-RPU interface.
 
@@ -211,6 +212,54 @@ Cases
        second guard.
      - ``+test=errors`` with a repeated new beat meeting a valid old beat at
        the queue heads.
+   * - R17
+     - moderate
+     - 40 UPDATEs, each sent on the first command credit, take 47 cycles.
+       The update link's credit loop is five cycles (send, link register,
+       scoreboard input register, queue head, credit register) and had four
+       credits, so the scoreboard could not take a command each cycle.
+     - ``UPD_DEPTH`` = 5. The bank data link's loop is also five cycles,
+       with five credits.
+     - ``+test=rate``: 40 UPDATEs in 40 cycles with all stripes different,
+       two alternating and all one, and 40 CONFIGs as the control.
+   * - R18
+     - serious
+     - A parity beat sent before its entry's FETCH waits behind a beat held
+       for a ``pqo_`` credit, and is checked only as it reaches the port
+       register, after the FETCH. It is taken as the next owner's beat 0,
+       that owner's P'/Q' is wrong and its valid beat 0 is dropped. A 17th
+       data beat held by the merge rule, and a ninth parity beat, do the
+       same to the entry's next owner.
+     - Each beat takes a one-bit ALLOC count (data ports) or FETCH count
+       (parity port) of its entry on arrival. A beat whose count differs at
+       the check is dropped with code 2 or 4.
+     - ``+test=stray``: the three cases at two beat indices each, with the
+       ERROR fields and the owner's P'/Q' checked; ``+test=boundary``: beats
+       in the first cycle after ALLOC and FETCH still taken, also behind
+       held beats and on entries given again.
+   * - R19
+     - moderate
+     - The allocation link ran from a scoreboard register to the input
+       registers of all four banks through the top's unregistered decode.
+       The budgets leave the top 292 ps for such a line, and the line to
+       ``u_bank3`` needs about 470 ps, so it held only while both
+       partitions used less than their budgets.
+     - One register for each bank at the junction, as the ready lines have.
+       The bank clears the slot a cycle later, still ahead of the entry's
+       first beat.
+     - Top timing with the partitions' views and flat timing of the new
+       layout; ``+test=boundary`` for the first data beat after ALLOC.
+   * - R20
+     - moderate
+     - The partitions' minimum input delay of 30 ps rested on the top
+       registers' clock-to-output, but the scoreboard's ``scan_in`` comes
+       straight from a pin, and the fastest flop that any level may hold
+       (``DFFHQNx1`` in SLVT after the top's swaps) gives 21.1 ps at the
+       fast corner.
+     - 20 ps for every input but ``scan_en`` and the scoreboard's
+       ``scan_in``, which keep 0.
+     - Each partition's sign-off on its new layout (hold at the fast
+       corner against these budgets).
 
 Floorplan and clock changes at the top
 --------------------------------------
@@ -414,6 +463,9 @@ Run                                      What it exercises
 ``+test=skew``                           data streams skewed by beats and by sectors
 ``+test=latency``                        parity latency of every bank, paced and unpaced
 ``+test=chains``                         updates to one stripe, back to back and with gaps
+``+test=rate``                           40 commands, each on the first command credit
+``+test=stray``                          stray beats that wait in a held queue past an ALLOC or FETCH
+``+test=boundary``                       first beats in the cycle after ALLOC and FETCH, also when held
 ``+test=full``                           every entry in use, S3 stalled, entries reused at once
 ``+test=config``                         CONFIG between updates, mixed strip indices
 ``+test=errors``                         repeated, missing and out-of-order beats, unknown opcodes
