@@ -33,7 +33,7 @@ module rpu_data_port
 );
 
   localparam int ENTRIES = 2 ** ENTRY_W;
-  localparam int WORD_W = ENTRY_W + 1 + 4 + DATA_W;
+  localparam int WORD_W = ENTRY_W + 4 + DATA_W;
 
   logic local_rst_n;
 
@@ -48,6 +48,7 @@ module rpu_data_port
   // cannot be allocated again before the stale beat is checked.
   logic generation [ENTRIES];
   logic in_generation;
+  logic queue_generation;
 
   assign in_generation = generation[in_entry];
 
@@ -65,7 +66,7 @@ module rpu_data_port
     .rst_n(local_rst_n),
     .scan_en(scan_en),
     .in_valid(in_valid),
-    .in_data({in_entry, in_generation, in_beat, in_data}),
+    .in_data({in_entry, in_beat, in_data}),
     .head_valid(queue_valid),
     .head_data(queue_word),
     .pop(queue_pop),
@@ -74,12 +75,31 @@ module rpu_data_port
     .store_key()
   );
 
+  // The counts move through a queue of their own beside the beats, with the
+  // same loads and pops, so that the count's entry select, which follows the
+  // late port entry, ends at registers that the placer can keep by the pins
+  // rather than at the beats' slots under u_bank0.
+  rpu_credit_queue #(
+    .WIDTH(1),
+    .DEPTH(DAT_DEPTH - 1)
+  ) u_generation_queue (
+    .clk(clk),
+    .rst_n(local_rst_n),
+    .scan_en(scan_en),
+    .in_valid(in_valid),
+    .in_data(in_generation),
+    .head_valid(),
+    .head_data(queue_generation),
+    .pop(queue_pop),
+    .head_load(),
+    .from_store(),
+    .store_key()
+  );
+
   logic [ENTRY_W-1:0] queue_entry;
-  logic queue_generation;
   logic [3:0] queue_beat;
 
   assign queue_entry = queue_word[WORD_W-1 -: ENTRY_W];
-  assign queue_generation = queue_word[DATA_W + 4];
   assign queue_beat = queue_word[DATA_W +: 4];
 
   // data phase and next beat of every entry on this port

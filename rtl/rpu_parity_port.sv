@@ -48,7 +48,7 @@ module rpu_parity_port
 
   localparam int ENTRIES = 2 ** ENTRY_W;
   localparam int BANK_W = $clog2(BANKS);
-  localparam int WORD_W = ENTRY_W + 1 + 3 + 2 * PAR_W;
+  localparam int WORD_W = ENTRY_W + 3 + 2 * PAR_W;
   localparam int EGRESS_W = $clog2(EGRESS_CREDIT_MAX + 1);
 
   logic local_rst_n;
@@ -64,6 +64,7 @@ module rpu_parity_port
   // the entry cannot be fetched again before the stale beat is checked.
   logic generation [ENTRIES];
   logic par_generation;
+  logic store_generation;
 
   assign par_generation = generation[par_entry];
 
@@ -73,24 +74,44 @@ module rpu_parity_port
   logic pop;
   logic head_load;
   logic from_store;
-  logic [ENTRY_W+3:0] store_key;
+  logic [ENTRY_W+2:0] store_key;
 
   rpu_credit_queue #(
     .WIDTH(WORD_W),
     .DEPTH(PAR_DEPTH),
-    .KEY_W(ENTRY_W + 4)
+    .KEY_W(ENTRY_W + 3)
   ) u_queue (
     .clk(clk),
     .rst_n(local_rst_n),
     .scan_en(scan_en),
     .in_valid(par_valid),
-    .in_data({par_entry, par_generation, par_beat, par_p, par_q}),
+    .in_data({par_entry, par_beat, par_p, par_q}),
     .head_valid(head_valid),
     .head_data(head),
     .pop(pop),
     .head_load(head_load),
     .from_store(from_store),
     .store_key(store_key)
+  );
+
+  // The counts move through a queue of their own beside the beats, with the
+  // same loads and pops, so that the count's entry select, which follows the
+  // late port entry, ends at registers that the placer can keep by the pins.
+  rpu_credit_queue #(
+    .WIDTH(1),
+    .DEPTH(PAR_DEPTH)
+  ) u_generation_queue (
+    .clk(clk),
+    .rst_n(local_rst_n),
+    .scan_en(scan_en),
+    .in_valid(par_valid),
+    .in_data(par_generation),
+    .head_valid(),
+    .head_data(),
+    .pop(pop),
+    .head_load(),
+    .from_store(),
+    .store_key(store_generation)
   );
 
   rpu_credit_return #(
@@ -164,14 +185,12 @@ module rpu_parity_port
 
   // store's next entry, from registers
   logic [ENTRY_W-1:0] store_entry;
-  logic store_generation;
   logic [2:0] store_beat;
   logic store_stale;
   logic store_follows;
   logic [2:0] store_expected;
 
-  assign store_entry = store_key[ENTRY_W+3:4];
-  assign store_generation = store_key[3];
+  assign store_entry = store_key[ENTRY_W+2:3];
   assign store_beat = store_key[2:0];
   assign store_stale = store_generation != generation[store_entry];
   assign store_follows = accept && head_entry == store_entry;
