@@ -52,10 +52,10 @@
       "+test=workload +fetch_ns=850",
       "+test=skew",
       "+test=latency",
-      "+test=chains",
+      "+test=chains,rate",
       "+test=full",
       "+test=config",
-      "+test=errors",
+      "+test=errors,stray,boundary",
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
