@@ -233,8 +233,10 @@ Cases
      - Each beat takes a one-bit ALLOC count (data ports) or FETCH count
        (parity port) of its entry on arrival. A beat whose count differs at
        the check is dropped with code 2 or 4.
-     - ``+test=stray``: the three cases at two beat indices each, with the
-       ERROR fields and the owner's P'/Q' checked; ``+test=boundary``: beats
+     - ``+test=stray``: the three cases at two beat indices each, and a
+       chain in which every entry number is given again behind a stray beat
+       held on each data port and fetched behind a stray parity beat, with
+       the ERROR fields and the owner's P'/Q' checked; ``+test=boundary``: beats
        in the first cycle after ALLOC and FETCH still taken, also behind
        held beats and on entries given again.
    * - R19
@@ -464,7 +466,7 @@ Run                                      What it exercises
 ``+test=latency``                        parity latency of every bank, paced and unpaced
 ``+test=chains``                         updates to one stripe, back to back and with gaps
 ``+test=rate``                           40 commands, each on the first command credit
-``+test=stray``                          stray beats that wait in a held queue past an ALLOC or FETCH
+``+test=stray``                          stray beats held past an ALLOC or FETCH, every entry on each port
 ``+test=boundary``                       first beats in the cycle after ALLOC and FETCH, also when held
 ``+test=full``                           every entry in use, S3 stalled, entries reused at once
 ``+test=config``                         CONFIG between updates, mixed strip indices

@@ -2886,12 +2886,150 @@ module rpu_tb;
     wait_idle(phase, 3000);
   endtask
 
+  // let the engine take the pqo_ credits that the stripe cache holds, then hold them again
+  task automatic return_result_credits();
+    pqo_starve = 1'b0;
+    while (pqo_returns != 0) begin
+      settle(1);
+    end
+    pqo_starve = 1'b1;
+  endtask
+
+  // a stray data beat for the next entry waits across that entry's ALLOC, and a stray
+  // parity beat for the owner's entry across the owner's FETCH
+  task automatic stray_handover(input int port, input int parity_beat, input update_record parked,
+                                input update_record owner, output update_record next_owner);
+    string phase;
+    int other;
+    int entry;
+    int place;
+    phase = "stray every entry";
+    other = 1 - port;
+    entry = (owner.entry + 1) % ENTRIES;
+
+    // park beat 0 of the fetched update in the port register with no pqo_ credit
+    send_parity_beats(parked, 1, phase);
+    settle(4);
+
+    // queue a parity beat for the owner's entry behind it, before the owner's FETCH
+    push_stray_parity(owner.entry, parity_beat);
+    wait_strays_sent(phase);
+
+    // send beats 0 to 13 of the owner on the held port alone
+    foreach (data_queue[port][i]) begin
+      if (data_queue[port][i].update_id == owner.id && data_queue[port][i].beat < DATA_BEATS - 2) begin
+        data_queue[port][i].ready = 0;
+      end
+    end
+    while (owner.data_cycle[port][DATA_BEATS - 3] < 0) begin
+      settle(1);
+    end
+    settle(4);
+
+    // send the owner's other beats, so that the merge rule holds beats 14 and 15 and the stray beat behind them
+    place = 0;
+    for (int p = 0; p < 2; p++) begin
+      foreach (data_queue[p][i]) begin
+        if (data_queue[p][i].update_id == owner.id) begin
+          data_queue[p][i].ready = 0;
+          if (p == port) begin
+            place = i + 1;
+          end
+        end
+      end
+    end
+    data_queue[port].insert(place, stray_item(entry, 0, 0));
+    wait_strays_sent(phase);
+
+    // give the next entry to a new update while the stray beat waits
+    next_owner = make_update(fresh_stripe(), rng.below(STRIPS));
+    next_owner.parity_held = 1'b1;
+    push_update(next_owner);
+    wait_for(next_owner, KIND_ALLOC, phase, 400);
+    if (next_owner.entry != entry) begin
+      fail($sformatf("%s: the update got entry %0d, the case needs %0d", phase, next_owner.entry, entry));
+    end
+
+    // wait for the owner's FETCH
+    wait_for(owner, KIND_FETCH, phase, 400);
+    settle(8);
+
+    // check that both stray beats were still held
+    if (next_owner.alloc_cycle >= owner.data_cycle[other][DATA_BEATS - 2]) begin
+      fail($sformatf("%s: ALLOC of entry %0d in cycle %0d, after the held beats were paired in cycle %0d", phase,
+                     entry, next_owner.alloc_cycle, owner.data_cycle[other][DATA_BEATS - 2]));
+    end
+    if (parked.pqo_count != 0) begin
+      fail($sformatf("%s: the parked parity beat of entry %0d was taken before the FETCH of entry %0d", phase,
+                     parked.entry, owner.entry));
+    end
+
+    // return eight pqo_ credits, which the parked update's beats use up
+    parked.parity_held = 1'b0;
+    return_result_credits();
+    wait_for(parked, KIND_DONE, phase, 400);
+    wait_errors(phase);
+    if (pqo_returns != PARITY_BEATS) begin
+      fail($sformatf("%s: the stripe cache holds %0d pqo_ credits after entry %0d, expected %0d", phase,
+                     pqo_returns, parked.entry, PARITY_BEATS));
+    end
+  endtask
+
+  // every entry number allocated once behind a stray beat on each data port, and fetched twice behind one
+  task automatic stray_every_entry();
+    update_record parked;
+    update_record owner;
+    update_record next_owner;
+    int port;
+    int parity_beat;
+    string phase;
+    phase = "stray every entry";
+    $display("rpu_tb: stray: every entry allocated behind a stray beat held on each data port, and fetched behind a stray parity beat");
+
+    // keep the stripe cache's eight pqo_ credits from reset
+    pqo_depth = PARITY_BEATS;
+    pqo_starve = 1'b1;
+    apply_reset(RESET_MIN_CYCLES);
+    pqo_depth = 15;
+
+    // start with a fetched update and an allocated one, both held
+    parked = send_update(fresh_stripe(), rng.below(STRIPS));
+    parked.parity_held = 1'b1;
+    wait_for(parked, KIND_FETCH, phase, 400);
+    dma_delay = 100000;
+    owner = send_update(fresh_stripe(), rng.below(STRIPS));
+    owner.parity_held = 1'b1;
+    wait_for(owner, KIND_ALLOC, phase, 400);
+
+    // hold the new-data port for every entry, then the old-data port
+    for (int step = 0; step < 2 * ENTRIES; step++) begin
+      port = step / ENTRIES;
+      parity_beat = port == 0 ? 0 : 1 + step % (PARITY_BEATS - 1);
+      stray_handover(port, parity_beat, parked, owner, next_owner);
+      parked = owner;
+      owner = next_owner;
+      if (step % 16 == 15) begin
+        $display("rpu_tb: stray: %s port held for %0d entries, last entry %0d, cycle %0d",
+                 port == 0 ? "new-data" : "old-data", step % ENTRIES + 1, next_owner.entry, cycle);
+      end
+    end
+
+    // let the last two updates finish
+    pqo_starve = 1'b0;
+    pqo_returns += pqo_depth - PARITY_BEATS;
+    parked.parity_held = 1'b0;
+    owner.parity_held = 1'b0;
+    release_data(-1);
+    wait_errors(phase);
+    wait_idle(phase, 2000);
+  endtask
+
   // stray beats judged by their entry's state when they arrived
   task automatic run_stray();
     int early_beats [2];
     int extra_beats [2];
     int ninth_beats [2];
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     strict_latency = 1'b0;
     fetch_cycles = 0;
     early_beats[0] = 0;
@@ -2909,6 +3047,7 @@ module rpu_tb;
     foreach (ninth_beats[i]) begin
       stray_parity_ninth(ninth_beats[i]);
     end
+    stray_every_entry();
     check_credits_full("stray");
   endtask
 
