@@ -8,22 +8,22 @@ rpu_bank,bench_pq_unpaced_wait_bank1,3
 rpu_bank,bench_pq_unpaced_wait_bank2,3
 rpu_bank,bench_pq_unpaced_wait_bank3,3
 rpu_bank,bench_sector_cycles,16
-rpu_bank,bench_sector_cycles_850,16.52
+rpu_bank,bench_sector_cycles_850,16.77
 rpu_bank,bench_sector_cycles_lag2,16
 rpu_bank,bench_sector_cycles_lag64,16
 rpu_bank,bench_sector_cycles_lead16,16
-rpu_bank,cell_area_um2,3594.54
+rpu_bank,cell_area_um2,3634.04
 rpu_bank,core_area_um2,11154.3
 rpu_bank,die_area_um2,11634.8
 rpu_bank,excepted_endpoints,0
 rpu_bank,exceptions,2
-rpu_bank,hold_slack_ns,0.006021
+rpu_bank,hold_slack_ns,0.006066
 rpu_bank,period_ns,0.833
-rpu_bank,power_mw,81.6025
-rpu_bank,setup_slack_ns,0.003975
+rpu_bank,power_mw,82.6952
+rpu_bank,setup_slack_ns,0.000538
 rpu_bank,synth_cells,18465
 rpu_bank,timed_endpoints,21038
-rpu_bank,wire_length_um,170662
+rpu_bank,wire_length_um,176050
 rpu_scoreboard,bench_pq_latency_bank0,7
 rpu_scoreboard,bench_pq_latency_bank1,7
 rpu_scoreboard,bench_pq_latency_bank2,7
