@@ -11,40 +11,38 @@ around one crossbar.
 
 ![rpu_top routed and filled (run T26): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it under the P'/Q' pins, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_final.png)
 
-**Release 1.1 is being built.** The flow now rebuilds the same design
-from committed files whatever thread count the caller asks for (every
-stage runs at its level's own count, 4, 4 and 10; only the sign-off
-command and the project's scripts take the caller's count, and static
-timing does not depend on it: flat timing in mode `func` at SS on run T26
-wrote equal path reports at 1 and 2 threads), routes the top once
-(repair rounds against its global route, one detailed route, then an
-engineering change that keeps the wires), and makes no product by hand.
-The partitions' timing views give setup and hold as tables over the pin's
-transition with the partitions' own derates, so that the top reads within
-1.4 ps of flat timing at every partition without margins of its own (run
-W1). Two placement regions for the data queues fill the band under
-`u_bank0`, and every gap between partitions is at most 4.0 um after
-placement (run P15, against 33.6 um). The release run V3 (record
-`runs/v3_release_1_1.rst`) began from an empty build folder: both
-partitions were built side by side to GDS in 27 min 50 s and gave SIGNOFF
-PASS with the figures of runs F9 and F10, and the top's repair rounds
-ended at -54.9 ps by its last global route (parity links into `u_bank3`),
-with no overflow (the same figures when the stage ran again). That
-detailed route did not converge: 274 violations after pass 24, about 5
-hours. Its violations all lie in the junction under the notch corner,
-where about 2,900 nets cross the band and where each repair round's
-buffering of every wire over 120 um had put about 860 more large buffers
-(record `runs/j1_top_junction.rst`, probe J1). The rounds now buffer wires
-over 200 um with 20% slew margin (commit `cb1c459`): the last global route
-reads -62.0 ps, hold -0.1 ps, 58 slew pins, no overflow, and the detailed
-route of start 8, at 10 threads, began at 48,783 violations after pass 0
-(V3 before: 54,780) and was still running when this was written; the
-change, mending, finish, hand-off, the top's sign-off and the project's
-scripts on the rebuild have not run. The channel script passes every gap
-on start 8's global-routed database (2.0 um under `u_bank0`, 4.0 um under
-the scoreboard; 59,268 top cells against 62,372 before). The figures in the table below are
-still those of the previous top (runs T26 and F21), which gave SIGNOFF
-PASS at every level but was never built by make from an empty folder.
+**The design is being laid out again after four fixes, and is not signed
+off at the top.** The update link now has the five credits that its
+five-cycle loop needs, so a command is taken every cycle; each data and
+parity beat is judged against the state of its entry when it arrived, so a
+stray beat held in a queue can no longer be taken for the entry's next
+owner; the allocation link to each bank passes a register at the junction;
+and the partitions' minimum input delays rest on the fastest flop that any
+level may hold (design review R17 to R20, commits `616a039` and
+`01c2b11`). These change every level, so run V4 (record
+`runs/v4_fix_layout.rst`) builds them all from an empty build folder. Both
+partitions were built side by side to GDS in 32 minutes and give SIGNOFF
+PASS on their new layouts: `rpu_bank` setup +0.5 ps, hold +6.1 ps,
+82.7 mW; `rpu_scoreboard` setup +1.8 ps, hold +3.9 ps, 9.9 mW. The bank's
+utilization rose to 53.26% (target 53%, listed in `signoff/pending`),
+because the lower minimum input delay takes more hold buffers. The top of
+run V4 is in its route stage; its detailed route, the change, finish,
+hand-off, the top's sign-off and the project's top-level scripts have not
+run on it. The top-level figures in the table below (runs T26 and F21)
+belong to the previous RTL, which lacks these fixes.
+
+The flow rebuilds the same design from committed files whatever thread
+count the caller asks for (every stage runs at its level's own count, 4, 4
+and 10), routes the top once (repair rounds against its global route, one
+detailed route, then an engineering change that keeps the wires), and
+makes no product by hand. The partitions' timing views give setup and
+hold as tables over the pin's transition, so that the top reads within
+1.4 ps of flat timing at every partition (run W1). Two placement regions
+for the data queues fill the band under `u_bank0`. The top's detailed
+route is the long step: on the previous RTL (run V3) it had not converged
+after 24 passes, with its violations in the junction under the notch
+corner (record `runs/j1_top_junction.rst`), and the repair rounds now
+buffer wires over 200 um with 20% slew margin (commit `cb1c459`).
 
 The top's finish runs in stages: the route stage repairs slew, setup and
 hold in up to three rounds, each against the global route of the round
@@ -129,9 +127,11 @@ no release has been made of it.
 
 ## Release 1.1
 
-Release 1.1 will be the commit of run V3 once it gives SIGNOFF PASS at
-every level and the project's scripts pass (or each miss is in
-`signoff/pending`). It is not marked yet: the run is still building the top.
+Release 1.1 will be the commit whose `make signoff` from an empty build
+folder gives SIGNOFF PASS at every level with the project's scripts
+passing (or each miss in `signoff/pending`). Run V3 was to be that run on
+the previous RTL; it is replaced by run V4 on the fixed RTL, and no
+release has been marked since 1.0.
 
 ## Using it
 
@@ -157,23 +157,28 @@ built is [doc/floorplan.rst](doc/floorplan.rst), and the review table is
 
 ## Open
 
-The first item has its row in `signoff/pending`; the others are limits of
-the flow and of the project's checks, found by reading the runs.
+The first two items have their rows in `signoff/pending`; the others are
+limits of the flow and of the project's checks, found by reading the runs.
 
 - The plain strip under `u_bank0` measured 33.6 um on the previous top
-  (runs T23 to T26) against 12 um. The rebuilt top's placement regions
-  leave at most 4.0 um after placement (run P15) and every gap passes on
-  run V3's global-routed databases of starts 7 and 8 (2.0 um under
-  `u_bank0`, 2.0 and 4.0 um under the scoreboard, 11.0 um in the 11 um
-  channels); the final figure comes with run V3's final database,
-  and the row stays until then.
-- Release run V3 has not finished: its top is in the detailed route of
-  start 8, after the repair rounds' change of probe J1; the change,
-  mending, finish, the hand-off set, the top's sign-off and the project's
-  scripts on it are still to run. A stop during a stage loses that stage:
-  the top's route stage (rounds about 25 minutes, then the detailed
-  route) cannot be resumed halfway, since a second routing session
-  restarts the router's schedule (probe J1).
+  (runs T23 to T26) against 12 um. The placement regions leave at most
+  4.0 um after placement (run P15) and every gap passed on run V3's
+  global-routed databases; the final figure comes with run V4's final
+  database, and the row stays until then.
+- `rpu_bank` is at 53.26% utilization on run V4's layout, against 53%.
+- Run V4 has not finished: its top is in the route stage; the detailed
+  route, the change, mending, finish, the hand-off set, the top's
+  sign-off and the project's top-level scripts are still to run. A stop
+  during a stage loses that stage, and the top's route stage cannot be
+  resumed halfway, since a second routing session restarts the router's
+  schedule (probe J1).
+- The top's global routes of run V4 take about 20 minutes each, against
+  about 5 in run V3: the first pass over the tree's placement left 67,260
+  overflows, three quarters of them in cells of no capacity along the top
+  edges of `u_bank2` and `u_bank3`, where the 256 `dl_data` nets to those
+  two banks run between their pins (record V4).
+- The surviving control mutants of the top's bench are listed in the V4
+  record with what was done about each.
 - The placement regions are boxes in the top's settings, checked against
   the partitions (the stage stops on a box over one) but not derived from
   their outlines.
