@@ -14,6 +14,7 @@
     "rtl/rpu_bank.sv",
     "rtl/rpu_credit_queue.sv",
     "rtl/rpu_credit_return.sv",
+    "rtl/rpu_stale_queue.sv",
     "rtl/rpu_clock_gate.sv",
     "rtl/rpu_sb_pick.sv",
     "rtl/rpu_sb_queue.sv",

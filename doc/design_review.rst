@@ -230,9 +230,9 @@ Cases
        that owner's P'/Q' is wrong and its valid beat 0 is dropped. A 17th
        data beat held by the merge rule, and a ninth parity beat, do the
        same to the entry's next owner.
-     - Each beat takes a one-bit ALLOC count (data ports) or FETCH count
-       (parity port) of its entry on arrival. A beat whose count differs at
-       the check is dropped with code 2 or 4.
+     - Each queued beat is marked when the allocation link (data ports) or
+       a FETCH (parity port's store) restarts its entry after the beat
+       arrived, and a marked beat is dropped with code 2 or 4.
      - ``+test=stray``: the three cases at two beat indices each, and a
        chain in which every entry number is given again behind a stray beat
        held on each data port and fetched behind a stray parity beat, with

@@ -85,13 +85,14 @@ expected beat of that entry on that port before anything is merged. The
 expected counters are reset by the allocation link, which also marks the
 entry as in its data phase. A beat that fails the check is dropped and
 reported, and the expected index does not advance. A queue can be held for
-long by the merge rule, so each beat takes a one-bit allocation count of its
-entry as it arrives. A beat whose count differs from its entry's at the
-check arrived before the entry's latest ALLOC and fails as not in its data
-phase. The new owner's beats queue behind it, so the entry cannot be
-allocated twice while it waits, and one bit is enough. The parity port
-keeps a FETCH count the same way for beats that wait in its store for a
-``pqo_`` credit.
+long by the merge rule, so a beat can still wait there when its entry is
+allocated again. Beside each queue a copy of its entries marks every queued
+beat whose entry the allocation link restarts, from the cycle after the
+beat arrived, and a marked beat fails the check as not in its data phase.
+The marks compare registered values only, because the port's entry arrives
+late. The parity port marks the beats in its store the same way when a
+FETCH enables their entry, since they can wait there for a ``pqo_``
+credit.
 
 The two checked heads are then arbitrated as follows.
 

@@ -41,17 +41,6 @@ module rpu_data_port
     local_rst_n <= rst_n;
   end
 
-  // Each beat takes the allocation count of its entry as it arrives. A beat
-  // whose count differs when it is checked arrived before the entry's
-  // latest ALLOC, so it never counts for that update. One bit serves,
-  // because the new owner's beats queue behind the stale beat, so the entry
-  // cannot be allocated again before the stale beat is checked.
-  logic generation [ENTRIES];
-  logic in_generation;
-  logic queue_generation;
-
-  assign in_generation = generation[in_entry];
-
   // The queue is one place short of the depth, because the checked head holds
   // the last credited beat.
   logic queue_valid;
@@ -75,25 +64,40 @@ module rpu_data_port
     .store_key()
   );
 
-  // The counts move through a queue of their own beside the beats, with the
-  // same loads and pops, so that the count's entry select, which follows the
-  // late port entry, ends at registers that the placer can keep by the pins
-  // rather than at the beats' slots under u_bank0.
-  rpu_credit_queue #(
-    .WIDTH(1),
+  // A beat that waits in the queue while its entry is allocated again was
+  // sent before that ALLOC, so it never counts for the new update. Each
+  // queued beat is marked when the allocation link restarts its entry, and
+  // a marked beat fails the check as not in its data phase. The marks
+  // compare registered values only, because the port's entry arrives late.
+  logic al_valid_q;
+  logic [ENTRY_W-1:0] al_entry_q;
+  logic stale;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      al_valid_q <= 1'b0;
+    end else begin
+      al_valid_q <= al_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    al_entry_q <= al_entry;
+  end
+
+  rpu_stale_queue #(
+    .KEY_W(ENTRY_W),
     .DEPTH(DAT_DEPTH - 1)
-  ) u_generation_queue (
+  ) u_stale (
     .clk(clk),
     .rst_n(local_rst_n),
-    .scan_en(scan_en),
     .in_valid(in_valid),
-    .in_data(in_generation),
-    .head_valid(),
-    .head_data(queue_generation),
+    .in_key(in_entry),
     .pop(queue_pop),
-    .head_load(),
-    .from_store(),
-    .store_key()
+    .mark_valid(al_valid_q),
+    .mark_key(al_entry_q),
+    .head_stale(stale),
+    .store_stale()
   );
 
   logic [ENTRY_W-1:0] queue_entry;
@@ -116,7 +120,6 @@ module rpu_data_port
 
   // check the queue head against its entry
   logic follows;
-  logic stale;
   logic expect_phase;
   logic [3:0] expect_beat;
   logic beat_ok;
@@ -124,7 +127,6 @@ module rpu_data_port
   // A beat that follows the checked head of its own entry is checked against
   // that head, because the head's own update lands only at the end of this cycle.
   assign follows = checked_valid && checked_ok && checked_entry == queue_entry;
-  assign stale = queue_generation != generation[queue_entry];
   assign expect_phase = !stale && (follows ? checked_beat != 4'd15 : in_phase[queue_entry]);
   assign expect_beat = follows ? checked_beat + 4'd1 : next_beat[queue_entry];
   assign beat_ok = expect_beat == queue_beat;
@@ -171,16 +173,6 @@ module rpu_data_port
         in_phase[index] <= 1'b1;
       end else if (forward && checked_entry == ENTRY_W'(index)) begin
         in_phase[index] <= checked_beat != 4'd15;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < ENTRIES; index++) begin
-      if (!local_rst_n) begin
-        generation[index] <= 1'b0;
-      end else if (al_valid && al_entry == ENTRY_W'(index)) begin
-        generation[index] <= !generation[index];
       end
     end
   end

@@ -57,17 +57,6 @@ module rpu_parity_port
     local_rst_n <= rst_n;
   end
 
-  // Each beat takes the FETCH count of its entry as it arrives. A beat in the
-  // store whose count differs when it moves to the port register arrived
-  // before the entry's latest FETCH, so it never counts for that update. One
-  // bit serves, because the new owner's beats queue behind the stale beat, so
-  // the entry cannot be fetched again before the stale beat is checked.
-  logic generation [ENTRIES];
-  logic par_generation;
-  logic store_generation;
-
-  assign par_generation = generation[par_entry];
-
   // parity queue, whose head is the port register
   logic head_valid;
   logic [WORD_W-1:0] head;
@@ -94,24 +83,40 @@ module rpu_parity_port
     .store_key(store_key)
   );
 
-  // The counts move through a queue of their own beside the beats, with the
-  // same loads and pops, so that the count's entry select, which follows the
-  // late port entry, ends at registers that the placer can keep by the pins.
-  rpu_credit_queue #(
-    .WIDTH(1),
+  // A beat that waits in the store while its entry gets a FETCH was sent
+  // before that FETCH, so it never counts for the update. Each stored beat is
+  // marked when the FETCH enables its entry, and a marked beat fails the
+  // check as not enabled. A beat that goes straight to the port register is
+  // checked in its own cycle and needs no mark.
+  logic fe_valid_q;
+  logic [ENTRY_W-1:0] fe_entry_q;
+  logic store_stale;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      fe_valid_q <= 1'b0;
+    end else begin
+      fe_valid_q <= fe_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fe_entry_q <= fe_entry;
+  end
+
+  rpu_stale_queue #(
+    .KEY_W(ENTRY_W),
     .DEPTH(PAR_DEPTH)
-  ) u_generation_queue (
+  ) u_stale (
     .clk(clk),
     .rst_n(local_rst_n),
-    .scan_en(scan_en),
     .in_valid(par_valid),
-    .in_data(par_generation),
-    .head_valid(),
-    .head_data(),
+    .in_key(par_entry),
     .pop(pop),
-    .head_load(),
-    .from_store(),
-    .store_key(store_generation)
+    .mark_valid(fe_valid_q),
+    .mark_key(fe_entry_q),
+    .head_stale(),
+    .store_stale(store_stale)
   );
 
   rpu_credit_return #(
@@ -186,13 +191,11 @@ module rpu_parity_port
   // store's next entry, from registers
   logic [ENTRY_W-1:0] store_entry;
   logic [2:0] store_beat;
-  logic store_stale;
   logic store_follows;
   logic [2:0] store_expected;
 
   assign store_entry = store_key[ENTRY_W+2:3];
   assign store_beat = store_key[2:0];
-  assign store_stale = store_generation != generation[store_entry];
   assign store_follows = accept && head_entry == store_entry;
   assign source_enabled[1] = !store_stale && (store_follows ? head_beat != 3'd7 : enabled[store_entry]);
   assign store_expected = store_follows ? head_beat + 3'd1 : expected[store_entry];
@@ -220,17 +223,6 @@ module rpu_parity_port
   assign error_code = head_enabled ? ERR_PAR_ORDER : ERR_PAR_ENTRY;
   assign error_entry = head_entry;
   assign error_beat = head_beat;
-
-  // count the FETCHes of every entry
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < ENTRIES; index++) begin
-      if (!local_rst_n) begin
-        generation[index] <= 1'b0;
-      end else if (fe_valid && fe_entry == ENTRY_W'(index)) begin
-        generation[index] <= !generation[index];
-      end
-    end
-  end
 
   // advance the entry, or enable it on FETCH
   always_ff @(posedge clk) begin
