@@ -644,3 +644,4 @@ Records:
 * ``p5_top_regions.rst``: runs P5 to P15, placement regions for the top's data queues, against the plain strip under ``u_bank0``
 * ``v3_release_1_1.rst``: the release run of 1.1 from an empty build folder, stage by stage
 * ``j1_top_junction.rst``: where the top's detailed route stalls, and the repair that crowds it
+* ``v4_fix_layout.rst``: the fixed design laid out from an empty build folder, every level
