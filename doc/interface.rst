@@ -91,10 +91,12 @@ Every link is credit based. A sender holds a count of credits. It may transfer
 one item in a cycle in which its count is not zero, by asserting the link's
 ``valid`` for that cycle, and the count then falls by one. The receiver returns
 one credit by asserting the link's ``credit`` for one cycle, and the count
-rises by one; a pulse in cycle t can be spent from cycle t + 1. A sender's
-count is zero in reset. The receiver returns its whole queue depth after its
-reset, as one pulse per cycle. A transfer without a credit is a protocol
-error of the sender, and the engine's behaviour after it is undefined.
+rises by one; a pulse in cycle t can be spent from cycle t + 1. In a cycle in
+which ``valid`` is low, the link's other signals carry nothing, and the sender
+may drive them to any value. A sender's count is zero in reset. The receiver
+returns its whole queue depth after its reset, as one pulse per cycle. A
+transfer without a credit is a protocol error of the sender, and the engine's
+behaviour after it is undefined.
 
 ============  ===============================  =====
 Link          Receiver                         Depth

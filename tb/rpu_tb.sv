@@ -103,6 +103,7 @@ module rpu_tb;
   int failures;
   reference_model model;
   random_source rng;
+  random_source idle_rng;
   update_record records [int];
   int next_update_id;
 
@@ -284,6 +285,27 @@ module rpu_tb;
     par_valid <= 1'b0;
     pqo_credit <= 1'b0;
     cpl_credit <= 1'b0;
+  endfunction
+
+  // Drive random values on every link input but valid, which the credit protocol
+  // leaves free while valid is low. A transfer overrides them, and a source of
+  // their own keeps the scenarios' random numbers unchanged.
+  function automatic void drive_idle_values();
+    cmd_data <= idle_rng.next();
+    dat_new_entry <= 6'(idle_rng.next());
+    dat_new_beat <= 4'(idle_rng.next());
+    dat_old_entry <= 6'(idle_rng.next());
+    dat_old_beat <= 4'(idle_rng.next());
+    par_entry <= 6'(idle_rng.next());
+    par_beat <= 3'(idle_rng.next());
+    for (int word = 0; word < 4; word++) begin
+      dat_new_data[64 * word +: 64] <= idle_rng.next();
+      dat_old_data[64 * word +: 64] <= idle_rng.next();
+    end
+    for (int word = 0; word < 8; word++) begin
+      par_p[64 * word +: 64] <= idle_rng.next();
+      par_q[64 * word +: 64] <= idle_rng.next();
+    end
   endfunction
 
   // ingress credits, each no sooner than its queue can free the place
@@ -869,6 +891,7 @@ module rpu_tb;
       reset_cycles_left--;
     end
     rst_n <= !reset_next;
+    drive_idle_values();
     if (reset_next) begin
       if (!reset_now) begin
         reset_links();
@@ -3193,6 +3216,7 @@ module rpu_tb;
     watchdog_cycles = 20000;
     model = new();
     rng = new(64'(seed));
+    idle_rng = new(~64'(seed));
     next_update_id = 0;
     reset_cycles_left = 2 * RESET_MIN_CYCLES;
     rise_cycle = 0;
