@@ -1511,7 +1511,51 @@ module rpu_tb;
     settle(300);
     pqo_starve = 1'b0;
     wait_idle("full result surplus", 3000);
+    parity_queue_full();
     check_credits_full("full");
+  endtask
+
+  // every stored parity beat waits in a full queue while the idle port shows other entries
+  task automatic parity_queue_full();
+    update_record update;
+    string phase;
+    phase = "full parity queue";
+    $display("rpu_tb: full: parity queue full before each beat of one entry, one pqo_ credit at a time");
+
+    // keep the stripe cache's eight pqo_ credits from reset
+    pqo_depth = PARITY_BEATS;
+    pqo_starve = 1'b1;
+    apply_reset(RESET_MIN_CYCLES);
+    pqo_depth = 15;
+
+    // After the reset only this entry has been fetched, so the random entry
+    // numbers on the idle parity port almost always carry another FETCH count.
+    update = send_update(fresh_stripe(), rng.below(STRIPS));
+    update.parity_held = 1'b1;
+    wait_for(update, KIND_FETCH, phase, 400);
+    update.parity_held = 1'b0;
+
+    // Free one place at a time. Each freed place lets one more beat in, so the
+    // next stored beat alternates between the two store places and waits 12
+    // cycles in each.
+    for (int beat = 0; beat < PARITY_BEATS; beat++) begin
+      settle(12);
+      if (beat < PARITY_BEATS - 2 && parity_credits != 0) begin
+        fail($sformatf("%s: %0d parity places free before beat %0d of entry %0d was taken", phase,
+                       parity_credits, beat, update.entry));
+      end
+      pqo_starve = 1'b0;
+      settle(1);
+      pqo_starve = 1'b1;
+    end
+    wait_for(update, KIND_DONE, phase, 400);
+    $display("rpu_tb: full: entry %0d took its eight beats from a full queue, DONE in cycle %0d", update.entry,
+             update.done_cycle);
+
+    // return the rest of the pqo_ credits
+    pqo_starve = 1'b0;
+    pqo_returns += pqo_depth - PARITY_BEATS;
+    wait_idle(phase, 1000);
   endtask
 
   // coefficient writes between updates
