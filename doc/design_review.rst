@@ -468,7 +468,7 @@ Run                                      What it exercises
 ``+test=rate``                           40 commands, each on the first command credit
 ``+test=stray``                          stray beats held past an ALLOC or FETCH, every entry on each port
 ``+test=boundary``                       first beats in the cycle after ALLOC and FETCH, also when held
-``+test=full``                           every entry in use, S3 stalled, entries reused at once
+``+test=full``                           every entry in use, S3 stalled, entries reused, parity queue full
 ``+test=config``                         CONFIG between updates, mixed strip indices
 ``+test=errors``                         repeated, missing and out-of-order beats, unknown opcodes
 ``+test=reset``                          resets of minimum length, in mid-traffic and with credits held
