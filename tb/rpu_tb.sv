@@ -103,6 +103,7 @@ module rpu_tb;
   int failures;
   reference_model model;
   random_source rng;
+  random_source idle_rng;
   update_record records [int];
   int next_update_id;
 
@@ -284,6 +285,27 @@ module rpu_tb;
     par_valid <= 1'b0;
     pqo_credit <= 1'b0;
     cpl_credit <= 1'b0;
+  endfunction
+
+  // Drive random values on every link input but valid, which the credit protocol
+  // leaves free while valid is low. A transfer overrides them, and a source of
+  // their own keeps the scenarios' random numbers unchanged.
+  function automatic void drive_idle_values();
+    cmd_data <= idle_rng.next();
+    dat_new_entry <= 6'(idle_rng.next());
+    dat_new_beat <= 4'(idle_rng.next());
+    dat_old_entry <= 6'(idle_rng.next());
+    dat_old_beat <= 4'(idle_rng.next());
+    par_entry <= 6'(idle_rng.next());
+    par_beat <= 3'(idle_rng.next());
+    for (int word = 0; word < 4; word++) begin
+      dat_new_data[64 * word +: 64] <= idle_rng.next();
+      dat_old_data[64 * word +: 64] <= idle_rng.next();
+    end
+    for (int word = 0; word < 8; word++) begin
+      par_p[64 * word +: 64] <= idle_rng.next();
+      par_q[64 * word +: 64] <= idle_rng.next();
+    end
   endfunction
 
   // ingress credits, each no sooner than its queue can free the place
@@ -869,6 +891,7 @@ module rpu_tb;
       reset_cycles_left--;
     end
     rst_n <= !reset_next;
+    drive_idle_values();
     if (reset_next) begin
       if (!reset_now) begin
         reset_links();
@@ -1488,7 +1511,51 @@ module rpu_tb;
     settle(300);
     pqo_starve = 1'b0;
     wait_idle("full result surplus", 3000);
+    parity_queue_full();
     check_credits_full("full");
+  endtask
+
+  // every stored parity beat waits in a full queue while the idle port shows other entries
+  task automatic parity_queue_full();
+    update_record update;
+    string phase;
+    phase = "full parity queue";
+    $display("rpu_tb: full: parity queue full before each beat of one entry, one pqo_ credit at a time");
+
+    // keep the stripe cache's eight pqo_ credits from reset
+    pqo_depth = PARITY_BEATS;
+    pqo_starve = 1'b1;
+    apply_reset(RESET_MIN_CYCLES);
+    pqo_depth = 15;
+
+    // After the reset only this entry has been fetched, so the random entry
+    // numbers on the idle parity port almost always carry another FETCH count.
+    update = send_update(fresh_stripe(), rng.below(STRIPS));
+    update.parity_held = 1'b1;
+    wait_for(update, KIND_FETCH, phase, 400);
+    update.parity_held = 1'b0;
+
+    // Free one place at a time. Each freed place lets one more beat in, so the
+    // next stored beat alternates between the two store places and waits 12
+    // cycles in each.
+    for (int beat = 0; beat < PARITY_BEATS; beat++) begin
+      settle(12);
+      if (beat < PARITY_BEATS - 2 && parity_credits != 0) begin
+        fail($sformatf("%s: %0d parity places free before beat %0d of entry %0d was taken", phase,
+                       parity_credits, beat, update.entry));
+      end
+      pqo_starve = 1'b0;
+      settle(1);
+      pqo_starve = 1'b1;
+    end
+    wait_for(update, KIND_DONE, phase, 400);
+    $display("rpu_tb: full: entry %0d took its eight beats from a full queue, DONE in cycle %0d", update.entry,
+             update.done_cycle);
+
+    // return the rest of the pqo_ credits
+    pqo_starve = 1'b0;
+    pqo_returns += pqo_depth - PARITY_BEATS;
+    wait_idle(phase, 1000);
   endtask
 
   // coefficient writes between updates
@@ -3193,6 +3260,7 @@ module rpu_tb;
     watchdog_cycles = 20000;
     model = new();
     rng = new(64'(seed));
+    idle_rng = new(~64'(seed));
     next_update_id = 0;
     reset_cycles_left = 2 * RESET_MIN_CYCLES;
     rise_cycle = 0;
