@@ -86,3 +86,47 @@ rest in the rows just above them. Of the 404 nets named there, 256 are
 wire buffer west of ``u_bank2``. Run V3's overflow at the same point was
 not measured, so whether the fixes or the placement caused it is not
 known.
+
+The top in start 4
+------------------
+
+===================  ========  ==================================================
+Stage                End       Result
+===================  ========  ==================================================
+synthesis            04:25:06
+place                04:38:33  setup -3.8 ps, hold +22.1 ps, 47,702 cells
+cts                  04:45:30  setup -63.9 ps, 57,423 cells (6,251 hold buffers)
+route, round 1       04:57     global route -191.5 ps (TNS -8,742.5 ps, 926 slew
+                               pins), repaired -22.2 ps
+route, round 2       05:08     global route -147.7 ps, repaired -50.9 ps
+route, round 3       05:16     global route -119.3 ps, repaired -57.7 ps
+route, last global   05:24     -155.8 ps, TNS -1,099.1 ps, hold -9.8 ps, 22 slew
+                               pins; no overflow in any round
+===================  ========  ==================================================
+
+Each global route took 8 to 12 minutes. As in run V3 the rounds do not
+converge in worst slack: each repair meets its own figure within -58 ps,
+and the next global route reads the far paths worse. The last global
+route's worst paths run from ``u_bank3``'s error outputs (``er_valid``
+473 ps after the bank's clock pin, by its view) to the error collector's
+held entry of the bank source beside the scoreboard (``u_errors.held_entry[4]``),
+-155.8 ps. These lines end in a top register, as the budgets require, but
+the bank's own output time and about 380 um of wire exceed the 500 ps
+output budget's share in this placement; a register at the junction, as the
+ready lines have, is the next step for them and was not made in this run.
+
+The detailed route (32 passes at most, 10 threads) began at about 05:25.
+Violations after each pass, against probe J1's route of run V3's tree at
+the same settings:
+
+======  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====
+Pass    0       1       2       3      4      5      6      7      8      9      10
+======  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====
+V4      49,851  19,731  18,611  6,962  3,918  2,744  2,241  1,884  1,548  1,259  720
+J1      48,072  20,083  17,649  6,961  4,295  3,113  2,242  1,839  1,549  1,369  703
+======  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====
+
+A pass takes about 6 minutes. Not run in this record: the passes after the
+last one above, the change, mending, finish, GDS, the hand-off set, the
+top's sign-off, flat timing and the top-level project scripts on this
+layout.
