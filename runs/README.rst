@@ -591,6 +591,36 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 382 (pass 12, 200 um)
      - \-
      - \-
+   * - V4
+     - rpu_bank
+     - sign-off (SIGNOFF PASS, 28 checks) on the fixed design's layout; utilization 53.26% against 53% (pending)
+     - +0.5
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 24,184
+     - 53.3%
+   * - V4
+     - rpu_scoreboard
+     - sign-off (SIGNOFF PASS, 28 checks) on the fixed design's layout
+     - +1.8
+     - 0.0
+     - +3.9
+     - 0
+     - 0
+     - 19,155
+     - 51.9%
+   * - V4
+     - rpu_top
+     - detailed route (start 4, pass 10 when recorded); last global route of the rounds: worst from u_bank3's error outputs to the error collector
+     - -155.8
+     - -1,099.1
+     - -9.8
+     - 0
+     - 720 (pass 10)
+     - 57,423 (tree)
+     - 43.6%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
