@@ -70,38 +70,37 @@ from a report, a review or a failing test. These came after it:
 ## Targets and results
 
 Figures come from the runs named in
-[runs/README.rst](runs/README.rst). The top's figures (runs T26 and F21)
-come from the flow of commit `eab8692`, whose last stage writes run T26's
-database again byte for byte (run V2 read them again from a clean clone of
-it), and the RTL of commit `20b4839`;
-the partitions' (F9, F10) from databases that the flow builds again
-unchanged (run R1, and their finish again after commits `e48594e` and
-`7cbbfe1`). Timing is at SS, 0.63 V, 100 C with 5%
+[runs/README.rst](runs/README.rst). The partitions' figures come from run
+V4, their layouts of the fixed RTL, signed off in V4's start 4 at commit
+`c52b7e0`. The top's layout figures (runs T26 and F21) belong to the
+previous RTL (commit `20b4839`, flow of commit `eab8692`), which lacks the
+fixes, and are kept until run V4's top is signed off; the bench figures
+are those of the current bench and RTL. Timing is at SS, 0.63 V, 100 C with 5%
 OCV and the uncertainties below, and paths through the SRAMs rest on their
 typical-only views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks (27 and lock not applicable outside the project's folder in V2) | F10, V1, V2 |
-| Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks (27 and lock not applicable outside the project's folder in V2) | F9, V1, V2 |
-| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | F21, V2 |
-| Clock, function mode | 833 ps at every corner | bank +4.0 ps setup, +6.0 ps hold; scoreboard +11.7 ps, +2.4 ps; top +20.3 ps setup at SS (+129.4 TT, +169.2 FF), hold +2.3 ps at FF (+13.4 TT, +16.3 SS) | F9, F10, F21 |
+| Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | V4 |
+| Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | V4 |
+| Sign-off, `rpu_top` | SIGNOFF PASS | not run on the fixed RTL (run V4's top is in its detailed route); SIGNOFF PASS, 29 checks on the previous RTL | V4; F21, V2 |
+| Clock, function mode | 833 ps at every corner | bank +0.5 ps setup, +6.1 ps hold; scoreboard +1.8 ps, +3.9 ps; top (previous RTL) +20.3 ps setup at SS, hold +2.3 ps at FF | V4; F21 |
 | Flat timing across levels | clean | every net annotated; func setup +6.3 ps at SS, hold +2.3 ps at FF; shift hold +25.3 ps SS, +6.3 ps FF | T26 |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch | bench `workload` |
 | Fetch hidden at 64 entries | 850 ns at full rate | 16.77 cycles with an 850 ns fetch (missed) | bench `workload` |
 | Fetch hidden at 48 entries | about 640 ns at full rate | 17.14 cycles with a 640 ns fetch (missed), 16.00 with 586 ns | `scripts/workload_depth.sh 48 640 586` |
 | Parity to P'/Q' latency | at most 8 cycles, equal at every bank | 7 cycles at each of the four banks | bench `latency` |
 | Skewed data streams | full rate | 16.00 cycles with old data 2 or 64 cycles behind the new data of every entry (64-cycle fetch), or 16 cycles ahead (fetch of 650 cycles spread by up to 400), counted at FETCH | bench `skew` |
-| Utilization | bank 53%, scoreboard 52% | 52.9% and 51.7% at sign-off (`scripts/utilization.tcl`) | F9, F10 |
+| Utilization | bank 53%, scoreboard 52% | bank 53.26% (missed, in `signoff/pending`), scoreboard 51.85% (`scripts/utilization.tcl`) | V4 |
 | Plain channels | at most 12 um | 11.0 um between the partitions; a 33.6 um plain strip under `u_bank0` (missed) | T26 |
-| SLVT share | at most 32% of cells | 2.3% of 176,956 cells over all levels, final | T26, F9, F10 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.35%, scoreboard 0.73%; top 0.89% VDD, 1.09% VSS | F9, F10, F21 |
-| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 24.6 ps, scoreboard 15.8 ps, top 33.6 ps | F9, F10, F21 |
-| Cells | 20,000 / 19,000 / 16,000 planned | 23,644 / 18,935 / 63,445 placed at sign-off | F9, F10, T26 |
+| SLVT share | at most 32% of cells | 2.3% of 176,956 cells over all levels on the previous RTL; not run on V4 | T26, F9, F10 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.35%, scoreboard 0.73%; top (previous RTL) 0.89% VDD, 1.09% VSS | V4; F21 |
+| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 29.5 ps, scoreboard 18.5 ps; top (previous RTL) 33.6 ps | V4; F21 |
+| Cells | 20,000 / 19,000 / 16,000 planned | 24,184 / 19,155 at sign-off; top 57,423 after its clock tree | V4 |
 | Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top routed on M2-M7, 0 router violations | F5, F6, F21 |
 | Coverage | 90% of lines and branches | 100% of the partitions' lines and branches; 99.7% and 99.2% at the top | F5, F3; top V1 |
 | Mutants | 26 of 30, 14 of 20 in control | bank 28 and 17, scoreboard 28 and 17, top 30 and 19 | F5, F6; top V1 |
-| Power (workload activity) | none set | bank 81.6 mW, scoreboard 9.9 mW, top's own 54.8 mW; whole engine 391.1 mW | F9, F10, F21 |
+| Power (workload activity) | none set | bank 82.7 mW, scoreboard 9.9 mW; top's own (previous RTL) 54.8 mW | V4; F21 |
 | Port budgets | 420 / 300 / 300 / 380 ps | in the SDC; `signoff run --early` passes at every level | CI |
 | Port register skew | 5% of the period (41.65 ps) | top 28.2 ps at SS, 28.7 ps at TT, 28.1 ps at FF | F21 |
 | Outline | at most 143,400 um2 | 463.54 x 309.15 um, 143,302 um2 | F21 |
