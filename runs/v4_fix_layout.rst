@@ -130,3 +130,25 @@ A pass takes about 6 minutes. Not run in this record: the passes after the
 last one above, the change, mending, finish, GDS, the hand-off set, the
 top's sign-off, flat timing and the top-level project scripts on this
 layout.
+
+Mutants
+-------
+
+The sign-off command's mutants check on the fixed RTL (the partitions in
+start 4, the top on commit ``403009b`` with ``--only
+lock,design,bench,mutants,coverage``): bank 28 of 30 and 17 of 20 in
+control, scoreboard 28 and 17, top 30 and 19. Three mutants of the new
+logic survived the first benches and now fail them. The update credit
+return's ``owed`` bit 0 inverted (the link keeps four credits) fails
+``+test=rate``, once the partition benches list it. The FETCH count of one
+entry held at 0 (entries 35 and 8), in the design before commit
+``269d36f``, failed the stray sweep over every entry number. A store slot
+of that count's queue reloading while the store is full failed the ``full``
+run's full parity queue, with random values on every idle link input.
+
+The top's one surviving control mutant (bank 0, group 0's SRAM read enable
+held at 1) changes no port: the read data is used only in the cycle after a
+read that the design makes anyway at the same address (the GF input after
+a parity read, the fold write after a fold read), a read changes no memory,
+and so memory contents and every output stay the same in function mode.
+No test can catch it, and none was added.
