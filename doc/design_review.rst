@@ -10,11 +10,14 @@ held for the plan as it then stood, and the fix now stands in Modra-RPU plan
 and Modra-RPU interface.
 
 Every bench run in the last column passes in the sign-off command's
-``bench`` check (runs F21 and V2 at the top, F9 and F10 at the partitions),
+``bench`` check (run V4 at the partitions, and the landing checks at the
+top; runs F21 and V2 passed the bench of their time at the top),
 and both Murphi models pass with each counterexample failing
 (``make model``). The plain strip of R7 measured 33.6 um on the top of runs
 T23 to T26; the rebuilt top's placement regions leave at most 4.0 um after
-placement (run P15), and its final figure comes with run V3.
+placement (run P15), and its final figure comes with run V4's final top.
+The runs of R19 and R20 that need the top's layout (its timing with the
+partitions' views, flat timing) have not run on the fixed design.
 
 Cases
 -----
