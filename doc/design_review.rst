@@ -251,7 +251,9 @@ Cases
        partitions used less than their budgets.
      - One register for each bank at the junction, as the ready lines have.
        The bank clears the slot a cycle later, still ahead of the entry's
-       first beat.
+       first beat. The banks' dropped-beat lines to the error collector take
+       a junction register too, after they read -155.8 ps from ``u_bank3``
+       at the top's last global route of run V4.
      - Top timing with the partitions' views and flat timing of the new
        layout; ``+test=boundary`` for the first data beat after ALLOC.
    * - R20

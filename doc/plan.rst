@@ -790,8 +790,8 @@ and the lines between ``u_scoreboard`` and ``u_bank3`` run about 520 um,
 about 470 ps (estimate). So the allocation link passes one register for
 each bank at the junction, each bank's ``rd_valid`` and ``rd_slot`` pass one
 register there on their way back (they missed setup by 117 ps unregistered
-in run C3), and a bank's dropped-beat lines end in the error collector's
-registers. None of these lines has a fixed latency, so the extra cycle
+in run C3), and so do each bank's dropped-beat lines on their way to the
+error collector beside the scoreboard. None of these lines has a fixed latency, so the extra cycle
 changes nothing at the ports.
 
 Two stages inside the partitions are worth watching. In a bank the SRAM read

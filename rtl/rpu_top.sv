@@ -377,6 +377,23 @@ module rpu_top
   // error collector
   logic [BANKS-1:0] bank_error_valid;
   logic [BANKS-1:0][SLOT_W-1:0] bank_error_slot;
+  logic [BANKS-1:0] error_valid_q;
+  logic [BANKS-1:0][SLOT_W-1:0] error_slot_q;
+
+  // Register the banks' dropped-beat lines once at the junction, as the
+  // ready lines are. The line from u_bank3 runs about 380 um to the error
+  // collector beside the scoreboard, and an ERROR has no fixed latency.
+  always_ff @(posedge clk) begin
+    if (!partition_rst_n) begin
+      error_valid_q <= '0;
+    end else begin
+      error_valid_q <= bank_error_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_slot_q <= bank_error_slot;
+  end
 
   rpu_error_collector u_errors (
     .clk(clk),
@@ -395,8 +412,8 @@ module rpu_top
     .par_code(par_error_code),
     .par_entry(par_error_entry),
     .par_beat(par_error_beat),
-    .bank_valid(bank_error_valid),
-    .bank_slot(bank_error_slot),
+    .bank_valid(error_valid_q),
+    .bank_slot(error_slot_q),
     .er_valid(er_valid),
     .er_code(er_code),
     .er_source(er_source),
