@@ -65,7 +65,7 @@ from a report, a review or a failing test. These came after it:
 | `0a95a9b` | the top's RTL connects each scan chain from its input through the scoreboard and banks 0, 3, 2 and 1 to its output; the error collector holds no field that a source only loads as a constant | run F7: equiv and rtl found the partitions' scan inputs, which the RTL tied low, rewired by the layout, and `u_errors.er_code` next states that differed, because synthesis replaced the constant-loaded, unreset registers by their constants |
 | `d3406c4` | each 32-bit slice of a parity link half takes its select from its own copy of the upper-half register (64 copies in all), which synthesis keeps apart | run T17: extraction read setup -203.5 ps on the link selects into `u_bank3`, because one register per bank drove all 512 selects of its link along the far bank's pins (slew 448 ps after the repair's buffers) |
 | `efcd0c0`, `a47bb5c` | each 32-bit slice of each egress result half takes its bank select from registers of its own, decoded a stage early (128 copies); the parity port's own select register is held apart from its slice copies | run T18: extraction read setup -150.0 ps on the egress select, one decode of the entry for all 512 bits; synthesis had merged the parity port's select register into one of its copies |
-| `616a039`, `269d36f`, `451fb0d` | the update link has five credits; a queued data or parity beat is marked when its entry's ALLOC or FETCH comes after it arrived, and fails as code 2 or 4; the allocation link passes one register for each bank at the junction | bench `rate`: 40 UPDATEs took 47 cycles on four credits over a five-cycle loop; bench `stray`: a beat held in a queue past a later ALLOC or FETCH was taken as the next owner's; the allocation line to `u_bank3` needed about 470 ps where the budgets leave the top 292 ps (design review R17 to R19) |
+| `616a039`, `269d36f`, `451fb0d` | the update link has five credits; a queued data or parity beat is marked when its entry's ALLOC or FETCH comes after it arrived, and fails as code 2 or 4; the allocation link passes one register for each bank at the junction, and the banks' dropped-beat lines one register before the error collector | bench `rate`: 40 UPDATEs took 47 cycles on four credits over a five-cycle loop; bench `stray`: a beat held in a queue past a later ALLOC or FETCH was taken as the next owner's; the allocation line to `u_bank3` needed about 470 ps where the budgets leave the top 292 ps; run V4: -155.8 ps from `u_bank3`'s `er_valid` to the error collector at the top's last global route (design review R17 to R19) |
 
 ## Targets and results
 
