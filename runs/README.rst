@@ -613,12 +613,12 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 51.9%
    * - V4
      - rpu_top
-     - detailed route (start 4, pass 10 when recorded); last global route of the rounds: worst from u_bank3's error outputs to the error collector
+     - detailed route (start 4, stopped after pass 11); last global route of the rounds: worst from u_bank3's error outputs to the error collector
      - -155.8
      - -1,099.1
      - -9.8
      - 0
-     - 720 (pass 10)
+     - 498 (pass 11)
      - 57,423 (tree)
      - 43.6%
 

@@ -39,7 +39,13 @@ Start  Commit       Time      What stopped it, and what make ran again
                               clock 83 ps early. Stopped in round 3.
 4      ``c52b7e0``  04:24:03  Queued beats are marked when their entry is restarted, from
                               registered values only (commit ``269d36f``). The top from
-                              synthesis; the partitions were signed off again.
+                              synthesis; the partitions were signed off again (SIGNOFF PASS,
+                              28 checks each). Stopped in the top's detailed route after
+                              pass 11, since the rounds' last global route read -155.8 ps on
+                              the error lines from ``u_bank3``.
+5      ``1056948``  06:50:19  The banks' dropped-beat lines pass a junction register (commit
+                              ``451fb0d``). The top from synthesis; the partitions are signed
+                              off again.
 =====  ===========  ========  =================================================================
 
 Partitions
@@ -112,24 +118,23 @@ route's worst paths run from ``u_bank3``'s error outputs (``er_valid``
 held entry of the bank source beside the scoreboard (``u_errors.held_entry[4]``),
 -155.8 ps. These lines end in a top register, as the budgets require, but
 the bank's own output time and about 380 um of wire exceed the 500 ps
-output budget's share in this placement; a register at the junction, as the
-ready lines have, is the next step for them and was not made in this run.
+output budget's share in this placement. They take a register at the
+junction from start 5 on (commit ``451fb0d``).
 
 The detailed route (32 passes at most, 10 threads) began at about 05:25.
 Violations after each pass, against probe J1's route of run V3's tree at
 the same settings:
 
-======  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====
-Pass    0       1       2       3      4      5      6      7      8      9      10
-======  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====
-V4      49,851  19,731  18,611  6,962  3,918  2,744  2,241  1,884  1,548  1,259  720
-J1      48,072  20,083  17,649  6,961  4,295  3,113  2,242  1,839  1,549  1,369  703
-======  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====
+======  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====  =====
+Pass    0       1       2       3      4      5      6      7      8      9      10     11
+======  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====  =====
+V4      49,851  19,731  18,611  6,962  3,918  2,744  2,241  1,884  1,548  1,259  720    498
+J1      48,072  20,083  17,649  6,961  4,295  3,113  2,242  1,839  1,549  1,369  703    523
+======  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====  =====
 
-A pass takes about 6 minutes. Not run in this record: the passes after the
-last one above, the change, mending, finish, GDS, the hand-off set, the
-top's sign-off, flat timing and the top-level project scripts on this
-layout.
+A pass takes about 6 minutes. Start 4 was stopped after pass 11, so the
+change, mending, finish, GDS, the hand-off set, the top's sign-off, flat
+timing and the top-level project scripts did not run on it.
 
 Mutants
 -------
