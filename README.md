@@ -18,17 +18,20 @@ parity beat is judged against the state of its entry when it arrived, so a
 stray beat held in a queue can no longer be taken for the entry's next
 owner; the allocation link to each bank passes a register at the junction;
 and the partitions' minimum input delays rest on the fastest flop that any
-level may hold (design review R17 to R20, commits `616a039` and
-`269d36f`). These change every level, so run V4 (record
+level may hold (design review R17 to R20, commits `616a039`,
+`269d36f` and `451fb0d`). These change every level, so run V4 (record
 `runs/v4_fix_layout.rst`) builds them all from an empty build folder. Both
 partitions were built side by side to GDS in 32 minutes and give SIGNOFF
 PASS on their new layouts: `rpu_bank` setup +0.5 ps, hold +6.1 ps,
 82.7 mW; `rpu_scoreboard` setup +1.8 ps, hold +3.9 ps, 9.9 mW. The bank's
 utilization rose to 53.26% (target 53%, listed in `signoff/pending`),
-because the lower minimum input delay takes more hold buffers. The top of
-run V4 is in its route stage; its detailed route, the change, finish,
-hand-off, the top's sign-off and the project's top-level scripts have not
-run on it. The top-level figures in the table below (runs T26 and F21)
+because the lower minimum input delay takes more hold buffers. The top
+reached its detailed route (498 violations after pass 11, as probe J1's
+route of the previous top), but its repair rounds ended at -155.8 ps on
+the banks' dropped-beat lines to the error collector, so those lines now
+take a junction register too (commit `451fb0d`) and the top is being
+built again; its detailed route, the change, finish, hand-off, the top's
+sign-off and the project's top-level scripts have not run on it. The top-level figures in the table below (runs T26 and F21)
 belong to the previous RTL, which lacks these fixes.
 
 The flow rebuilds the same design from committed files whatever thread
@@ -165,9 +168,10 @@ limits of the flow and of the project's checks, found by reading the runs.
   global-routed databases; the final figure comes with run V4's final
   database, and the row stays until then.
 - `rpu_bank` is at 53.26% utilization on run V4's layout, against 53%.
-- Run V4 has not finished: its top is in the route stage; the detailed
-  route, the change, mending, finish, the hand-off set, the top's
-  sign-off and the project's top-level scripts are still to run. A stop
+- Run V4 has not finished: its top is being built again from synthesis
+  (start 5); the route stage, the change, mending, finish, the hand-off
+  set, the top's sign-off and the project's top-level scripts are still
+  to run. A stop
   during a stage loses that stage, and the top's route stage cannot be
   resumed halfway, since a second routing session restarts the router's
   schedule (probe J1).
