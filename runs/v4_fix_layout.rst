@@ -44,8 +44,11 @@ Start  Commit       Time      What stopped it, and what make ran again
                               pass 11, since the rounds' last global route read -155.8 ps on
                               the error lines from ``u_bank3``.
 5      ``1056948``  06:50:19  The banks' dropped-beat lines pass a junction register (commit
-                              ``451fb0d``). The top from synthesis; the partitions are signed
-                              off again.
+                              ``451fb0d``). The top from synthesis; the partitions were signed
+                              off again with the final bench (SIGNOFF PASS, 28 checks each).
+                              The top placed at -3.3 ps, read -17.2 ps after its tree, and
+                              round 1 repaired to +9.6 ps against its global route (-222.8 ps
+                              before the repair).
 =====  ===========  ========  =================================================================
 
 Partitions

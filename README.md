@@ -74,8 +74,8 @@ from a report, a review or a failing test. These came after it:
 
 Figures come from the runs named in
 [runs/README.rst](runs/README.rst). The partitions' figures come from run
-V4, their layouts of the fixed RTL, signed off in V4's start 4 at commit
-`c52b7e0`. The top's layout figures (runs T26 and F21) belong to the
+V4, their layouts of the fixed RTL, signed off in V4's start 5 at commit
+`1056948`. The top's layout figures (runs T26 and F21) belong to the
 previous RTL (commit `20b4839`, flow of commit `eab8692`), which lacks the
 fixes, and are kept until run V4's top is signed off; the bench figures
 are those of the current bench and RTL. Timing is at SS, 0.63 V, 100 C with 5%
