@@ -48,7 +48,9 @@ Start  Commit       Time      What stopped it, and what make ran again
                               off again with the final bench (SIGNOFF PASS, 28 checks each).
                               The top placed at -3.3 ps, read -17.2 ps after its tree, and
                               round 1 repaired to +9.6 ps against its global route (-222.8 ps
-                              before the repair).
+                              before the repair); round 2's global route read -156.7 ps on
+                              the parity links into ``u_bank3`` (select copy to pin), and
+                              its repair +3.0 ps. Still running at the end of this record.
 =====  ===========  ========  =================================================================
 
 Partitions
