@@ -41,7 +41,7 @@ ECO_SCRIPTS := $(foreach script,$(shell echo 'source $(FLOW_DIR)/$(BLOCK)/setup.
 # A level with a routing script of its own (the top) routes by it, with the
 # procedures for routed designs
 ROUTED_FILES := $(wildcard $(FLOW_DIR)/$(BLOCK)/routed.tcl)
-ROUTE_FILES := $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl) $(ROUTED_FILES)
+ROUTE_FILES := $(strip $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl) $(ROUTED_FILES))
 ROUTED := 5_route
 # A level with an eco_route script makes its engineering change and routes
 # it in stages of their own, and its finish starts from their database
