@@ -85,7 +85,21 @@ Start  Commit       Time      What stopped it, and what make ran again
                               from the top's clock tree. The global route stage repeated start
                               6's rounds to the same figures (-56.3, -3.0, -28.3 and -1.6
                               ps; 59,344 cells) and was saved at 19:03; the detailed route
-                              stage began then.
+                              stage began then. Stopped by the machine's stop during the
+                              detailed route.
+9      ``d2532e3``  22:59:52  The top's rails rise through M3 straps and stack to M6 only at
+                              the M6 straps; the top has no M5 straps (record G3). A fresh
+                              clone whose build folder is a copy of start 8's. The
+                              partitions' stages did not run again (the Makefile sent them to
+                              the top's global-route stage, which failed at once; commit
+                              ``6518d3e`` mends that, and their make is then a no-op); both
+                              were signed off again (SIGNOFF PASS, 28 checks each). The top
+                              from synthesis (its settings changed): placed at -4.9 ps, -14.1
+                              ps after its tree (56,267 cells); rounds 1 to 3 read -26.8,
+                              -15.1 and -7.7 ps at their global routes (repaired +20.0, +13.3
+                              and +15.1 ps), the last global route -18.0 ps (TNS -29.6 ps,
+                              hold +2.7 ps, 48 slew pins, no overflow; 58,339 cells), saved
+                              at 00:13:58; the detailed route from 00:14.
 =====  ===========  ========  =================================================================
 
 Partitions

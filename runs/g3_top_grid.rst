@@ -1,0 +1,106 @@
+G3: the top's grid and the detailed route's violations
+======================================================
+
+Run V4's starts 5 and 6 did not finish their detailed routes within a
+session: start 5 held about 550 violations from pass 14 to pass 18, and
+start 6 had 1,692 after pass 12 (record G2). This record reads where those
+violations lie and what stands there.
+
+Where the violations lie
+------------------------
+
+The router's reports of start 6 after pass 12 and of start 5 after pass
+16 were binned by the centre of each violation. In start 6, 1,048 of 1,692
+lie in the band between x = 200 and 250 um and y = 90 and 130 um, beside the
+crossing strip above ``u_bank2`` (x = 225.8 to 237.8 um), and a further 158
+at the notch corner. Across x they gather in narrow columns: 264 at
+x = 242 um, 288 at 243 um, 89 at 217 um, 68 at 212 um, 67 at 221 um, 78 at
+290 um. Each of these columns is the place of an M5 strap pair of the
+top's grid (pitch 4.32 um from x = 1.0 um: 212.7, 217.0, 221.3, 238.6,
+242.9, 247.2 and 290.4 um).
+
+==============================  ==========  ===========================
+Report                          Violations  Within 0.6 um of an M5 pair
+==============================  ==========  ===========================
+start 5, after pass 16          560         269 (48%)
+start 6, after pass 12          1,692       918 (54%)
+==============================  ==========  ===========================
+
+A band of 0.6 um either side of each pair covers 28% of the area. At
+x = 242 to 244.5 um the violations are end-of-line keep-outs and shorts on
+M2, M3 and M4 between signal nets (VDD or VSS takes part in about one in
+ten).
+
+What stands at a strap
+----------------------
+
+The grid fed each M5 strap from the M2 rails through a stack at every rail
+crossing: V2, an M3 pad, V3, an M4 pad of 104 x 24 nm, V4. The rails lie
+0.27 um apart, so each pair carries an M4 pad every 0.27 um, against an M4
+track pitch of 48 nm; by that pitch each pad takes one or two of the 5.6
+tracks between two rails. In the junction (x = 200 to 260 um, y = 86 to
+154 um) the grid held 2,717 such stacks (count over the floorplan database
+of start 8). The global router does not count them: its resource table
+derates M4 by 8.70%, about the 0.08 layer adjustment alone (start 8, last
+global route), so its guides fill M4 across the straps as if the pads were
+not there.
+
+A global-route probe on start 8's saved global-route database held back
+0.3 of M4 (0.12 of M3, 0.08 elsewhere, by resistance, as the stage), at 7
+threads, and a second also 0.15 of M2. Start 8's own last global route
+ended its extra passes against overflow after 23. The probes were still
+removing overflow after 34 and 29 extra passes, about two minutes each,
+when they were stopped; their final overflow and timing were not reached.
+The junction does not fit once the pads are counted.
+
+The change
+----------
+
+From commit ``d2532e3`` the top's rails rise through M3 straps of the
+kit's narrowest M3 width (0.018 um, a pair at the former M5 places, 4.32
+um pitch): a V2 at each rail, and a stack through M4 and M5 only where an
+M3 strap crosses an M6 strap, every 4.32 um. The top has no M5 straps.
+The partitions' grids do not change. The floorplan of the change holds 416
+stacks with an M4 pad in the junction, against 2,717 (count over the
+floorplan of a probe of this change on start 8's netlist).
+
+A drop probe read the placed top of each grid with the flow's own drop
+analysis (the finish stage's settings: bumps at 40 um, 0.63 V, vectorless
+activity, no SRAM power), at 2 threads:
+
+=================================  ==========  ==========
+Placed top                         VDD         VSS
+=================================  ==========  ==========
+start 8 (M5 straps)                12.69 mV    12.90 mV
+start 9 (M3 straps, this change)   14.95 mV    14.73 mV
+=================================  ==========  ==========
+
+The placed database has no clock tree and no parasitics, so these
+figures are for comparison only; the finish stage's figure of the new grid
+comes with the top's finish.
+
+The detailed route of start 9
+-----------------------------
+
+Run V4's start 9 built the top on this grid from synthesis (the settings
+changed): the rounds' last global route read -18.0 ps (TNS -29.6 ps, hold
++2.7 ps, 48 slew pins, no overflow), and its resource table gives M5
+1,821,883 against 1,692,878 with the straps. The detailed route, at 14
+threads:
+
+======  ======  ======  ======  ======  ======
+Pass    0       1       2       3       4
+======  ======  ======  ======  ======  ======
+V4 s6   52,210  25,244  24,303  \-      8,972
+V4 s9   48,490  23,578  24,319  14,198  10,870
+======  ======  ======  ======  ======  ======
+
+After pass 4, 7,927 of start 9's violations lie in the junction (x = 190
+to 270 um, y = 86 to 130 um) against 6,575 of start 6's, 298 of all name
+VDD or VSS against 807, and 43% of the junction's lie within 0.6 um of a
+strap column against 46%. The columns remain where the M3 straps now
+stand: each carries a V2 at every rail, with an M3 pad 90 nm wide. Of
+the 2,755 nets named in the junction's violations, 1,390 span more than 50
+um; their drivers are wire buffers (580 BUFx16f, 91 BUFx12f), placement
+buffers (881 of BUFx2, BUFx3 and BUFx5), the link muxes (430 AO21) and
+the partitions' outputs (192).
