@@ -169,8 +169,8 @@ proc strap_spans {layer_name edge low high} {
 
 # Pins in a row along one edge, pointing into the die, alternating between
 # two layers. Each pin stands on a track of its layer that no strap of the
-# power grid crosses, because in run F7 the grid's M5 straps reached the
-# notch edge and 84 P'/Q' pins on them shorted to the supplies.
+# power grid crosses, because the grid's M5 straps reach the notch edge and
+# 84 P'/Q' pins on them shorted to the supplies (run F7).
 proc place_pin_row {pins edge position start end layers} {
   global notch_pin_inset strap_reach
   switch $edge {

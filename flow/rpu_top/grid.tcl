@@ -12,31 +12,18 @@ set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
 set m9_offset [expr {fmod($column_origin - $m9_pitch / 4, $m9_pitch)}]
 
 # Rails and straps of the top's own rows, M7 over the whole top, and M8
-# and M9 under the bumps.
-#
-# The rails rise to M6 through M3 straps of the kit's narrowest M3 width:
-# a V2 at each rail, and a stack through M4 and M5 only where an M3 strap
-# crosses an M6 strap. With M5 straps fed from the rails, a stack at every
-# rail put an M4 pad each 0.27 um along every strap (2,717 stacks in the
-# junction beside the crossing strip above u_bank2, 416 in this grid). The
-# global router does not count those pads (it derated M4 by 8.7%, about the
-# layer adjustment alone, in run V4's start 8), while they take about a
-# quarter of M4's tracks where a strap crosses the rows. Of start 6's 1,692
-# detailed-route violations after pass 12, 918 lay within 0.6 um of an M5
-# strap pair, which covers 28% of the band, and a global route that held
-# back 0.3 of M4 was still removing overflow after 34 extra passes (record
-# G3). Without the M5 straps, M5 is free for signals too.
+# and M9 under the bumps
 define_pdn_grid -name core -voltage_domains Core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M3 -width 0.018 -spacing 0.172 -pitch $m3_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.144 -pitch $m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M3}
-add_pdn_connect -grid core -layers {M3 M6}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
 
 # Pitch the cuts above M6 by hand, because the default via arrays break the
 # kit's V6 and V8 spacing rules

@@ -40,7 +40,7 @@ set egress_span 136.0
 
 # Power grid. M8 and M9 come down from bumps on a regular pitch.
 set grid_script rpu_top/grid.tcl
-set m3_pitch 4.32
+set m5_pitch 4.32
 set m6_pitch 4.32
 set m7_pitch 4.32
 set m7_width 0.288
