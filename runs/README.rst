@@ -631,6 +631,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - \-
      - \-
      - \-
+   * - G3
+     - rpu_top
+     - detailed route (V4 start 9, stopped during pass 11) on a grid whose rails rise through M3 straps; taken out again
+     - -18.0
+     - -29.6
+     - +2.7
+     - 0
+     - 4,020 (pass 10)
+     - 58,339
+     - 43.9%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -686,4 +696,5 @@ Records:
 * ``j1_top_junction.rst``: where the top's detailed route stalls, and the repair that crowds it
 * ``v4_fix_layout.rst``: the fixed design laid out from an empty build folder, every level
 * ``g2_top_resistance_aware.rst``: the top's global route by resistance, against detoured links
+* ``g3_top_grid.rst``: the top's grid, where the detailed route's violations lie, and the junction's horizontal demand
 * ``m1_partition_mutants.rst``: the partitions' surviving mutants, two caught by new bench runs and the rest shown to change no port of the top

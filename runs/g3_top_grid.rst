@@ -53,10 +53,10 @@ removing overflow after 34 and 29 extra passes, about two minutes each,
 when they were stopped; their final overflow and timing were not reached.
 The junction does not fit once the pads are counted.
 
-The change
-----------
+The change, tried and taken out again
+-------------------------------------
 
-From commit ``d2532e3`` the top's rails rise through M3 straps of the
+At commit ``d2532e3`` the top's rails rise through M3 straps of the
 kit's narrowest M3 width (0.018 um, a pair at the former M5 places, 4.32
 um pitch): a V2 at each rail, and a stack through M4 and M5 only where an
 M3 strap crosses an M6 strap, every 4.32 um. The top has no M5 straps.
@@ -88,12 +88,15 @@ changed): the rounds' last global route read -18.0 ps (TNS -29.6 ps, hold
 1,821,883 against 1,692,878 with the straps. The detailed route, at 14
 threads:
 
-======  ======  ======  ======  ======  ======
-Pass    0       1       2       3       4
-======  ======  ======  ======  ======  ======
-V4 s6   52,210  25,244  24,303  \-      8,972
-V4 s9   48,490  23,578  24,319  14,198  10,870
-======  ======  ======  ======  ======  ======
+======  ======  ======  ======  ======  ======  =====  =====  =====  =====  =====  =====
+Pass    0       1       2       3       4       5      6      7      8      9      10
+======  ======  ======  ======  ======  ======  =====  =====  =====  =====  =====  =====
+V4 s6   52,210  25,244  24,303  \-      8,972   \-     6,587  \-     5,445  4,847  2,957
+V4 s9   48,490  23,578  24,319  14,198  10,870  8,726  7,769  7,218  6,687  5,870  4,020
+======  ======  ======  ======  ======  ======  =====  =====  =====  =====  =====  =====
+
+Start 9 was stopped at 01:55 during pass 11, since it fell more slowly
+than start 6 at every pass from the fourth.
 
 After pass 4, 7,927 of start 9's violations lie in the junction (x = 190
 to 270 um, y = 86 to 130 um) against 6,575 of start 6's, 298 of all name
@@ -103,4 +106,39 @@ stand: each carries a V2 at every rail, with an M3 pad 90 nm wide. Of
 the 2,755 nets named in the junction's violations, 1,390 span more than 50
 um; their drivers are wire buffers (580 BUFx16f, 91 BUFx12f), placement
 buffers (881 of BUFx2, BUFx3 and BUFx5), the link muxes (430 AO21) and
-the partitions' outputs (192).
+the partitions' outputs (192). After pass 8 the junction's three 20 um
+squares above ``u_bank2`` (x = 200 to 260 um, y = 100 to 120 um) held 4,211
+of 6,687, against 3,108 of start 6's 5,445.
+
+Commit ``7c7c371`` returns the grid to M5 straps fed from the rails: the
+M3 straps did not lower the junction's violations, they still gathered at
+the strap columns, and the drop probe read higher. Whether start 9's
+different placement and rounds (its last global route -18.0 ps against
+-1.6 ps) or the grid made its route worse was not separated.
+
+The junction's demand
+---------------------
+
+The guides that each global route stores in its database were summed by
+layer over the junction (x = 200 to 260 um, y = 86 to 130 um), each guide
+counted as one wire along its layer's direction:
+
+=====  ============  ============  ==========================
+Layer  Start 8       Start 9       Tracks x length in the box
+=====  ============  ============  ==========================
+M2     57,210 um     59,513 um     67,700 um (pitch 39 nm)
+M4     46,971 um     49,252 um     55,000 um
+M6     29,022 um     29,844 um     41,300 um
+M3     48,198 um     47,714 um     73,300 um
+M5     24,308 um     24,067 um     55,000 um
+M7     3,998 um      3,712 um      41,300 um
+=====  ============  ============  ==========================
+
+The horizontal layers carry 133,203 um (start 8) and 138,609 um (start
+9) against 164,000 um of tracks, 81% and 85%, before the rails (one M2
+track in about seven) and the M6 straps (about 18% of M6) are taken off;
+with them, about 90% and 94% of what remains. The vertical layers carry
+half of theirs. About 2,000 nets have pins on both sides of x = 236 to
+250 um (start 8, count by pin place), and each of them crosses the whole
+box on a horizontal layer. The junction's horizontal demand, not the
+grid, sets how far the detailed route can go there.
