@@ -36,8 +36,16 @@ more slowly than start 5's (1,692 violations after pass 12 against 832),
 most of them at the junction beside the crossing strip above `u_bank2`,
 where that global route fills M2, M3, M4 and M6 to about their capacity
 (record G2). The global route and its rounds are now a stage of their own,
-which start 8 saved at the same figures; its detailed route was running at
-this commit. The top's detailed route,
+which start 8 saved at the same figures; its detailed route was ended by
+a machine stop. Start 9 tried a grid whose rails rise through M3 straps,
+since the violations gather along the M5 straps' via stacks; it routed
+worse (4,020 violations after pass 10 against start 6's 2,957) and the grid
+is back as it was (record G3). In the last global routes of starts 8 and
+9, the horizontal layers over the junction carry 81% and 85% of their
+tracks' length, before rails and straps are taken off, about 2,000 nets
+cross it, and the vertical layers carry half of theirs: the junction's
+horizontal demand has to fall before the top's detailed route can
+converge. The top's detailed route,
 the change, finish, hand-off, the top's sign-off and the project's
 top-level scripts have not finished on the fixed RTL. The top-level figures in the table below (runs T26 and F21)
 belong to the previous RTL, which lacks these fixes.
@@ -194,7 +202,9 @@ limits of the flow and of the project's checks, found by reading the runs.
   more slowly, with the junction above `u_bank2` at about the capacity of
   every lower layer in its global route while M7 stays almost unused
   (record G2); the junction needs a fix before the top's detailed route
-  can be expected to converge within a few hours.
+  can be expected to converge within a few hours. Its horizontal layers
+  carry 81% to 85% of their tracks' length in the last global routes
+  (record G3); rails fed through M3 straps did not help (start 9).
 - The surviving control mutants of the top's bench are listed in the V4
   record with what was done about each, and the partitions' survivors in
   record M1.
