@@ -176,7 +176,8 @@ Reset
 ``rst_n`` is synchronous to ``clk`` and active low. Hold it low for at least
 8 cycles. The block, the sequencer, the host DMA and the stripe cache must
 be reset in the same cycles, because every end of every link drops its
-credits. Updates in flight are lost, and you must send them again.
+credits. Which updates you send again after a reset is given in Modra-RPU
+interface, section Clock and reset.
 
 The block's internal reset ends within 16 cycles after ``rst_n`` rises, and
 only then does it return its ingress credits. If ``rst_n`` is first high in
