@@ -142,3 +142,40 @@ half of theirs. About 2,000 nets have pins on both sides of x = 236 to
 250 um (start 8, count by pin place), and each of them crosses the whole
 box on a horizontal layer. The junction's horizontal demand, not the
 grid, sets how far the detailed route can go there.
+
+Probes toward less demand
+-------------------------
+
+Each probe is one global route with the route stage's settings (by
+resistance, 50 extra passes against overflow, 0.08 of every layer held
+back unless named), at 7 threads, on a saved database:
+
+============================================  =========================  ==========================================
+Probe                                         Result                     Junction, horizontal guides
+============================================  =========================  ==========================================
+start 9's last global route, 0.3 of M3 held   no overflow, -11.6 ps      139,763 um (start 9: 138,609 um); M3
+back                                          (TNS -22.8 ps, hold +2.4   42,463 um against 47,714 um, M5 28,251 um
+                                              ps, 55 slew pins)          against 24,067 um
+start 8's last global route, 0.25 of every    stopped after 19 extra     \-
+layer held back (the platform's own figure)   passes (45 minutes),
+                                              overflow not yet removed
+start 8's clock tree, as round 1 of the       no overflow, -56.3 ps      133,473 um
+stage                                         (TNS -228.6 ps), equal to
+                                              start 8's round 1
+============================================  =========================  ==========================================
+
+Holding back M3 moves vertical wiring to M5 and leaves the horizontal
+demand as it was; holding back every layer did not reach a route without
+overflow in 45 minutes. Over the band from x = 180 to 280 um and y = 86 to
+154 um, the same round-1 route uses 71% of the horizontal tracks' length
+(301,041 um of 422,000 um) against 81% in the junction's lower part, so
+the band above the junction still has room.
+
+A further probe widens the cell-free crossing strip from 12 to 36 um
+(x = 213.8 to 249.8 um), where the crossing nets find every M2 track free
+of rails and cell pins. In a copy of start 8's build folder with that
+setting alone, the top placed at -3.1 ps and read -5.2 ps after its tree
+(hold +5.1 ps, 59,360 cells after the tree, against 57,320 on the tree
+of starts 5 to 8); its first global route was still removing
+overflow after 25 extra passes at 03:11, against 23 passes in all for the
+12 um strip.
