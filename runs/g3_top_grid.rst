@@ -10,10 +10,10 @@ Where the violations lie
 ------------------------
 
 The router's reports of start 6 after pass 12 and of start 5 after pass
-16 were binned by the centre of each violation. In start 6, 1,048 of 1,692
+16 were binned by the centre of each violation. In start 6, 1,232 of 1,692
 lie in the band between x = 200 and 250 um and y = 90 and 130 um, beside the
-crossing strip above ``u_bank2`` (x = 225.8 to 237.8 um), and a further 158
-at the notch corner. Across x they gather in narrow columns: 264 at
+crossing strip above ``u_bank2`` (x = 225.8 to 237.8 um), and a further 171
+at the notch corner (x = 225 to 240 um, y = 140 to 160 um). Across x they gather in narrow columns: 264 at
 x = 242 um, 288 at 243 um, 89 at 217 um, 68 at 212 um, 67 at 221 um, 78 at
 290 um. Each of these columns is the place of an M5 strap pair of the
 top's grid (pitch 4.32 um from x = 1.0 um: 212.7, 217.0, 221.3, 238.6,
@@ -51,7 +51,7 @@ threads, and a second also 0.15 of M2. Start 8's own last global route
 ended its extra passes against overflow after 23. The probes were still
 removing overflow after 34 and 29 extra passes, about two minutes each,
 when they were stopped; their final overflow and timing were not reached.
-The junction does not fit once the pads are counted.
+They suggest that the junction does not fit once the pads are counted.
 
 The change, tried and taken out again
 -------------------------------------
@@ -76,8 +76,8 @@ start 9 (M3 straps, this change)   14.95 mV    14.73 mV
 =================================  ==========  ==========
 
 The placed database has no clock tree and no parasitics, so these
-figures are for comparison only; the finish stage's figure of the new grid
-comes with the top's finish.
+figures are for comparison only; the grid was taken out before any finish
+stage ran on it.
 
 The detailed route of start 9
 -----------------------------
