@@ -176,6 +176,26 @@ A further probe widens the cell-free crossing strip from 12 to 36 um
 of rails and cell pins. In a copy of start 8's build folder with that
 setting alone, the top placed at -3.1 ps and read -5.2 ps after its tree
 (hold +5.1 ps, 59,360 cells after the tree, against 57,320 on the tree
-of starts 5 to 8); its first global route was still removing
-overflow after 25 extra passes at 03:11, against 23 passes in all for the
-12 um strip.
+of starts 5 to 8). Its first global route, as round 1 of the stage,
+took 34 min 25 s against 19 min 05 s for the 12 um strip at the same
+threads, and ended without overflow:
+
+================  ==============  ==============
+                  12 um strip     36 um strip
+================  ==============  ==============
+Setup WNS         -56.3 ps        -112.1 ps
+Setup TNS         -228.6 ps       -2,032.0 ps
+Hold WNS          -5.2 ps         -3.4 ps
+Slew pins         800             677
+Wire length       1,532,552 um    1,581,400 um
+Junction, M2      55,952 um       50,230 um
+Junction, M4      46,565 um       44,534 um
+Junction, M6      30,956 um       32,112 um
+Junction, M3      46,405 um       31,317 um
+M7, whole top     \-              103,700 (9.3%)
+================  ==============  ==============
+
+The wider strip lowers the junction's horizontal guides by 5% (126,876
+um against 133,473 um) and frees its M2 of rails and cell pins across 36
+um, but reads twice the setup miss before any repair round. Its detailed
+route was not run.
