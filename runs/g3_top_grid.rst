@@ -192,7 +192,7 @@ Junction, M2      55,952 um       50,230 um
 Junction, M4      46,565 um       44,534 um
 Junction, M6      30,956 um       32,112 um
 Junction, M3      46,405 um       31,317 um
-M7, whole top     \-              103,700 (9.3%)
+M7, whole top     51,823 (4.7%)   103,700 (9.3%)
 ================  ==============  ==============
 
 The wider strip lowers the junction's horizontal guides by 5% (126,876
