@@ -1,8 +1,8 @@
 G3: the top's grid and the detailed route's violations
 ======================================================
 
-Run V4's starts 5 and 6 did not finish their detailed routes within a
-session: start 5 held about 550 violations from pass 14 to pass 18, and
+Run V4's starts 5 and 6 did not finish their detailed routes before the
+machine stopped them: start 5 held about 550 violations from pass 14 to pass 18, and
 start 6 had 1,692 after pass 12 (record G2). This record reads where those
 violations lie and what stands there.
 
