@@ -1,9 +1,10 @@
 G3: the top's grid and the detailed route's violations
 ======================================================
 
-Run V4's starts 5 and 6 did not finish their detailed routes before the
-machine stopped them: start 5 held about 550 violations from pass 14 to pass 18, and
-start 6 had 1,692 after pass 12 (record G2). This record reads where those
+Run V4's starts 5 and 6 did not finish their detailed routes: start 5
+held about 550 violations from pass 14 to pass 18 and was ended by the
+machine's stop during pass 19, and start 6 was stopped after pass 12 with
+1,692 (records V4 and G2). This record reads where those
 violations lie and what stands there.
 
 Where the violations lie
