@@ -31,10 +31,10 @@ set eco_setup_margin 25
 set eco_hold_margin 5
 
 # Slew repair, where swaps and drives leave a pin over the limit, buffers
-# every wire over 200 um with 20% of slew margin, as the route stage does;
+# every wire over 260 um with 20% of slew margin, as the route stage does;
 # at 120 um it would buffer again the junction's links that the route
 # stage leaves unbuffered
-set eco_max_wire_length 200
+set eco_max_wire_length 260
 set eco_slew_margin 20
 
 # Estimate every net again and read the route's extraction over it. The

@@ -57,9 +57,13 @@ proc place_partition {name x y orientation} {
 # Keep the banks one pitch apart, on the origin step, so that the grid's bump
 # columns fall on every bank's centre line
 set pitch [expr {ceil(($bank_width + $top_channel) / $origin_step) * $origin_step}]
-place_partition u_bank1 $top_edge $top_edge R0
-place_partition u_bank2 [expr {$top_edge + $pitch}] $top_edge R0
-place_partition u_bank3 [expr {$top_edge + 2 * $pitch}] $top_edge R0
+# Stand the bank row on the die's south edge, so that the band above it
+# takes the edge margin's height. The junction under the notch corner needs
+# it for the wires that cross there (run G4).
+set bank_row_bottom 0.0
+place_partition u_bank1 $top_edge $bank_row_bottom R0
+place_partition u_bank2 [expr {$top_edge + $pitch}] $bank_row_bottom R0
+place_partition u_bank3 [expr {$top_edge + 2 * $pitch}] $bank_row_bottom R0
 place_partition u_bank0 [expr {$half_width - $top_edge - $bank_width}] [expr {$height - $top_edge - $bank_height}] MX
 place_partition u_scoreboard $top_edge [expr {$height - $top_edge - $board_height}] R0
 
@@ -83,7 +87,7 @@ set crossing_right [expr {$crossing_left + floor($crossing_width / $site_width) 
 # pins run south in the columns beside the edge (runs T23 and T24). The
 # halo of 3 um leaves those columns free of cell pins.
 set notch_halo 3.024
-set band_bottom [expr {$top_edge + $bank_height}]
+set band_bottom [expr {$bank_row_bottom + $bank_height}]
 set board_bottom [ord::dbu_to_microns [[[$block findInst u_scoreboard] getBBox] yMin]]
 set board_right [ord::dbu_to_microns [[[$block findInst u_scoreboard] getBBox] xMax]]
 set bank0_bottom [ord::dbu_to_microns [[[$block findInst u_bank0] getBBox] yMin]]

@@ -22,8 +22,9 @@ source [file join [file dirname [file normalize [info script]]] routed.tcl]
 set route_setup_margin 20
 set route_hold_margin $hold_margin
 
-# Slew repair in the rounds buffers wires over 200 um, as placement does, and
-# repairs slew to 20% under the limit. With 120 um the rounds put about 860
+# Slew repair in the rounds buffers wires over 260 um, as placement does, and
+# repairs slew to 20% under the limit. At 200 um the junction still held 911
+# wire repeaters (run G4). With 120 um the rounds put about 860
 # more large buffers (BUFx12f and BUFx16f) into the band's bottom rows at the
 # junction under the notch corner, where about 2,900 nets cross the band on
 # M2, M4 and M6; the detailed route's violations all lay there, at the
@@ -36,7 +37,7 @@ set route_hold_margin $hold_margin
 # rows at 0.43 and 0.41 of their area against 0.46 and 0.46, last global
 # route -62.0 ps, TNS -576.3 ps, hold -0.1 ps, 58 slew pins, no overflow
 # (V3: -54.9, -540.9, -3.7, 73).
-set route_max_wire_length 200
+set route_max_wire_length 260
 set route_slew_margin 20
 
 # Global route and repair in rounds. A round's repair reads the nets that it

@@ -78,8 +78,8 @@ set place_density 0.35
 # every slot, stays by the pins, and the ports' logic with it. The first box
 # runs from u_bank0's west edge (82.94 um) to u_bank1's east edge (149.26
 # um), and from 6 um above the band's top at the notch corner (154.58 um)
-# to 2.75 um below u_bank0 (222.75 um); the second spans the data pins (86.5
-# to 154.3 um) and reaches the decoder under the scoreboard, which starts
+# to 2.75 um below u_bank0 (222.75 um); the second spans the data pins (81.0
+# to 149.0 um) and reaches the decoder under the scoreboard, which starts
 # near 166 um. Placement probes (records P5 to P11, and run V3's first
 # three tops): every slot of the new queue under u_bank0 stopped the route
 # stage's repair at -42.2 ps on the data pins, since the mux stood between
@@ -92,7 +92,7 @@ set place_regions {{u_data_new.u_queue.gen_store??2??.slot_data* u_data_old.u_qu
   {84.0 160.6 149.0 220.0}
   {u_data_new.u_queue.gen_store??0??.slot_data* u_data_old.u_queue.gen_store??0??.slot_data*
    u_data_new.u_queue.gen_store??1??.slot_data* u_data_old.u_queue.gen_store??1??.slot_data*
-   u_data_new.u_queue.head_data* u_data_old.u_queue.head_data*} {8.0 88.0 75.0 164.0}}
+   u_data_new.u_queue.head_data* u_data_old.u_queue.head_data*} {8.0 82.6 75.0 164.0}}
 
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -107,13 +107,13 @@ set scan_enable scan_en
 set hold_margin 6
 set hold_buffer_percent 40
 
-# Slew repair buffers every wire longer than 200 um. The estimate
+# Slew repair buffers every wire longer than 260 um. The estimate
 # understates long wires (extracted wire capacitance 1.20 times the
 # estimate at the median on nets over 10 fF, far slews twice its figure,
 # run T18), and a parity link mux drove 300 um of link to a bank pin
 # unbuffered, with 445 ps of slew and 359 ps of wire delay after
 # extraction.
-set repair_design_args {-max_wire_length 200}
+set repair_design_args {-max_wire_length 260}
 
 # Wire figures of every estimate before extraction: the platform's, with
 # signal capacitance a quarter higher and clock wires at M5's figure with a
