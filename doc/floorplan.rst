@@ -4,7 +4,7 @@ Modra-RPU floorplan note
 This note gives the floorplan, the bank placement and the pin maps as they
 are built by the flow's floorplan scripts (``flow/rpu_top/floorplan.tcl``,
 ``flow/rpu_bank/floorplan.tcl`` and ``flow/rpu_scoreboard/floorplan.tcl``).
-The figures were read from the databases of runs F9, F10 and T14. The plan
+The figures were read from the databases of runs F9, F10 and V4 (start 10). The plan
 derives the sizes in Modra-RPU plan, section Floorplan; this note gives
 what an integrator needs to place the engine beside its stripe cache.
 
@@ -20,23 +20,23 @@ die.
 Instance            Orientation  Lower left to upper right    Port edge
                                  (um)
 ==================  ===========  ===========================  ===============
-``u_bank1``         R0           5.62, 5.40 to 149.26, 86.40  north
-``u_bank2``         R0           160.27, 5.40 to 303.91,      north
-                                 86.40
-``u_bank3``         R0           314.93, 5.40 to 458.57,      north
-                                 86.40
+``u_bank1``         R0           5.62, 0.00 to 149.26, 81.00  north
+``u_bank2``         R0           160.27, 0.00 to 303.91,      north
+                                 81.00
+``u_bank3``         R0           314.93, 0.00 to 458.57,      north
+                                 81.00
 ``u_bank0``         MX           82.94, 222.75 to 226.58,     south
                                  303.75
-``u_scoreboard``    R0           5.62, 199.80 to 71.98,       south
+``u_scoreboard``    R0           5.62, 198.99 to 71.98,       south
                                  303.75
 ==================  ===========  ===========================  ===============
 
-The three south banks stand in one row on a 154.66 um pitch (11.0 um
-between them), a multiple of the 0.432 um origin step, so that the grid's
+The three south banks stand in one row on the die's south edge, on a
+154.66 um pitch (11.0 um between them), a multiple of the 0.432 um origin step, so that the grid's
 bump columns fall on every bank's centre line. ``u_bank2`` lies under the
 notch corner. ``u_bank0`` is mirrored so that its port edge faces the
 crossbar band, and the scoreboard sits at the west edge beside the command
-and completion pins. The band of top logic runs from 86.40 um up to the
+and completion pins. The band of top logic runs from 81.00 um up to the
 north-west partitions and to the notch. It holds the data port logic at its
 west end, the parity queue and acceptance west of the notch corner, and the
 egress registers east of it, under the ``pqo_`` pins. The top row of the
@@ -50,9 +50,13 @@ columns (runs T23 and T24).
 
 Under the notch corner, from x = 225.77 to 237.77 um, the band has no rows.
 Every link between the parity queue and the egress, ``u_bank3`` and the east
-part of ``u_bank2`` crosses the band there, about 2,300 wires on its 68 um,
-and the strip keeps those tracks free of cells (run T4). The strip lies
-between ``u_bank2`` and the notch, not between two partitions.
+part of ``u_bank2`` crosses the band there, about 2,900 nets on its
+73.58 um, and the strip keeps those tracks free of cells (run T4). The bank
+row stands on the die's edge, which makes the band there 5.4 um taller.
+Above a 5.4 um edge margin the band was 68.18 um, the global route filled
+the junction's horizontal tracks to 75%, and the detailed route did not
+converge (record G4). The strip lies between ``u_bank2`` and the notch,
+not between two partitions.
 
 The top's cells are placed at a density of 0.35, at which they pack beside
 their pins. Two placement regions spread the data ports' queues so that no
@@ -65,8 +69,8 @@ own fences diverged on this top (run G1).
 Cells                                           Box, lower left to upper     Count
                                                 right (um)
 ==============================================  ===========================  =====
-queue slots, ``u_data_*.u_queue.gen_store*``    84.0, 160.6 to 149.0, 220.0  1,596
-queue heads, ``u_data_*.u_queue.head_data*``    8.0, 88.0 to 40.0, 152.0     532
+third slots, ``u_data_*.u_queue.gen_store[2]``  84.0, 160.6 to 149.0, 220.0  532
+other slots and heads                           8.0, 82.6 to 75.0, 164.0     1,596
 ==============================================  ===========================  =====
 
 The slots fill the band under ``u_bank0``, which is 68 um taller than the

@@ -57,7 +57,7 @@ entries and completion credits last.
   stripe. S3 writes the table row and the attribute row (tag 14 bits, strip
   6, coefficient 8, 28 bits in all), sends ALLOC and drives ``al_valid``,
   ``al_entry`` and ``al_coef`` toward the crossbar, which passes them to the
-entry's bank through one register at the junction.
+  entry's bank through one register at the junction.
 
 Each table row holds the stripe, a valid bit, a tail bit for the youngest
 update of its stripe, a predecessor bit, a successor pointer, a ready bit and
@@ -469,8 +469,15 @@ cells added 9.7% to the bank's scan netlist and 12.2% to the scoreboard's
 As built on the resized partitions (runs F9, F10 and T13), the outline is
 463.54 by 309.15 um (143,303 um²), with the bank 143.64 by 81.00 um at
 52.9% and the scoreboard 66.37 by 103.95 um at 51.7%. The banks stand on a
-154.66 um pitch, so the channels between them are 11.0 um. Top logic rows
-start at 86.40 um above the bank row and reach 199.80 um under the
+154.66 um pitch, so the channels between them are 11.0 um.
+
+The bank row stands on the die's south edge, with no edge margin under it,
+so the band at the notch corner is 73.58 um tall, 5.4 um more than the
+derivation above gives. On the fixed RTL about 2,900 nets cross the band
+there, not 2,300, and with a 5.4 um margin under the banks the global route
+filled the junction's horizontal tracks to 75% of their length, and the
+detailed route did not converge (records G3 and G4). Top logic rows
+start at 81.00 um above the bank row and reach 198.99 um under the
 scoreboard and 222.75 um under ``u_bank0``.
 
 The junction holds the parity queue, the acceptance logic, the hold and join
