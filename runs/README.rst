@@ -641,6 +641,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 4,020 (pass 10)
      - 58,339
      - 43.9%
+   * - G4
+     - rpu_top
+     - the bank row on the die's south edge (band 73.58 um at the notch corner) and repeaters every 260 um, from the floorplan on V4's partitions; junction's horizontal guides 67.9% against 75.3%
+     - -5.7
+     - -6.7
+     - +5.1
+     - 0
+     - \-
+     - 58,238
+     - 43.8%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -698,3 +708,4 @@ Records:
 * ``g2_top_resistance_aware.rst``: the top's global route by resistance, against detoured links
 * ``g3_top_grid.rst``: the top's grid, where the detailed route's violations lie, and the junction's horizontal demand
 * ``m1_partition_mutants.rst``: the partitions' surviving mutants, two caught by new bench runs and the rest shown to change no port of the top
+* ``g4_top_band.rst``: the nets that cross the band at the notch corner, and the band made taller
