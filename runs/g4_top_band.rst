@@ -91,18 +91,58 @@ and gave the better timing, so probe b was taken.
 Detailed route
 --------------
 
-Probe b's detailed route is the flow's 5_route stage at 14 threads, in run
-V4 start 10.
+Probe b's detailed route is the flow's 5_route stage at 14 threads, run V4
+start 10, from 05:01. It fell no faster than start 6's and was stopped
+during pass 14 at 07:48, after 2 h 47 min. Passes 11 to 13 took 17 to 28
+minutes each, at about 3.3 cores of the 14.
 
-===========  ==========  ==========  ==========
-Pass         start 6     start 9     start 10
-===========  ==========  ==========  ==========
-0            52,210      48,490      46,199
-===========  ==========  ==========  ==========
+======  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====  =====
+Pass    0       1       2       4      6      8      9      10     11     12     13
+======  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====  =====
+s6      52,210  25,244  24,303  8,972  6,587  5,445  4,847  2,957  2,277  1,692  \-
+s10     46,199  20,803  19,343  8,521  6,007  5,021  4,344  3,184  2,566  1,919  1,510
+======  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====  =====
+
+After pass 12, 1,199 of start 10's 1,919 violations lie at x = 200 to
+240 um and y = 100 to 120 um, beside the crossing strip's west edge and in
+it, and 594 more at y = 80 to 100 um between x = 200 and 300 um. They are
+end-of-line keep-outs (793), shorts (579) and spacing on M2 to M4.
+
+Why the taller band did not help
+--------------------------------
+
+The guides were summed again in slabs of 4.6 um across the band, over x =
+200 to 300 um (M2, M4 and M6 against their track length):
+
+==============  ============  ============
+Band, from its  start 8       probe b
+bottom (um)     (68.18 um)    (73.58 um)
+==============  ============  ============
+0 to 4.6        77%           77%
+4.6 to 27.6     80 to 83%     80 to 84%
+27.6 to 32.2    73%           70%
+32.2 to 36.8    66%           57%
+36.8 to 73.6    51 to 63%     42 to 48%
+==============  ============  ============
+
+The global route fills the band's lowest 30 um, between the port edges of
+``u_bank1``, ``u_bank2`` and ``u_bank3``, to the same share in both, and the
+added tracks stay empty near the notch corner. The junction's cells stand in
+the same rows: in x = 200 to 225.7 um and y = 100 to 120 um, 1,230 cells
+(636 logic cells, 346 placement buffers and 98 wire repeaters) carry 8.0
+signal pins per um², and 40 um further west, x = 150 to 190 um, the band
+carries 0.9.
+
+A global-route probe on probe b's saved global route held back 0.35 of M2,
+M4 and M6 in x = 160 to 330 um and y = 81 to 113 um, at 2 threads. It was
+still removing overflow after 34 extra passes in 1 h 29 min and was
+stopped: the cells in those rows need the tracks that it took away.
 
 Not done
 --------
 
 The partitions keep their layouts of run V4, so the bank's utilization
 stays at 53.26% against 53%. The nets that cross were not reduced; their
-groups above are the candidates if the band runs short again.
+groups above are the candidates if the band runs short again. The junction's
+cells have to spread out of the band's lowest rows, or the crossing wires
+have to be steered above them, before a detailed route can converge.

@@ -100,6 +100,14 @@ Start  Commit       Time      What stopped it, and what make ran again
                               and +15.1 ps), the last global route -18.0 ps (TNS -29.6 ps,
                               hold +2.7 ps, 48 slew pins, no overflow; 58,339 cells), saved
                               at 00:13:58; the detailed route from 00:14.
+10     ``6aeafd3``  04:10:00  The bank row on the die's south edge and repeaters every 260 um
+                              (record G4). A fresh clone whose build folder is a copy of
+                              start 8's; the partitions' stages did not run. The top from
+                              synthesis (its settings changed): placed at -5.5 ps, 0.0 ps after its tree; the last
+                              global route -5.7 ps (TNS -6.7 ps, hold +5.1 ps, 29 slew pins,
+                              no overflow; 58,238 cells), saved at 05:00; the detailed route
+                              from 05:01. It fell no faster than start 6's (1,510 violations
+                              after pass 13) and was stopped during pass 14 at 07:48.
 =====  ===========  ========  =================================================================
 
 Partitions
