@@ -35,17 +35,20 @@ start 6 the rounds converged with that change: the last global route read
 more slowly than start 5's (1,692 violations after pass 12 against 832),
 most of them at the junction beside the crossing strip above `u_bank2`,
 where that global route fills M2, M3, M4 and M6 to about their capacity
-(record G2). The global route and its rounds are now a stage of their own,
-which start 8 saved at the same figures; its detailed route was ended by
-a machine stop. Start 9 tried a grid whose rails rise through M3 straps,
-since the violations gather along the M5 straps' via stacks; it routed
-worse (4,020 violations after pass 10 against start 6's 2,957) and the grid
-is back as it was (record G3). In the last global routes of starts 8 and
-9, the horizontal layers over the junction carry 81% and 85% of their
-tracks' length, before rails and straps are taken off, about 2,000 nets
-cross it, and the vertical layers carry half of theirs: the junction's
-horizontal demand has to fall before the top's detailed route can
-converge. The top's detailed route,
+(record G2). The global route and its rounds are now a stage of their own.
+Start 9 tried a grid whose rails rise through M3 straps, since the
+violations gather along the M5 straps' via stacks; it routed worse and the
+grid is back as it was (record G3). About 2,900 nets cross the band at the
+notch corner, so start 10 stands the bank row on the die's south edge,
+which makes the band there 73.58 um tall instead of 68.18 um within the
+same outline, and buffers long wires every 260 um instead of 200 um
+(commit `6aeafd3`, record G4). Its last global route read -5.7 ps (TNS
+-6.7 ps, hold +5.1 ps, no overflow), but its detailed route fell no faster
+than start 6's (1,510 violations after pass 13) and was stopped: the global
+route still fills the band's lowest 30 um over the junction to 80-84% of
+the horizontal tracks, where the junction's cells stand at 8 signal pins
+per um², and leaves the added tracks near the notch corner half empty.
+The top's detailed route,
 the change, finish, hand-off, the top's sign-off and the project's
 top-level scripts have not finished on the fixed RTL. The top-level figures in the table below (runs T26 and F21)
 belong to the previous RTL, which lacks these fixes.
@@ -62,7 +65,8 @@ for the data queues fill the band under `u_bank0`. The top's detailed
 route is the long step: on the previous RTL (run V3) it had not converged
 after 24 passes, with its violations in the junction under the notch
 corner (record `runs/j1_top_junction.rst`), and the repair rounds now
-buffer wires over 200 um with 20% slew margin (commit `cb1c459`).
+buffer wires over 260 um with 20% slew margin (commits `cb1c459` and
+`6aeafd3`).
 
 The top's finish runs in stages: the route stage repairs slew, setup and
 hold in up to three rounds, each against the global route of the round
@@ -191,11 +195,12 @@ limits of the flow and of the project's checks, found by reading the runs.
   route is a stage of its own, so a stop during it keeps the global route
   and its rounds, but it cannot be resumed halfway, since a second routing
   session restarts the router's schedule (probe J1).
-- The top's global routes of run V4 take about 16 minutes each, against
-  about 5 in run V3: the first pass over the tree's placement left 67,260
-  overflows, three quarters of them in cells of no capacity along the top
-  edges of `u_bank2` and `u_bank3`, where the 256 `dl_data` nets to those
-  two banks run between their pins (record V4).
+- The top's global routes took about 16 minutes each in run V4's first
+  starts and about 10 in start 10, against about 5 in run V3: the first
+  pass over start 4's tree left 67,260 overflows, three quarters of them in
+  cells of no capacity along the top edges of `u_bank2` and `u_bank3`,
+  where the 256 `dl_data` nets to those two banks run between their pins
+  (record V4).
 - Start 5's detailed route held about 550 violations from pass 14, most
   of them under the first P'/Q' pins east of the crossing strip, and its
   later passes took 20 to 30 minutes each (record V4). Start 6's fell
@@ -204,7 +209,12 @@ limits of the flow and of the project's checks, found by reading the runs.
   (record G2); the junction needs a fix before the top's detailed route
   can be expected to converge within a few hours. Its horizontal layers
   carry 81% to 85% of their tracks' length in the last global routes
-  (record G3); rails fed through M3 straps did not help (start 9).
+  (record G3); rails fed through M3 straps did not help (start 9), nor did
+  a band 5.4 um taller (start 10, record G4), because the global route
+  keeps the crossing wires in the band's lowest 30 um, beside the
+  junction's cells. Holding back 0.35 of the horizontal layers in those
+  rows did not converge in a global-route probe. The cells have to spread
+  out of those rows, or the wires have to be steered above them.
 - The surviving control mutants of the top's bench are listed in the V4
   record with what was done about each, and the partitions' survivors in
   record M1.
