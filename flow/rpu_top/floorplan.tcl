@@ -88,6 +88,19 @@ set crossing_right [expr {$crossing_left + floor($crossing_width / $site_width) 
 # halo of 3 um leaves those columns free of cell pins.
 set notch_halo 3.024
 set band_bottom [expr {$bank_row_bottom + $bank_height}]
+
+# Thin the rows over the junction under the notch corner. About 2,900 nets
+# cross the band there, the global route filled its lowest 30 um to over
+# 80% of the horizontal tracks, and the cells in those rows carried 8
+# signal pins per um2 against 0.9 some 40 um further west, so the detailed
+# route did not converge (record G4). Every second pair of rows in the box
+# is left out, which halves its cells and frees the M2 rail between the two
+# rows of a pair, and no row stands in its lowest junction_plain um (run G5).
+# A partial placement blockage over the box stopped the detailed placer
+# (DPL-0036).
+lassign $junction_box junction_left junction_bottom junction_right junction_top
+set junction_left [expr {floor($junction_left / $site_width) * $site_width}]
+set junction_right [expr {ceil($junction_right / $site_width) * $site_width}]
 set board_bottom [ord::dbu_to_microns [[[$block findInst u_scoreboard] getBBox] yMin]]
 set board_right [ord::dbu_to_microns [[[$block findInst u_scoreboard] getBBox] xMax]]
 set bank0_bottom [ord::dbu_to_microns [[[$block findInst u_bank0] getBBox] yMin]]
@@ -113,6 +126,22 @@ foreach row [$block getRows] {
   set segments [list [list $left $right]]
   if {$top <= $half_height} {
     set segments [list [list $left $crossing_left] [list $crossing_right $right]]
+  }
+  if {$bottom >= $junction_bottom && $top <= $junction_top + 1e-6} {
+    set band_row [expr {round(($bottom - $band_bottom) / $row_height)}]
+    if {$bottom < $junction_bottom + $junction_plain || ($band_row / 2) % 2 == 1} {
+      set kept {}
+      foreach segment $segments {
+        lassign $segment left right
+        if {$left < $junction_left} {
+          lappend kept [list $left [expr {min($right, $junction_left)}]]
+        }
+        if {$right > $junction_right} {
+          lappend kept [list [expr {max($left, $junction_right)}] $right]
+        }
+      }
+      set segments $kept
+    }
   }
   set site_master [$row getSite]
   set name [$row getName]

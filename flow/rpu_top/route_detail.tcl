@@ -3,10 +3,11 @@
 source [file join [file dirname [file normalize [info script]]] routed.tcl]
 
 # The detailed route is a stage of its own, so that a stop during its two
-# to four hours keeps the global route and its repair rounds. It runs after
-# the partitions' sign-off, which shares the machine with the top's earlier
-# stages, and takes 14 threads where they take 10.
-set_thread_count 14
+# to four hours keeps the global route and its repair rounds. It takes 7
+# threads, so that two layouts can be routed side by side: its later passes
+# work on the few windows left with violations, and at 14 threads they kept
+# about 3.3 cores busy (run V4, start 10).
+set_thread_count 7
 
 # Detailed route, and the database. The change's stage extracts it, so
 # that a fault there cannot cost this stage's routing. The timing report

@@ -94,6 +94,12 @@ set place_regions {{u_data_new.u_queue.gen_store??2??.slot_data* u_data_old.u_qu
    u_data_new.u_queue.gen_store??1??.slot_data* u_data_old.u_queue.gen_store??1??.slot_data*
    u_data_new.u_queue.head_data* u_data_old.u_queue.head_data*} {8.0 82.6 75.0 164.0}}
 
+# Box over the junction under the notch corner whose rows are thinned, in
+# the band's lowest rows and east to the last egress columns, and the height
+# at its bottom that keeps no row (floorplan.tcl, run G5)
+set junction_box {190.0 81.0 330.0 121.0}
+set junction_plain 12.0
+
 set signal_layers M2-M7
 set clock_layers M4-M7
 
