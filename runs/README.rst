@@ -651,6 +651,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - \-
      - 58,238
      - 43.8%
+   * - G5
+     - rpu_top
+     - detailed route (V4 start 11) with every second pair of rows left out over the junction and none in its lowest 12 um; 1 violation after 32 passes against 1,510 after pass 13 in start 10
+     - -35.3
+     - -97.8
+     - -1.9
+     - 0
+     - 1
+     - 57,462
+     - 43.8%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -709,3 +719,4 @@ Records:
 * ``g3_top_grid.rst``: the top's grid, where the detailed route's violations lie, and the junction's horizontal demand
 * ``m1_partition_mutants.rst``: the partitions' surviving mutants, two caught by new bench runs and the rest shown to change no port of the top
 * ``g4_top_band.rst``: the nets that cross the band at the notch corner, and the band made taller
+* ``g5_top_junction_rows.rst``: rows thinned over the junction, and the top's first converged detailed route on the fixed RTL

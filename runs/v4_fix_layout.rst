@@ -108,6 +108,16 @@ Start  Commit       Time      What stopped it, and what make ran again
                               no overflow; 58,238 cells), saved at 05:00; the detailed route
                               from 05:01. It fell no faster than start 6's (1,510 violations
                               after pass 13) and was stopped during pass 14 at 07:48.
+11     ``5e00cc0``  14:52:57  Rows thinned over the junction, none in its lowest 12 um, and
+                              the detailed route at 7 threads (record G5). A fresh clone
+                              whose build folder is a copy of start 10's partitions, beside
+                              a second probe. The top from synthesis (its settings changed):
+                              placed at -5.7 ps, -513.6 ps after its tree on a scan lockup
+                              path that the rounds buffered; the last global route -43.2 ps
+                              (TNS -73.4 ps, hold +3.5 ps, 3 slew pins, no overflow; 57,462
+                              cells), saved at 15:36; the detailed route from 15:45 to
+                              16:35, 1 violation after 32 passes. ``make signoff`` in the
+                              same clone from 17:00.
 =====  ===========  ========  =================================================================
 
 Partitions
