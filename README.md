@@ -25,33 +25,18 @@ partitions were built side by side to GDS in 32 minutes and give SIGNOFF
 PASS on their new layouts: `rpu_bank` setup +0.5 ps, hold +6.1 ps,
 83.4 mW; `rpu_scoreboard` setup +1.8 ps, hold +3.9 ps, 9.9 mW. The bank's
 utilization rose to 53.26% (target 53%, listed in `signoff/pending`),
-because the lower minimum input delay takes more hold buffers. The top's
-repair rounds did not converge in start 5: the global router detoured
-parity links under the banks on M2 and M3, and round 3 read -975.3 ps. The
-rounds now route by resistance as well as length (run G2 on the same
-tree: -56.3 ps at the first global route and -3.0 ps at the second). In
-start 6 the rounds converged with that change: the last global route read
--1.6 ps (TNS -2.5 ps, hold +5.2 ps, no overflow). Its detailed route fell
-more slowly than start 5's (1,692 violations after pass 12 against 832),
-most of them at the junction beside the crossing strip above `u_bank2`,
-where that global route fills M2, M3, M4 and M6 to about their capacity
-(record G2). The global route and its rounds are now a stage of their own.
-Start 9 tried a grid whose rails rise through M3 straps, since the
-violations gather along the M5 straps' via stacks; it routed worse and the
-grid is back as it was (record G3). About 2,900 nets cross the band at the
-notch corner, so start 10 stands the bank row on the die's south edge,
-which makes the band there 73.58 um tall instead of 68.18 um within the
-same outline, and buffers long wires every 260 um instead of 200 um
-(commit `6aeafd3`, record G4). Its last global route read -5.7 ps (TNS
--6.7 ps, hold +5.1 ps, no overflow), but its detailed route fell no faster
-than start 6's (1,510 violations after pass 13) and was stopped: the global
-route still fills the band's lowest 30 um over the junction to 80-84% of
-the horizontal tracks, where the junction's cells stand at 8 signal pins
-per um², and leaves the added tracks near the notch corner half empty.
-The top's detailed route,
-the change, finish, hand-off, the top's sign-off and the project's
-top-level scripts have not finished on the fixed RTL. The top-level figures in the table below (runs T26 and F21)
-belong to the previous RTL, which lacks these fixes.
+because the lower minimum input delay takes more hold buffers. About 2,900
+nets cross the top's band at the notch corner, and the top's detailed
+route did not converge while the junction's cells stood under those wires
+(records G2 to G4). The floorplan now leaves every second pair of rows out
+of a box over the junction and no row in its lowest 12 um, and the
+detailed route of start 11 left 1 violation after 32 passes in 50 minutes
+at 7 threads, where start 10 held 1,510 after pass 13 (commit `5e00cc0`,
+record G5). Its last global route read -43.2 ps (TNS -73.4 ps, hold
++3.5 ps, no overflow). The change, finish, hand-off, the top's sign-off
+and the project's top-level scripts on that route are in progress, so the
+top-level figures in the table below (runs T26 and F21) still belong to
+the previous RTL, which lacks these fixes.
 
 The flow rebuilds the same design from committed files whatever thread
 count the caller asks for (every stage runs at its level's own count, 4, 4
@@ -189,32 +174,18 @@ limits of the flow and of the project's checks, found by reading the runs.
   global-routed databases; the final figure comes with run V4's final
   database, and the row stays until then.
 - `rpu_bank` is at 53.26% utilization on run V4's layout, against 53%.
-- Run V4 has not finished: its top's routing, the change, mending, finish,
-  the hand-off set, the top's sign-off and the project's top-level scripts
-  are still to run. A stop during a stage loses that stage. The detailed
+- Run V4 has not finished: the top's change, mending, finish, the hand-off
+  set, the top's sign-off and the project's top-level scripts are still to
+  run on start 11's detailed route. A stop during a stage loses that stage. The detailed
   route is a stage of its own, so a stop during it keeps the global route
   and its rounds, but it cannot be resumed halfway, since a second routing
   session restarts the router's schedule (probe J1).
-- The top's global routes took about 16 minutes each in run V4's first
-  starts and about 10 in start 10, against about 5 in run V3: the first
-  pass over start 4's tree left 67,260 overflows, three quarters of them in
-  cells of no capacity along the top edges of `u_bank2` and `u_bank3`,
-  where the 256 `dl_data` nets to those two banks run between their pins
-  (record V4).
-- Start 5's detailed route held about 550 violations from pass 14, most
-  of them under the first P'/Q' pins east of the crossing strip, and its
-  later passes took 20 to 30 minutes each (record V4). Start 6's fell
-  more slowly, with the junction above `u_bank2` at about the capacity of
-  every lower layer in its global route while M7 stays almost unused
-  (record G2); the junction needs a fix before the top's detailed route
-  can be expected to converge within a few hours. Its horizontal layers
-  carry 81% to 85% of their tracks' length in the last global routes
-  (record G3); rails fed through M3 straps did not help (start 9), nor did
-  a band 5.4 um taller (start 10, record G4), because the global route
-  keeps the crossing wires in the band's lowest 30 um, beside the
-  junction's cells. Holding back 0.35 of the horizontal layers in those
-  rows did not converge in a global-route probe. The cells have to spread
-  out of those rows, or the wires have to be steered above them.
+- The rows over the junction are thinned by a fixed box in the top's
+  settings (`junction_box`, `junction_plain`), chosen from the guide fill
+  and pin density of records G4 and G5 and not varied further. The scan
+  stitch follows the placement, and in one probe of record G5 a lockup
+  latch between the egress and the decoder stayed the worst path at the
+  last global route (-55.9 ps).
 - The surviving control mutants of the top's bench are listed in the V4
   record with what was done about each, and the partitions' survivors in
   record M1.
