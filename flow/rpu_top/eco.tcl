@@ -25,10 +25,12 @@ set_dont_use $dont_use
 # on run T20: -132.0 ps both).
 set eco_setup_margin 25
 
-# Hold margin of the swaps and buffers. Run T21's extraction read 4
-# endpoints under zero at FF, the worst -4.7 ps, and 55 under 5 ps; the
-# short routes of a few changed nets move hold by a few ps.
-set eco_hold_margin 5
+# Hold margin of the swaps and buffers. The nets that the change adds are
+# estimated, with a quarter more capacitance than the platform's figure,
+# and their routed delay can be shorter: with 5 ps, run V4's start 11 read
+# +3.9 ps here and -8.5 ps at FF after the finish, on data pins into the
+# data queues' slots.
+set eco_hold_margin 20
 
 # Slew repair, where swaps and drives leave a pin over the limit, buffers
 # every wire over 260 um with 20% of slew margin, as the route stage does;
@@ -229,6 +231,30 @@ proc swap_hold {margin reserve setup_margin} {
   return $swaps
 }
 
+# Clock gates at the end of a setup miss take their SLVT flavour in place.
+# The swaps work on the data path only, and at SS the RVT gate's enable
+# setup is about 20 ps longer than the SLVT gate's (run V4, start 11:
+# -13.2 ps at a data port's head gate after the swaps).
+proc swap_gates {} {
+  set gates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || ![regexp {^(ICG.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] match base]} {
+      continue
+    }
+    set target [[ord::get_db] findMaster ${base}SL]
+    if {$target ne "NULL" && [same_master [[$inst getMaster] getName] $target 1]} {
+      dict set gates [get_full_name $cell] [list $cell $target]
+    }
+  }
+  foreach {name choice} $gates {
+    lassign $choice cell target
+    replace_cell $cell [lindex [get_lib_cells */[$target getName]] 0]
+  }
+  return [dict size $gates]
+}
+
 # Extract the routed top, then estimate first, so that a net that the
 # change adds is not read free of wire (EST-0027), and read the extraction
 # over it for every other net
@@ -274,6 +300,7 @@ report_timing_summary 6_eco_slew
 # (run V3).
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap
 report_timing_summary 6_eco_swapped
+puts "Timing: [swap_gates] clock gates swapped to SL for setup"
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -repair_tns 100 -setup_margin 0 -sequence sizeup,buffer -skip_pin_swap
   reload_parasitics
