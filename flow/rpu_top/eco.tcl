@@ -25,12 +25,12 @@ set_dont_use $dont_use
 # on run T20: -132.0 ps both).
 set eco_setup_margin 25
 
-# Hold margin of the swaps and buffers. The nets that the change adds are
-# estimated, with a quarter more capacitance than the platform's figure,
-# and their routed delay can be shorter: with 5 ps, run V4's start 11 read
-# +3.9 ps here and -8.5 ps at FF after the finish, on data pins into the
-# data queues' slots.
-set eco_hold_margin 20
+# Hold margin of the swaps and buffers. Run T21's extraction read 4
+# endpoints under zero at FF, the worst -4.7 ps, and 55 under 5 ps; the
+# short routes of a few changed nets move hold by a few ps. A margin of
+# 20 ps changed 16,828 nets, whose routing left 672 violations (run V4,
+# start 12).
+set eco_hold_margin 5
 
 # Slew repair, where swaps and drives leave a pin over the limit, buffers
 # every wire over 260 um with 20% of slew margin, as the route stage does;
