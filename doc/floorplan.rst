@@ -58,6 +58,13 @@ the junction's horizontal tracks to 75%, and the detailed route did not
 converge (record G4). The strip lies between ``u_bank2`` and the notch,
 not between two partitions.
 
+Over the junction, from x = 190 to 330 um and from the band's bottom up to
+121.0 um, every second pair of rows is left out, and no row stands in the
+box's lowest 12 um, along the port edges of ``u_bank2`` and ``u_bank3``. The junction's cells then spread up and west, and their
+pins no longer stand under the wires that cross (record G5): the detailed
+route of run V4's start 11 converged to one violation, where the full rows
+of start 10 held 1,510 after 13 passes.
+
 The top's cells are placed at a density of 0.35, at which they pack beside
 their pins. Two placement regions spread the data ports' queues so that no
 plain strip is left between partitions. The placement stage moves each

@@ -117,7 +117,11 @@ Start  Commit       Time      What stopped it, and what make ran again
                               (TNS -73.4 ps, hold +3.5 ps, 3 slew pins, no overflow; 57,462
                               cells), saved at 15:36; the detailed route from 15:45 to
                               16:35, 1 violation after 32 passes. ``make signoff`` in the
-                              same clone from 17:00.
+                              same clone from 17:00 (below).
+12     ``5f7c0d3``  18:02:53  Clock gates at setup misses swapped to SLVT, hold margin 20 ps,
+                              from start 11's route stage in a copy of its build folder. The
+                              change's routing stalled at 672 violations; stopped (below).
+13     ``9059a44``  19:12:21  The gate swap with the 5 ps hold margin, from the same folder.
 =====  ===========  ========  =================================================================
 
 Partitions
@@ -249,3 +253,66 @@ read that the design makes anyway at the same address (the GF input after
 a parity read, the fold write after a fold read), a read changes no memory,
 and so memory contents and every output stay the same in function mode.
 No test can catch it, and none was added.
+
+Start 11 to sign-off
+--------------------
+
+``make signoff`` ran in start 11's clone at commit ``5e00cc0`` from
+17:00:20, on the route stage's database of record G5. The partitions'
+stages did not run again. Stage by stage (from ``build/signoff_all``):
+
+==========================  ========  ===========================================================
+Step                        End       Result
+==========================  ========  ===========================================================
+change (``6_eco_cells``)    17:07     the route's extraction read setup -13.1 ps, hold -13.4 ps;
+                                      333 cells swapped in place, 15 resized, setup -13.2 ps
+                                      (``RSZ-0062``), hold +3.9 ps
+change's routing            17:19     243 nets, 0 violations
+mending, finish, GDS        17:40     finish: setup -13.2 ps at SS, hold -8.5 ps at FF, 57,572
+                                      cells
+partition sign-off          17:56     SIGNOFF PASS, 28 checks each
+top sign-off                18:43     SIGNOFF FAIL, 27 passed; failed: slack, clocks, record
+project's scripts           18:57     16 passed, 3 failed: the top's sign-off, the bank's
+                                      utilization (53.26%), flat timing
+==========================  ========  ===========================================================
+
+The top's sign-off failed on three checks::
+
+    fail setup/func/SS: -0.013215 ns (at least 0), u_data_old.checked_valid_reg/QN
+      to u_data_new.u_queue.u_head_gate.u_icg/ENA; 1 of 24379 endpoints miss
+    fail hold/func/FF: -0.003482 ns (at least 0), dat_old_data[170] to
+      u_data_old.u_queue.gen_store[0].slot_data[170]_reg/D; 4 of 24379 endpoints miss
+    fail port_skew/func/SS/clk: 0.043329 ns (at most 0.04165),
+      u_parity.u_stale.slot_key[0][3]_reg/CLK at 0.4814, mean 0.4381;
+      11 of 6664 port registers over
+    fail cell_area_um2: 9203.1, recorded as 10021 (within 200)
+
+The record check compares the figures with those recorded for the previous
+RTL (power, setup slack and wire length fail too) and is renewed with
+``--record`` once the other checks pass. Routing (0 violations), DRC, LVS,
+IR drop (0.92% VDD, 1.11% VSS), clock-pin slew (25.8 ps at TT), power
+(412.1 mW in all, the top's own 68.4 mW after the four banks at 83.44 mW
+and the scoreboard at 9.9 mW) and the other checks passed. Flat timing
+read the same setup and hold misses (hold -3.5 ps at FF on 4 endpoints,
+shift mode passing). Scan shift through every chain, the reset X checks,
+the SLVT share (1.8% of 173,463 cells) and the channel width passed: 11.0
+um in the three channels, 2.0 um under ``u_bank0`` and the scoreboard.
+
+The setup miss ends at an RVT clock gate (``ICGx1_ASAP7_75t_R``, the
+cell that the RTL's gate wrapper instantiates), whose enable setup at SS
+is about 20 ps longer than that of its SLVT flavour; the change swapped
+only the data path. The hold misses are data pins into the data queues'
+slots, which the change read at +3.9 ps with its 5 ps margin. The port
+skew is set by the clock tree: the stale queue's key registers in the
+parity port are clocked 43.3 ps after the mean of the port registers.
+
+Start 12, in a copy of start 11's build folder at commit ``5f7c0d3``,
+repeated the change with clock gates at setup misses swapped to SLVT in
+place and a 20 ps hold margin. The gate swap took the change's setup to
+0.0 ps. The margin swapped 3,518 cells in place and changed 16,828 nets
+(hold +10.2 ps by the change's figures, ``RSZ-0064``), and their routing
+went from 31,368 violations after pass 0 to 697 after pass 5 and 672
+after pass 32, spread over the die (488 on M2, 304 shorts). It was
+stopped in the mending stage. Start 13 (commit ``9059a44``) keeps the gate
+swap with the 5 ps margin, from the same build folder. It does not address
+the port skew, and its figures are not in this record.

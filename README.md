@@ -9,7 +9,7 @@ hardened delta banks (`rpu_bank`, eight 128 x 64 SRAMs each) and a hardened
 ordering scoreboard (`rpu_scoreboard`, 64 entries and one 64 x 28 SRAM)
 around one crossbar.
 
-![rpu_top routed and filled (run T26): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner and the egress registers east of it under the P'/Q' pins, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_final.png)
+![rpu_top routed and filled (run V4, start 11): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner, the thinned rows and the 12 um without rows over the junction beside it, the egress registers east of it under the P'/Q' pins, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_final.png)
 
 **The design is being laid out again after four fixes, and is not signed
 off at the top.** The update link now has the five credits that its
@@ -33,10 +33,18 @@ of a box over the junction and no row in its lowest 12 um, and the
 detailed route of start 11 left 1 violation after 32 passes in 50 minutes
 at 7 threads, where start 10 held 1,510 after pass 13 (commit `5e00cc0`,
 record G5). Its last global route read -43.2 ps (TNS -73.4 ps, hold
-+3.5 ps, no overflow). The change, finish, hand-off, the top's sign-off
-and the project's top-level scripts on that route are in progress, so the
-top-level figures in the table below (runs T26 and F21) still belong to
-the previous RTL, which lacks these fixes.
++3.5 ps, no overflow). On that route the change, finish, hand-off and
+sign-off ran in full (`make signoff`, start 11): `rpu_top` gives SIGNOFF
+FAIL with 27 checks passed and three failed. Setup misses by 13.2 ps at
+the enable of a data port's RVT clock gate, hold by 3.5 ps at FF on four
+data pins into the data queues' slots, and the port register skew is
+43.3 ps at SS against 41.65 ps. The record check fails because its figures
+are still those of the previous RTL. Routing, DRC, LVS, IR drop and every
+other check pass, and so do the project's scan shift, reset X, SLVT share
+and channel width scripts. The change now swaps a clock gate at a setup
+miss to SLVT in place (start 13, in progress). The port skew is not yet
+addressed. The top-level rows of the table below name their run, V4
+(start 11) or the previous RTL's T26 and F21.
 
 The flow rebuilds the same design from committed files whatever thread
 count the caller asks for (every stage runs at its level's own count, 4, 4
@@ -81,9 +89,10 @@ from a report, a review or a failing test. These came after it:
 Figures come from the runs named in
 [runs/README.rst](runs/README.rst). The partitions' figures come from run
 V4, their layouts of the fixed RTL, signed off in V4's start 5 at commit
-`1056948`. The top's layout figures (runs T26 and F21) belong to the
-previous RTL (commit `20b4839`, flow of commit `eab8692`), which lacks the
-fixes, and are kept until run V4's top is signed off; the bench figures
+`1056948`, and again in start 11. The top's layout figures come from the
+sign-off run of V4's start 11 (commit `5e00cc0`), which is not signed off;
+the sign-off row also names run F21, the last pass of the top on the
+previous RTL (commit `20b4839`), which lacks the fixes. The bench figures
 are those of the current bench and RTL. Timing is at SS, 0.63 V, 100 C with 5%
 OCV and the uncertainties below, and paths through the SRAMs rest on their
 typical-only views, so they are estimates.
@@ -92,27 +101,27 @@ typical-only views, so they are estimates.
 |---|---|---|---|
 | Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | V4 |
 | Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | V4 |
-| Sign-off, `rpu_top` | SIGNOFF PASS | not run on the fixed RTL (run V4's top is in its detailed route); SIGNOFF PASS, 29 checks on the previous RTL | V4; F21, V2 |
-| Clock, function mode | 833 ps at every corner | bank +0.5 ps setup, +6.1 ps hold; scoreboard +1.8 ps, +3.9 ps; top (previous RTL) +20.3 ps setup at SS, hold +2.3 ps at FF | V4; F21 |
-| Flat timing across levels | clean | every net annotated; func setup +6.3 ps at SS, hold +2.3 ps at FF; shift hold +25.3 ps SS, +6.3 ps FF | T26 |
+| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; failed slack, clocks (port skew) and record; SIGNOFF PASS, 29 checks on the previous RTL | V4 start 11; F21, V2 |
+| Clock, function mode | 833 ps at every corner | bank +0.5 ps setup, +6.1 ps hold; scoreboard +1.8 ps, +3.9 ps; top -13.2 ps setup at SS (missed), hold -3.5 ps at FF (missed) | V4; V4 start 11 |
+| Flat timing across levels | clean | every net annotated; func setup -13.2 ps at SS, hold -3.5 ps at FF (missed); shift hold +23.4 ps SS, +2.5 ps FF | V4 start 11 |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch | bench `workload` |
 | Fetch hidden at 64 entries | 850 ns at full rate | 16.77 cycles with an 850 ns fetch (missed) | bench `workload` |
 | Fetch hidden at 48 entries | about 640 ns at full rate | 17.14 cycles with a 640 ns fetch (missed), 16.00 with 586 ns | `scripts/workload_depth.sh 48 640 586` |
 | Parity to P'/Q' latency | at most 8 cycles, equal at every bank | 7 cycles at each of the four banks | bench `latency` |
 | Skewed data streams | full rate | 16.00 cycles with old data 2 or 64 cycles behind the new data of every entry (64-cycle fetch), or 16 cycles ahead (fetch of 650 cycles spread by up to 400), counted at FETCH | bench `skew` |
 | Utilization | bank 53%, scoreboard 52% | bank 53.26% (missed, in `signoff/pending`), scoreboard 51.85% (`scripts/utilization.tcl`) | V4 |
-| Plain channels | at most 12 um | 11.0 um between the partitions; a 33.6 um plain strip under `u_bank0` (missed) | T26 |
-| SLVT share | at most 32% of cells | 2.3% of 176,956 cells over all levels on the previous RTL; not run on V4 | T26, F9, F10 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.35%, scoreboard 0.73%; top (previous RTL) 0.89% VDD, 1.09% VSS | V4; F21 |
-| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 29.5 ps, scoreboard 18.5 ps; top (previous RTL) 33.6 ps | V4; F21 |
-| Cells | 20,000 / 19,000 / 16,000 planned | 24,184 / 19,155 at sign-off; top 57,423 after its clock tree | V4 |
-| Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top routed on M2-M7, 0 router violations | F5, F6, F21 |
+| Plain channels | at most 12 um | 11.0 um between the partitions, 2.0 um under `u_bank0` and the scoreboard | V4 start 11 |
+| SLVT share | at most 32% of cells | 1.8% of 173,463 cells over all levels | V4 start 11 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.35%, scoreboard 0.73%; top 0.92% VDD, 1.11% VSS | V4; V4 start 11 |
+| Clock-pin slew (sign-off) | at most 60 ps at TT | bank 29.5 ps, scoreboard 18.5 ps; top 25.8 ps | V4; V4 start 11 |
+| Cells | 20,000 / 19,000 / 16,000 planned | 24,184 / 19,155 / 57,572 at sign-off | V4; V4 start 11 |
+| Routing layers | partitions M1-M6, top M1-M7 | partitions routed on M1-M6; top routed on M2-M7, 0 router violations | F5, F6; V4 start 11 |
 | Coverage | 90% of lines and branches | 100% of the partitions' lines and branches; 99.7% and 99.2% at the top | F5, F3; top V1 |
 | Mutants | 26 of 30, 14 of 20 in control | bank 28 and 17, scoreboard 29 and 18, top 30 and 19 (no survivor changes a port of the top but mutant 3, which changes only an order that the specification leaves free; records M1 and V4) | M1 |
-| Power (workload activity) | none set | bank 83.4 mW, scoreboard 9.9 mW; top's own (previous RTL) 54.8 mW | V4; F21 |
+| Power (workload activity) | none set | bank 83.4 mW, scoreboard 9.9 mW; top's own 68.4 mW (412.1 mW in all) | V4; V4 start 11 |
 | Port budgets | 420 / 300 / 300 / 380 ps | in the SDC; `signoff run --early` passes at every level | CI |
-| Port register skew | 5% of the period (41.65 ps) | top 28.2 ps at SS, 28.7 ps at TT, 28.1 ps at FF | F21 |
-| Outline | at most 143,400 um2 | 463.54 x 309.15 um, 143,302 um2 | F21 |
+| Port register skew | 5% of the period (41.65 ps) | top 43.3 ps at SS (missed), 31.8 ps at TT, 25.7 ps at FF | V4 start 11 |
+| Outline | at most 143,400 um2 | 463.54 x 309.15 um, 143,302 um2 | V4 start 11 |
 
 The clock-tree slew is not limited in the SDC (no
 `set_max_transition -clock_path`), so the project's clock-slew script is not
@@ -165,18 +174,15 @@ built is [doc/floorplan.rst](doc/floorplan.rst), and the review table is
 
 ## Open
 
-The first two items have their rows in `signoff/pending`; the others are
+The first item has its row in `signoff/pending`; the others are
 limits of the flow and of the project's checks, found by reading the runs.
 
-- The plain strip under `u_bank0` measured 33.6 um on the previous top
-  (runs T23 to T26) against 12 um. The placement regions leave at most
-  4.0 um after placement (run P15) and every gap passed on run V3's
-  global-routed databases; the final figure comes with run V4's final
-  database, and the row stays until then.
 - `rpu_bank` is at 53.26% utilization on run V4's layout, against 53%.
-- Run V4 has not finished: the top's change, mending, finish, the hand-off
-  set, the top's sign-off and the project's top-level scripts are still to
-  run on start 11's detailed route. A stop during a stage loses that stage. The detailed
+- Run V4's top is not signed off. Start 11 fails the sign-off's slack,
+  clocks and record checks (see the status above and record V4); start 13
+  repeats the change with the clock gate swap, and the port skew of the
+  stale queue's key registers (43.3 ps at SS) needs a change at the clock
+  tree or a mending step that clocks them earlier. A stop during a stage loses that stage. The detailed
   route is a stage of its own, so a stop during it keeps the global route
   and its rounds, but it cannot be resumed halfway, since a second routing
   session restarts the router's schedule (probe J1).
