@@ -32,6 +32,11 @@ set eco_setup_margin 25
 # start 12).
 set eco_hold_margin 5
 
+# Hold margin of the swaps alone, which keep every wire. With 5 ps, run
+# V4's start 11 read +3.9 ps here and -3.5 ps at FF at sign-off, on data
+# pins into the data queues' slots through SLVT input buffers.
+set eco_hold_swap_margin 12
+
 # Slew repair, where swaps and drives leave a pin over the limit, buffers
 # every wire over 260 um with 20% of slew margin, as the route stage does;
 # at 120 um it would buffer again the junction's links that the route
@@ -310,9 +315,9 @@ if {[sta::worst_slack_cmd max] < 0} {
 # Hold in both modes: first by swapping cells on the short paths to RVT in
 # place, where setup allows; the resizer's buffers take only what is left.
 # Then setup by swaps again.
-set hold_swaps [swap_hold $eco_hold_margin 15 $eco_setup_margin]
+set hold_swaps [swap_hold $eco_hold_swap_margin 15 $eco_setup_margin]
 read_sdc $::env(SHIFT_SDC_FILE)
-incr hold_swaps [swap_hold $eco_hold_margin 15 $eco_setup_margin]
+incr hold_swaps [swap_hold $eco_hold_swap_margin 15 $eco_setup_margin]
 read_sdc $::env(SDC_FILE)
 puts "Timing: $hold_swaps cells swapped to RVT for hold"
 reload_parasitics

@@ -208,6 +208,69 @@ proc swap_slew_drivers {} {
   return $swaps
 }
 
+# Clock drivers of the registers at ports that are clocked late. The
+# sign-off holds every register that an input port reaches or that reaches
+# an output port to within 5% of the period of the mean arrival at all
+# registers, each arrival the mean of its earliest and latest, and run V4's
+# start 11 read 11 of 6,664 over at SS: the stale queue's key registers,
+# 43.3 ps after the mean against 41.65 ps. The arrivals are read at the slow corner in a
+# session of its own, since with both corners loaded the earliest is the
+# fast one's. Returns the buffers that drive the clock pins of registers
+# later than the mean of all registers by the limit less the guard.
+proc clock_arrival {cell} {
+  set pin [get_pins -of_objects $cell -filter "name == CLK"]
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
+
+proc late_port_drivers {guard} {
+  set clock [lindex [all_clocks] 0]
+  set limit [expr {0.05 * [get_property $clock period]}]
+  set cells [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat -only_cells -trace_arcs enabled]
+  lappend cells {*}[get_fanin -to [all_outputs] -startpoints_only -flat -only_cells -trace_arcs enabled]
+  set registers {}
+  foreach cell $cells {
+    if {[string match *DF* [get_property $cell ref_name]]} {
+      dict set registers [get_full_name $cell] $cell
+    }
+  }
+  set sum 0.0
+  set count 0
+  foreach cell [all_registers -cells] {
+    if {[regexp {DF|DLL} [get_property $cell ref_name]]} {
+      set sum [expr {$sum + [clock_arrival $cell]}]
+      incr count
+    }
+  }
+  set mean [expr {$sum / $count}]
+  set arrivals {}
+  foreach {name cell} $registers {
+    lappend arrivals [list [get_pins -of_objects $cell -filter "name == CLK"] [clock_arrival $cell]]
+  }
+  set drivers {}
+  set late 0
+  foreach entry $arrivals {
+    lassign $entry clock_pin arrival
+    if {$arrival <= $mean + $limit - $guard} {
+      continue
+    }
+    incr late
+    foreach driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  puts [format "Timing: %d registers at ports, mean clock arrival of %d registers %.1f ps, %d later than %.1f ps" \
+    [llength $arrivals] $count $mean $late [expr {$mean + $limit - $guard}]]
+  return [dict keys $drivers]
+}
+
+if {[info exists ::port_skew_only]} {
+  set handle [open $::port_skew_only w]
+  puts $handle [late_port_drivers 3.0]
+  close $handle
+  return
+}
+set mend_script [file normalize [info script]]
+
 # The resizer's and placer's moves call back into the global router, which
 # must hold the design (see eco.tcl)
 global_route -start_incremental
@@ -266,6 +329,37 @@ report_timing_summary 6_eco_mended
 # pins. A swap in place keeps every wire, so the database is written again
 # over the same extraction.
 set swaps [swap_slew_drivers]
+
+# Swap the clock drivers of late registers at ports for their SLVT flavour
+# in place, from a session at the slow corner on the written database and
+# its extraction
+set script $output_dir/6_eco_port_skew.tcl
+set handle [open $script w]
+puts $handle [list source $::env(FLOW_DIR)/lib/flow.tcl]
+puts $handle [list set ::clock_tree_built 1]
+puts $handle [list open_stage $output_dir/6_eco.odb slow]
+puts $handle [list read_spef $output_dir/6_eco.spef]
+puts $handle [list set ::port_skew_only $output_dir/6_eco_port_drivers.txt]
+puts $handle [list source $mend_script]
+close $handle
+exec openroad -no_splash -threads $::flow_threads -exit $script >& $output_dir/6_eco_port_skew.log
+set handle [open $output_dir/6_eco_port_drivers.txt]
+set late_drivers [string trim [read $handle]]
+close $handle
+foreach name $late_drivers {
+  set cell [get_cells $name]
+  set inst [sta::sta_to_db_inst $cell]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] match base]} {
+    continue
+  }
+  set target [[ord::get_db] findMaster ${base}SL]
+  if {$target eq "NULL" || ![same_master [[$inst getMaster] getName] $target 1]} {
+    continue
+  }
+  puts "Timing: clock driver $name ([[$inst getMaster] getName]) swapped to [$target getName] in place for port skew"
+  replace_cell $cell [lindex [get_lib_cells */[$target getName]] 0]
+  incr swaps
+}
 if {$swaps > 0} {
   write_db $output_dir/6_eco.odb
 }
