@@ -121,7 +121,10 @@ Start  Commit       Time      What stopped it, and what make ran again
 12     ``5f7c0d3``  18:02:53  Clock gates at setup misses swapped to SLVT, hold margin 20 ps,
                               from start 11's route stage in a copy of its build folder. The
                               change's routing stalled at 672 violations; stopped (below).
-13     ``9059a44``  19:12:21  The gate swap with the 5 ps hold margin, from the same folder.
+13     ``72e91b6``  19:18:39  The gate swap with the 5 ps hold margin, hold swaps in place up
+                              to 12 ps, and the clock drivers of late registers at ports
+                              swapped to SLVT in the mending stage, from the same folder (a
+                              start at ``9059a44`` from 19:12:21 was stopped for this).
 =====  ===========  ========  =================================================================
 
 Partitions
@@ -313,6 +316,10 @@ place and a 20 ps hold margin. The gate swap took the change's setup to
 (hold +10.2 ps by the change's figures, ``RSZ-0064``), and their routing
 went from 31,368 violations after pass 0 to 697 after pass 5 and 672
 after pass 32, spread over the die (488 on M2, 304 shorts). It was
-stopped in the mending stage. Start 13 (commit ``9059a44``) keeps the gate
-swap with the 5 ps margin, from the same build folder. It does not address
-the port skew, and its figures are not in this record.
+stopped in the mending stage. Start 13 (commit ``72e91b6``) keeps the gate
+swap with the 5 ps margin for buffers, swaps cells in place for hold up to
+12 ps, and swaps the clock drivers of the registers at ports that are
+clocked more than 38.65 ps after the mean for SLVT in the mending stage.
+On start 11's final database that step reads the 6,664 registers at ports
+and the mean over 10,503 registers (438.0 ps) that the sign-off reports,
+and names 4 leaf buffers for 12 late registers.

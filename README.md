@@ -42,8 +42,10 @@ data pins into the data queues' slots, and the port register skew is
 are still those of the previous RTL. Routing, DRC, LVS, IR drop and every
 other check pass, and so do the project's scan shift, reset X, SLVT share
 and channel width scripts. The change now swaps a clock gate at a setup
-miss to SLVT in place (start 13, in progress). The port skew is not yet
-addressed. The top-level rows of the table below name their run, V4
+miss to SLVT in place and swaps cells on short paths to RVT in place up to
+12 ps of hold, and the mending stage swaps the clock drivers of late
+registers at ports to SLVT in place (start 13, commit `72e91b6`, in
+progress). The top-level rows of the table below name their run, V4
 (start 11) or the previous RTL's T26 and F21.
 
 The flow rebuilds the same design from committed files whatever thread
@@ -179,10 +181,11 @@ limits of the flow and of the project's checks, found by reading the runs.
 
 - `rpu_bank` is at 53.26% utilization on run V4's layout, against 53%.
 - Run V4's top is not signed off. Start 11 fails the sign-off's slack,
-  clocks and record checks (see the status above and record V4); start 13
-  repeats the change with the clock gate swap, and the port skew of the
-  stale queue's key registers (43.3 ps at SS) needs a change at the clock
-  tree or a mending step that clocks them earlier. A stop during a stage loses that stage. The detailed
+  clocks and record checks (see the status above and record V4), and
+  start 13 repeats the change and the mending with the swaps for them. The
+  mending stage's port skew swap finds the registers at ports and the mean
+  as the sign-off reports them, but it does not repair the hold that an
+  earlier clock moves on the paths from those registers. A stop during a stage loses that stage. The detailed
   route is a stage of its own, so a stop during it keeps the global route
   and its rounds, but it cannot be resumed halfway, since a second routing
   session restarts the router's schedule (probe J1).
