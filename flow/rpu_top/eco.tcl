@@ -29,8 +29,8 @@ set eco_setup_margin 25
 # endpoints under zero at FF, the worst -4.7 ps, and 55 under 5 ps; the
 # short routes of a few changed nets move hold by a few ps. A margin of
 # 20 ps changed 16,828 nets, whose routing left 672 violations (run V4,
-# start 12).
-set eco_hold_margin 5
+# start 12), and 5 ps left -3.5 ps at sign-off (start 11).
+set eco_hold_margin 8
 
 # Hold margin of the swaps alone, which keep every wire. With 5 ps, run
 # V4's start 11 read +3.9 ps here and -3.5 ps at FF at sign-off, on data
@@ -325,7 +325,11 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buff
 read_sdc $::env(SHIFT_SDC_FILE)
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 read_sdc $::env(SDC_FILE)
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap
+
+# Repair only what the hold buffers broke: with the swaps' setup margin
+# this step swapped 103 cells back to SLVT on paths that the hold swaps had
+# left under 25 ps, and hold fell from +5 to -4.3 ps (run V4, start 13)
+repair_timing -setup -repair_tns 100 -setup_margin 0 -sequence vt_swap -skip_pin_swap
 report_timing_summary 6_eco_repaired
 
 # Count the cells swapped in place (same footprint, wires kept) and those
