@@ -124,7 +124,10 @@ Start  Commit       Time      What stopped it, and what make ran again
 13     ``72e91b6``  19:18:39  The gate swap with the 5 ps hold margin, hold swaps in place up
                               to 12 ps, and the clock drivers of late registers at ports
                               swapped to SLVT in the mending stage, from the same folder (a
-                              start at ``9059a44`` from 19:12:21 was stopped for this).
+                              start at ``9059a44`` from 19:12:21 was stopped for this). The
+                              change's last setup swaps undid hold (-4.3 ps); stopped.
+14     ``b21d252``  19:27:42  The last setup swaps repair only negative slack, hold buffers to
+                              8 ps.
 =====  ===========  ========  =================================================================
 
 Partitions
@@ -322,4 +325,10 @@ swap with the 5 ps margin for buffers, swaps cells in place for hold up to
 clocked more than 38.65 ps after the mean for SLVT in the mending stage.
 On start 11's final database that step reads the 6,664 registers at ports
 and the mean over 10,503 registers (438.0 ps) that the sign-off reports,
-and names 4 leaf buffers for 12 late registers.
+and names 4 leaf buffers for 12 late registers. Start 13's change swapped
+2,153 cells to RVT for hold, but its last step, setup swaps with the 25 ps
+margin, took 103 cells back to SLVT on the paths that the hold swaps had
+left under that margin, and hold fell to -4.3 ps by the change's own
+figures. It was stopped in the change's routing. Start 14 (commit
+``b21d252``) repairs only negative setup slack in that step and buffers
+hold to 8 ps.
