@@ -44,8 +44,8 @@ other check pass, and so do the project's scan shift, reset X, SLVT share
 and channel width scripts. The change now swaps a clock gate at a setup
 miss to SLVT in place and swaps cells on short paths to RVT in place up to
 12 ps of hold, and the mending stage swaps the clock drivers of late
-registers at ports to SLVT in place (start 13, commit `72e91b6`, in
-progress; start 14 at commit `b21d252` after a fix to its last setup step). The top-level rows of the table below name their run, V4
+registers at ports to SLVT in place (run V4's start 14, commit `b21d252`,
+in progress). The top-level rows of the table below name their run, V4
 (start 11) or the previous RTL's T26 and F21.
 
 The flow rebuilds the same design from committed files whatever thread
