@@ -163,7 +163,7 @@ package `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | the project's tests: the bank through global placement, the reset X check, the floorplan and scan target check (with pins on power straps), SLVT share, scan shift and the cell growth count, each with its bad input, and the partition view merge on models that differ outside their checks |
-| `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (about 15 to 30 minutes on 4 threads; commit `72c5bbd`: 10 passed, 0 failed, about 1,251 s with an empty environment and HOME, beside a global-route probe) |
+| `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (about 15 to 30 minutes on 4 threads; commit `039040f`: 10 passed, 0 failed, about 1,060 s with an empty environment and HOME, beside the top's change stage) |
 | `make finish BLOCK=rpu_bank` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`, `views`), every stage at the level's own thread count (`flow_threads` in `flow/<level>/setup.tcl`: 4, 4 and 10; the top's detailed route 7), whatever `NUM_THREADS` says; the top's `route` repairs in rounds against its global route (`5_1_global_route`) and routes in detail once in a stage of its own (`5_route`), its `eco` makes the change on that (`6_eco_cells`), routes the changed nets in a session of their own (`6_eco_routed`) and gives guides to new nets, moves clock pins off inner tree nets and swaps slew drivers (`6_eco`), and its `finish` starts from that |
 | `make handoff` | the hand-off set in `build/handoff` from the final databases of every level: the top's GDS and netlists, each partition's LEF, Liberty at three corners, netlists and budgets, SPEF and SDC per mode of every level; it builds no stage |
 | `make signoff` | every level from a clean checkout to GDS (both partitions side by side, then the top while the partitions' sign-off runs beside it), the hand-off set, the sign-off command at each level (the top on the hand-off set), and the project's own checks; each step's start time is printed |
