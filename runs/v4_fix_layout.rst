@@ -127,7 +127,9 @@ Start  Commit       Time      What stopped it, and what make ran again
                               start at ``9059a44`` from 19:12:21 was stopped for this). The
                               change's last setup swaps undid hold (-4.3 ps); stopped.
 14     ``b21d252``  19:27:42  The last setup swaps repair only negative slack, hold buffers to
-                              8 ps.
+                              8 ps. The mending stage's routing stopped on a pin without
+                              access point, and its retry routed the whole top again; stopped
+                              at 20:10 (below).
 =====  ===========  ========  =================================================================
 
 Partitions
@@ -332,3 +334,35 @@ left under that margin, and hold fell to -4.3 ps by the change's own
 figures. It was stopped in the change's routing. Start 14 (commit
 ``b21d252``) repairs only negative setup slack in that step and buffers
 hold to 8 ps.
+
+Start 14's change read setup 0.0 ps (a lockup latch that borrows) and
+hold +8.0 ps by its own figures, with 2,170 cells swapped in place, 15
+resized and 441 nets changed, and the change's routing ended with 0
+violations at 19:46. The mending stage then routed 209 new nets and 4
+clock nets. Its first attempt stood at 124 violations after pass 1 and
+stopped in pass 2::
+
+    [ERROR DRT-1231] Pin u_arbiter.dl_data\[146\]_reg/SI does not have access point
+
+The stage's retry routed that cell's nets again, but its detailed route
+began from 31,739 violations after pass 0, as many as a route of the whole
+top, so the failed attempt had left the other nets without their wires. It
+was stopped at 20:10, and start 14 has no final database.
+
+The change's routed database (``6_eco_routed.odb``) was extracted with the
+flow's rules and timed in one session a corner, as the sign-off does, with
+the project's own STA (not the sign-off command):
+
+==========  ==============  ==============  ====================================
+Corner      Setup WNS       Hold WNS        Worst hold endpoint
+==========  ==============  ==============  ====================================
+SS          +3.8 ps         +5.8 ps         ``u_data_new.u_queue.gen_store[0].slot_data[104]_reg``
+FF          +104.6 ps       +2.5 ps         ``u_data_old.u_queue.gen_store[0].slot_data[140]_reg``
+==========  ==============  ==============  ====================================
+
+The worst setup path at SS ends at the RVT clock gate ``u_data_new.u_checked_gate.u_icg``
+(+3.8 ps) and the swapped head gate reads +4.1 ps. The mending stage's port
+skew step on the same database found the 6,664 registers at ports, a mean
+of 437.6 ps over 10,503 registers and 12 registers later than 476.2 ps at
+SS, so the skew miss remains until that step runs.
+

@@ -44,8 +44,12 @@ other check pass, and so do the project's scan shift, reset X, SLVT share
 and channel width scripts. The change now swaps a clock gate at a setup
 miss to SLVT in place and swaps cells on short paths to RVT in place up to
 12 ps of hold, and the mending stage swaps the clock drivers of late
-registers at ports to SLVT in place (run V4's start 14, commit `b21d252`,
-in progress). The top-level rows of the table below name their run, V4
+registers at ports to SLVT in place (commit `b21d252`). In run V4's
+start 14 on the same route, the change's routed database reads setup
++3.8 ps at SS and hold +2.5 ps at FF by the project's own extraction and
+timing, one corner a session. Its mending stage stopped on a pin without
+an access point, and the stage's retry routed the whole top again, so
+start 14 has no final database and no sign-off. The top-level rows of the table below name their run, V4
 (start 11) or the previous RTL's T26 and F21.
 
 The flow rebuilds the same design from committed files whatever thread
@@ -181,11 +185,15 @@ limits of the flow and of the project's checks, found by reading the runs.
 
 - `rpu_bank` is at 53.26% utilization on run V4's layout, against 53%.
 - Run V4's top is not signed off. Start 11 fails the sign-off's slack,
-  clocks and record checks (see the status above and record V4), and
-  start 13 repeats the change and the mending with the swaps for them. The
-  mending stage's port skew swap finds the registers at ports and the mean
-  as the sign-off reports them, but it does not repair the hold that an
-  earlier clock moves on the paths from those registers. A stop during a stage loses that stage. The detailed
+  clocks and record checks (see the status above and record V4). Start
+  14's change mends the slack on its routed database, but its mending
+  stage did not finish: when the detailed router stops on a pin without
+  an access point (`DRT-1231`), the failed attempt leaves the other nets
+  without wires, and the retry that `route_detailed` makes routes the
+  whole top again. The mending stage's port skew swap finds the registers
+  at ports and the mean as the sign-off reports them, but it has not run
+  on a final database, and it does not repair the hold that an earlier
+  clock moves on the paths from those registers. A stop during a stage loses that stage. The detailed
   route is a stage of its own, so a stop during it keeps the global route
   and its rounds, but it cannot be resumed halfway, since a second routing
   session restarts the router's schedule (probe J1).
