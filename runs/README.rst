@@ -661,6 +661,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 1
      - 57,462
      - 43.8%
+   * - V4
+     - rpu_top
+     - sign-off of start 11 (SIGNOFF FAIL, 27 checks passed; slack, port skew and record failed; routing, DRC and LVS pass)
+     - -13.2
+     - -13.2
+     - -3.5 (FF)
+     - 0
+     - 0
+     - 57,572
+     - 43.9%
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
