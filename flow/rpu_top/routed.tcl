@@ -230,12 +230,55 @@ proc route_global_logged {tag args} {
   return 0
 }
 
-# Detailed route after a change. The router can stop on a pin that the
-# wires around a changed net leave without an access point (DRT-1231). A
-# one-pass trial did not find it: in run T17 the pin of an untouched scan
-# flop lost its access in the third pass. The router writes the database
-# only at its end, so the error leaves it as it was: each such pin's cell
-# has its nets' wires taken off too, and the routing starts again.
+# Nets that hold a wire, as a dictionary of name and net
+proc wired_nets {} {
+  set wired {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set wired [$net getName] $net
+    }
+  }
+  return $wired
+}
+
+# Stop, with their names, where nets that held a wire before a routing
+# attempt hold none after it. The nets that an attempt is asked to route are
+# those without wires when it starts. The names go to the log and to a file.
+proc check_kept_wires {tag attempt wired} {
+  global output_dir
+  set lost {}
+  dict for {name net} $wired {
+    if {[$net getWire] eq "NULL"} {
+      lappend lost $name
+    }
+  }
+  if {[llength $lost] > 0} {
+    set file $output_dir/${tag}_lost_wires.txt
+    set handle [open $file w]
+    puts $handle [join $lost \n]
+    close $handle
+    puts "Route: $tag, nets that lost their wires in attempt $attempt: [join $lost { }]"
+    error "Route: $tag, attempt $attempt left [llength $lost] of the [dict size $wired] nets that held a wire before it without one, although it was not asked to route them (names in $file)"
+  }
+  puts "Route: $tag, attempt $attempt kept the wires of all [dict size $wired] nets that held one before it"
+}
+
+# Detailed route. After a change the router can stop on a pin that the
+# wires around a changed net leave without an access point (DRT-1231); in
+# run T17 the pin of an untouched scan flop lost its access in the third
+# pass. The router writes the database only at its end, so such a stop
+# leaves the database's wires as they were, and the next attempt takes the
+# wires off that pin's cell's nets and routes again.
+#
+# That attempt keeps the guides of every net, and has the router read the
+# design again from the database first. The router keeps its own copy of
+# the design from one call to the next: in probe D1 on a routed scoreboard,
+# an obstruction taken out of the database after the first call still held
+# 14 violations through the second, and none once pin_access had cleared
+# the copy. Run V4's start 14 retried on the copy that its failed attempt
+# left, after an incremental global route, and its first pass read 31,739
+# violations, the whole top's count. Each attempt is checked: every net
+# that held a wire when it began must hold one after it.
 #
 # The routing stops after the given passes, because the last few violations
 # of run T6 held one tile for over 20 minutes a pass.
@@ -247,11 +290,13 @@ proc route_detailed {tag passes} {
   set route_args [list -output_drc $report_dir/${tag}_drc.rpt -drc_report_iter_step 4 \
     -droute_end_iter $passes -verbose 1]
   for {set attempt 1} {1} {incr attempt} {
+    set wired [wired_nets]
     set log $output_dir/${tag}_route$attempt.log
-    puts "Route: $tag, routing attempt $attempt"
+    puts "Route: $tag, routing attempt $attempt, [dict size $wired] nets with wires"
     utl::teeFileBegin $log
     set failed [catch {detailed_route {*}$route_args} message]
     utl::teeFileEnd
+    check_kept_wires $tag $attempt $wired
     if {!$failed} {
       puts "Route: $tag, [detailed_route_num_drvs] violations after routing"
       return [detailed_route_num_drvs]
@@ -263,7 +308,6 @@ proc route_detailed {tag passes} {
     if {[llength $pins] == 0 || $attempt == 4} {
       error "Route: $tag, the routing stopped ($message), see $log"
     }
-    global_route -start_incremental
     foreach {match pin} $pins {
       set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
       set inst [$block findInst $name]
@@ -276,11 +320,16 @@ proc route_detailed {tag passes} {
       puts "Route: $pin has no access point, its cell's nets are routed again"
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
         }
       }
     }
-    global_route -end_incremental -allow_congestion
+    # The router's own copy of the design is that of the failed attempt:
+    # pin access analysis clears it and reads the design again, wires and
+    # all, from the database
+    pin_access
   }
 }
