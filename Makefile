@@ -46,7 +46,9 @@ ROUTED := 5_route
 # A level with an eco_route script makes its engineering change and routes
 # it in stages of their own, and its finish starts from their database
 ECO_ROUTE_SCRIPT := $(wildcard $(FLOW_DIR)/$(BLOCK)/eco_route.tcl)
-ECO_FILES := $(FLOW_DIR)/$(BLOCK)/eco.tcl $(ECO_SCRIPTS) $(ROUTED_FILES)
+# Hold swaps in place, shared by the change and its mending
+SWAP_FILES := $(wildcard $(FLOW_DIR)/$(BLOCK)/swaps.tcl)
+ECO_FILES := $(FLOW_DIR)/$(BLOCK)/eco.tcl $(ECO_SCRIPTS) $(ROUTED_FILES) $(SWAP_FILES)
 FINISH_FROM := $(if $(ECO_ROUTE_SCRIPT),6_eco,$(ROUTED))
 FINISH_FILES := $(if $(ECO_ROUTE_SCRIPT),$(ROUTED_FILES),$(ECO_FILES))
 BLOCK_VIEW_FILES := $(foreach box,$(BLACK_BOXES),$(VIEWS_DIR)/$(box)/$(box).lef \
@@ -191,7 +193,7 @@ $(BUILD_DIR)/6_eco_routed.odb: $(BUILD_DIR)/6_eco_routed.inputs
 # their own
 $(BUILD_DIR)/6_eco.inputs: $(BUILD_DIR)/6_eco_routed.odb FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/6_eco_routed.odb $(BUILD_DIR)/reports/6_eco_routed_violations.txt $(BLOCK_VIEW_FILES) $(SDC_INPUTS) \
-	  $(STAGES)/mend.tcl $(LIBRARY) $(FLOW_DIR)/$(BLOCK)/mend.tcl $(ROUTED_FILES)
+	  $(STAGES)/mend.tcl $(LIBRARY) $(FLOW_DIR)/$(BLOCK)/mend.tcl $(ROUTED_FILES) $(SWAP_FILES)
 
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.inputs
 	$(call openroad_stage,mend,6_eco)

@@ -9,6 +9,7 @@
 # routing leaves stays in its report, for the sign-off's routing check.
 
 source [file join [file dirname [file normalize [info script]]] routed.tcl]
+source [file join [file dirname [file normalize [info script]]] swaps.tcl]
 
 set mend_passes 20
 
@@ -360,6 +361,11 @@ foreach name $late_drivers {
   replace_cell $cell [lindex [get_lib_cells */[$target getName]] 0]
   incr swaps
 }
+
+# An earlier clock at a register shortens the hold paths that start there,
+# and the routing of this stage moves hold by a few ps: the change's hold
+# swaps in place run again, over the same extraction
+incr swaps [swap_hold $eco_hold_swap_margin 15 $eco_setup_margin]
 if {$swaps > 0} {
   write_db $output_dir/6_eco.odb
 }
