@@ -671,6 +671,16 @@ the figure. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 57,572
      - 43.9%
+   * - D1
+     - rpu_scoreboard
+     - probes of detailed routing attempts in one session: the router keeps its copy of the design between calls (a removed obstruction held 14 violations) until ``pin_access`` reads it again (0); the retry's global route changes no guide; the kept-wire check stops on a net unwired behind it
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
 
 The cells of S1 are those of ``rpu_bank``, ``rpu_scoreboard`` and ``rpu_top``
 in that order, from ``make synth``. The records below give the cause and the
@@ -730,3 +740,4 @@ Records:
 * ``m1_partition_mutants.rst``: the partitions' surviving mutants, two caught by new bench runs and the rest shown to change no port of the top
 * ``g4_top_band.rst``: the nets that cross the band at the notch corner, and the band made taller
 * ``g5_top_junction_rows.rst``: rows thinned over the junction, and the top's first converged detailed route on the fixed RTL
+* ``d1_route_retry.rst``: detailed routing attempts in one session, and a retry that reads the design again
