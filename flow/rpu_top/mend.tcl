@@ -209,21 +209,24 @@ proc swap_slew_drivers {} {
   return $swaps
 }
 
-# Clock drivers of the registers at ports that are clocked late. The
-# sign-off holds every register that an input port reaches or that reaches
-# an output port to within 5% of the period of the mean arrival at all
-# registers, each arrival the mean of its earliest and latest, and run V4's
-# start 11 read 11 of 6,664 over at SS: the stale queue's key registers,
-# 43.3 ps after the mean against 41.65 ps. The arrivals are read at the slow corner in a
-# session of its own, since with both corners loaded the earliest is the
-# fast one's. Returns the buffers that drive the clock pins of registers
-# later than the mean of all registers by the limit less the guard.
+# Clock drivers of the registers at ports that are clocked late or early.
+# The sign-off holds every register that an input port reaches or that
+# reaches an output port to within 5% of the period of the mean arrival at
+# all registers, each arrival the mean of its earliest and latest. Run V4's
+# start 11 read 11 of 6,664 over at SS, late: the stale queue's key
+# registers, 43.3 ps after the mean against 41.65 ps. In this session's
+# start 15 the change's SLVT head gate (swap_gates) clocked 79 data port
+# head registers early, 46.3 ps before the mean. The arrivals are read at
+# the slow corner in a session of its own, since with both corners loaded
+# the earliest is the fast one's. Returns each driver of the clock pin of a
+# register outside the mean by more than the limit less the guard, with
+# faster for a late register and slower for an early one.
 proc clock_arrival {cell} {
   set pin [get_pins -of_objects $cell -filter "name == CLK"]
   return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
 }
 
-proc late_port_drivers {guard} {
+proc port_skew_drivers {guard} {
   set clock [lindex [all_clocks] 0]
   set limit [expr {0.05 * [get_property $clock period]}]
   set cells [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat -only_cells -trace_arcs enabled]
@@ -249,24 +252,30 @@ proc late_port_drivers {guard} {
   }
   set drivers {}
   set late 0
+  set early 0
   foreach entry $arrivals {
     lassign $entry clock_pin arrival
-    if {$arrival <= $mean + $limit - $guard} {
+    if {$arrival > $mean + $limit - $guard} {
+      set way faster
+      incr late
+    } elseif {$arrival < $mean - $limit + $guard} {
+      set way slower
+      incr early
+    } else {
       continue
     }
-    incr late
     foreach driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] $way
     }
   }
-  puts [format "Timing: %d registers at ports, mean clock arrival of %d registers %.1f ps, %d later than %.1f ps" \
-    [llength $arrivals] $count $mean $late [expr {$mean + $limit - $guard}]]
-  return [dict keys $drivers]
+  puts [format "Timing: %d registers at ports, mean clock arrival of %d registers %.1f ps, %d later than %.1f ps, %d earlier than %.1f ps" \
+    [llength $arrivals] $count $mean $late [expr {$mean + $limit - $guard}] $early [expr {$mean - $limit + $guard}]]
+  return $drivers
 }
 
 if {[info exists ::port_skew_only]} {
   set handle [open $::port_skew_only w]
-  puts $handle [late_port_drivers 3.0]
+  puts $handle [port_skew_drivers 3.0]
   close $handle
   return
 }
@@ -331,33 +340,51 @@ report_timing_summary 6_eco_mended
 # over the same extraction.
 set swaps [swap_slew_drivers]
 
-# Swap the clock drivers of late registers at ports for their SLVT flavour
-# in place, from a session at the slow corner on the written database and
+# Swap the clock drivers of registers at ports in place, one flavour
+# faster (RVT to LVT, LVT to SLVT) for late registers and one slower for
+# early ones, from a session at the slow corner on the written database and
 # its extraction
-set script $output_dir/6_eco_port_skew.tcl
-set handle [open $script w]
-puts $handle [list source $::env(FLOW_DIR)/lib/flow.tcl]
-puts $handle [list set ::clock_tree_built 1]
-puts $handle [list open_stage $output_dir/6_eco.odb slow]
-puts $handle [list read_spef $output_dir/6_eco.spef]
-puts $handle [list set ::port_skew_only $output_dir/6_eco_port_drivers.txt]
-puts $handle [list source $mend_script]
-close $handle
-exec openroad -no_splash -threads $::flow_threads -exit $script >& $output_dir/6_eco_port_skew.log
-set handle [open $output_dir/6_eco_port_drivers.txt]
-set late_drivers [string trim [read $handle]]
-close $handle
-foreach name $late_drivers {
+proc port_skew_session {tag} {
+  global output_dir mend_script
+  set script $output_dir/${tag}.tcl
+  set handle [open $script w]
+  puts $handle [list source $::env(FLOW_DIR)/lib/flow.tcl]
+  puts $handle [list set ::clock_tree_built 1]
+  puts $handle [list open_stage $output_dir/6_eco.odb slow]
+  puts $handle [list read_spef $output_dir/6_eco.spef]
+  puts $handle [list set ::port_skew_only $output_dir/${tag}_drivers.txt]
+  puts $handle [list source $mend_script]
+  close $handle
+  exec openroad -no_splash -threads $::flow_threads -exit $script >& $output_dir/${tag}.log
+  set handle [open $output_dir/${tag}.log]
+  foreach line [split [read $handle] \n] {
+    if {[string match "Timing: *registers at ports*" $line]} {
+      puts "$line ($tag)"
+    }
+  }
+  close $handle
+  set handle [open $output_dir/${tag}_drivers.txt]
+  set drivers [string trim [read $handle]]
+  close $handle
+  return $drivers
+}
+set skew_drivers [port_skew_session 6_eco_port_skew]
+set flavours {R L SL}
+foreach {name way} $skew_drivers {
   set cell [get_cells $name]
   set inst [sta::sta_to_db_inst $cell]
-  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] match base]} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] match base flavour]} {
     continue
   }
-  set target [[ord::get_db] findMaster ${base}SL]
+  set index [expr {[lsearch $flavours $flavour] + ($way eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    continue
+  }
+  set target [[ord::get_db] findMaster ${base}[lindex $flavours $index]]
   if {$target eq "NULL" || ![same_master [[$inst getMaster] getName] $target 1]} {
     continue
   }
-  puts "Timing: clock driver $name ([[$inst getMaster] getName]) swapped to [$target getName] in place for port skew"
+  puts "Timing: clock driver $name ([[$inst getMaster] getName]) swapped to [$target getName] in place for port skew ($way)"
   replace_cell $cell [lindex [get_lib_cells */[$target getName]] 0]
   incr swaps
 }
@@ -368,6 +395,8 @@ foreach name $late_drivers {
 incr swaps [swap_hold $eco_hold_swap_margin 15 $eco_setup_margin]
 if {$swaps > 0} {
   write_db $output_dir/6_eco.odb
+  # The registers at ports read again after the swaps, for the log
+  port_skew_session 6_eco_port_skew_after
 }
 read_sdc $::env(SDC_FILE)
 report_timing_summary 6_eco
