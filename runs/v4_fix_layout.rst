@@ -130,6 +130,15 @@ Start  Commit       Time      What stopped it, and what make ran again
                               8 ps. The mending stage's routing stopped on a pin without
                               access point, and its retry routed the whole top again; stopped
                               at 20:10 (below).
+15     ``865819c``  23:13:42  On a new machine with an empty build folder (from 22:22:33 at
+                              ``11cc725``; restarted at 23:12 and 23:13, before the top's
+                              global route, for the routing retry of record D1 and the hold
+                              swaps in the mending stage). Every level from synthesis; the
+                              top's stages match start 11's figures through the detailed
+                              route. Signed off at every level (below).
+16     ``fd2e66c``  02:26:52  Port skew swaps both ways in the mending stage. The top's
+                              mending, finish, GDS, hand-off and sign-off on start 15's
+                              change (below).
 =====  ===========  ========  =================================================================
 
 Partitions
@@ -366,3 +375,69 @@ skew step on the same database found the 6,664 registers at ports, a mean
 of 437.6 ps over 10,503 registers and 12 registers later than 476.2 ps at
 SS, so the skew miss remains until that step runs.
 
+
+Starts 15 and 16
+----------------
+
+Start 15 built every level again from an empty build folder on a new
+machine (``make signoff`` by ``scripts/signoff_all.sh``, in a clone at
+commit ``865819c``). Both partitions give SIGNOFF PASS again with 28
+checks each. The top's stages repeat start 11's figures: the last global
+route reads -43.2 ps (TNS -73.4 ps, hold +3.5 ps, no overflow), and the
+detailed route reads 30,535 violations after pass 0 and 1 after its last
+pass (00:37, 46 min at 7 threads). The change then read as in start 14:
+setup 0.0 ps, hold +8.0 ps, 2,170 cells swapped in place, 15 resized and
+441 nets changed. Its routing ended with 0 violations.
+
+The mending stage routed 209 new nets and 4 clock nets. Its first attempt
+stopped on the same pin as in start 14::
+
+    Route: 6_eco_mend, routing attempt 1, 59819 nets with wires
+    [ERROR DRT-1231] Pin u_arbiter.dl_data\[146\]_reg/SI does not have access point
+    Route: 6_eco_mend, attempt 1 kept the wires of all 59819 nets that held one before it
+    Route: u_arbiter.dl_data\[146\]_reg/SI has no access point, its cell's nets are routed again
+    Route: 6_eco_mend, routing attempt 2, 59814 nets with wires
+    Route: 6_eco_mend, attempt 2 kept the wires of all 59814 nets that held one before it
+    Route: 6_eco_mend, 0 violations after routing
+
+The retry read the design again (``pin_access``, record D1). It began at
+2,461 violations after pass 0 and 132 after pass 1, against the failed
+attempt's 2,417 and 124, and it ended with 0 violations.
+
+Start 15's sign-off of the top gives SIGNOFF FAIL with 28 checks passed.
+Slack now passes: setup 0 ns, because a lockup latch borrows, and hold
++4.6 ps. Two checks fail:
+
+    fail port_skew/func/SS/clk: 0.046271 ns (at most 0.04165), u_data_new.u_queue.head_data[170]_reg/CLK at 0.3914, mean 0.4377; 79 of 6664 port registers over
+    fail record: cell_area_um2, power_mw, setup_slack_ns and wire_length_um of the previous RTL
+
+The 11 late registers of start 11 are inside the window, because the
+mending stage swapped their 4 leaf buffers to SLVT. But the change had
+swapped the data port's head gate (``u_data_new.u_queue.u_head_gate.u_icg``)
+from RVT to SLVT for setup, and this clocked the 173 head registers behind
+it early. 79 of them fell outside the window, by up to 46.3 ps. Start 16
+(commit ``fd2e66c``) makes the mending stage's skew step work both ways:
+
+- the drivers of late registers at ports go one flavour faster;
+- the drivers of early ones go one flavour slower;
+- the registers are read again after the swaps.
+
+On start 15's change, the stage then swapped:
+
+- 15 of the head clock's leaf buffers from LVT to RVT;
+- 3 of the 4 late leaf buffers to SLVT. The fourth had become late no
+  longer, now that the mean had moved.
+
+The hold swaps that follow changed 24 cells. The second reading found 0
+registers later than 476.4 ps and 30 earlier than 399.1 ps. The guard is
+3 ps; the sign-off's own bound lies at 396.05 ps. The stage's timing read
+setup 0.0 ps and hold +4.4 ps.
+
+The project's scripts ran on start 16's final databases:
+
+- flat timing passes in both modes: func setup 0.0 ps at SS and hold
+  +4.6 ps at FF; shift hold +25.3 ps at SS and +6.3 ps at FF;
+- reset X passes on the RTL and on the netlists;
+- the SLVT share is 1.8% (3,151 of 173,562 cells);
+- channel width passes: 11.0 um, and 2.0 um plain under ``u_bank0``;
+- the bank's utilization stays at 53.26%.
