@@ -159,9 +159,9 @@ mode ``shift``                              467.8 ps      352.3 ps      287.6 ps
 ==========================================  ============  ============  ============
 
 The table gives the sign-off command's figures on the previous RTL's
-layout. On the fixed design's layout of run V4 (start 11), which is not
-signed off, the sign-off read 438.1, 329.6 and 269.7 ps in mode ``func``,
-and the figures will be given here again when the top is signed off.
+layout. On the fixed design's signed-off layout (run V4, start 16) the
+sign-off read 437.8, 329.4 and 269.6 ps in mode ``func``; use those for
+this layout.
 The older figures are those of run F21 on run T26 (the
 same in run F18 on run T24; run F17 on run T23 read 467.7, 352.3 and
 287.5 ps, run F16 on run T20 476.6, 360.2 and

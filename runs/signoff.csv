@@ -58,19 +58,19 @@ rpu_top,bench_pq_unpaced_wait_bank1,3
 rpu_top,bench_pq_unpaced_wait_bank2,3
 rpu_top,bench_pq_unpaced_wait_bank3,3
 rpu_top,bench_sector_cycles,16
-rpu_top,bench_sector_cycles_850,16.52
+rpu_top,bench_sector_cycles_850,16.77
 rpu_top,bench_sector_cycles_lag2,16
 rpu_top,bench_sector_cycles_lag64,16
 rpu_top,bench_sector_cycles_lead16,16
-rpu_top,cell_area_um2,10020.6
+rpu_top,cell_area_um2,9210.3
 rpu_top,core_area_um2,143302
 rpu_top,die_area_um2,143302
 rpu_top,excepted_endpoints,0
 rpu_top,exceptions,2
-rpu_top,hold_slack_ns,0.002342
+rpu_top,hold_slack_ns,0.004647
 rpu_top,period_ns,0.833
-rpu_top,power_mw,391.116
-rpu_top,setup_slack_ns,0.020264
-rpu_top,synth_cells,34638
-rpu_top,timed_endpoints,50230
-rpu_top,wire_length_um,1.29378e+06
+rpu_top,power_mw,411.973
+rpu_top,setup_slack_ns,0
+rpu_top,synth_cells,35257
+rpu_top,timed_endpoints,50916
+rpu_top,wire_length_um,1.39699e+06

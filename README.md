@@ -9,48 +9,37 @@ hardened delta banks (`rpu_bank`, eight 128 x 64 SRAMs each) and a hardened
 ordering scoreboard (`rpu_scoreboard`, 64 entries and one 64 x 28 SRAM)
 around one crossbar.
 
-![rpu_top routed and filled (run V4, start 11): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner, the thinned rows and the 12 um without rows over the junction beside it, the egress registers east of it under the P'/Q' pins, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_final.png)
+![rpu_top routed and filled (run V4, start 16): banks 1 to 3 along the south arm, the scoreboard and bank 0 in the north-west arm, the band of top logic between them with the cell-free strip under the notch corner, the thinned rows and the 12 um without rows over the junction beside it, the egress registers east of it under the P'/Q' pins, and the notch for the stripe cache blocked at the north-east](doc/images/rpu_top_final.png)
 
-**The design is being laid out again after four fixes, and is not signed
-off at the top.** The update link now has the five credits that its
-five-cycle loop needs, so a command is taken every cycle; each data and
-parity beat is judged against the state of its entry when it arrived, so a
-stray beat held in a queue can no longer be taken for the entry's next
-owner; the allocation link to each bank passes a register at the junction;
-and the partitions' minimum input delays rest on the fastest flop that any
-level may hold (design review R17 to R20, commits `616a039`,
-`269d36f` and `451fb0d`). These change every level, so run V4 (record
-`runs/v4_fix_layout.rst`) builds them all from an empty build folder. Both
-partitions were built side by side to GDS in 32 minutes and give SIGNOFF
-PASS on their new layouts: `rpu_bank` setup +0.5 ps, hold +6.1 ps,
+**The design is laid out again after four fixes, and every level gives
+SIGNOFF PASS on it: `rpu_top` with 29 checks on run V4's start 16.** The update link now has the
+five credits that its five-cycle loop needs, so a command is taken every
+cycle. Each data and parity beat is judged against the state of its
+entry when it arrived, so a stray beat held in a queue can no longer be
+taken for the entry's next owner. The allocation link to each bank passes
+a register at the junction. The partitions' minimum input delays rest on
+the fastest flop that any level may hold (design review R17 to R20,
+commits `616a039`, `269d36f` and `451fb0d`). Run V4 (record
+`runs/v4_fix_layout.rst`) builds every level from an empty build folder;
+its start 15 did so again on a new machine, with `make signoff` at commit
+`865819c`, and start 16 (commit `fd2e66c`) repeated the top's mending
+stage and everything after it. Both partitions give SIGNOFF PASS on their
+layouts with 28 checks each: `rpu_bank` setup +0.5 ps, hold +6.1 ps,
 83.4 mW; `rpu_scoreboard` setup +1.8 ps, hold +3.9 ps, 9.9 mW. The bank's
-utilization rose to 53.26% (target 53%, listed in `signoff/pending`),
-because the lower minimum input delay takes more hold buffers. About 2,900
-nets cross the top's band at the notch corner, and the top's detailed
-route did not converge while the junction's cells stood under those wires
-(records G2 to G4). The floorplan now leaves every second pair of rows out
-of a box over the junction and no row in its lowest 12 um, and the
-detailed route of start 11 left 1 violation after 32 passes in 50 minutes
-at 7 threads, where start 10 held 1,510 after pass 13 (commit `5e00cc0`,
-record G5). Its last global route read -43.2 ps (TNS -73.4 ps, hold
-+3.5 ps, no overflow). On that route the change, finish, hand-off and
-sign-off ran in full (`make signoff`, start 11): `rpu_top` gives SIGNOFF
-FAIL with 27 checks passed and three failed. Setup misses by 13.2 ps at
-the enable of a data port's RVT clock gate, hold by 3.5 ps at FF on four
-data pins into the data queues' slots, and the port register skew is
-43.3 ps at SS against 41.65 ps. The record check fails because its figures
-are still those of the previous RTL. Routing, DRC, LVS, IR drop and every
-other check pass, and so do the project's scan shift, reset X, SLVT share
-and channel width scripts. The change now swaps a clock gate at a setup
-miss to SLVT in place and swaps cells on short paths to RVT in place up to
-12 ps of hold, and the mending stage swaps the clock drivers of late
-registers at ports to SLVT in place (commit `b21d252`). In run V4's
-start 14 on the same route, the change's routed database reads setup
-+3.8 ps at SS and hold +2.5 ps at FF by the project's own extraction and
-timing, one corner a session. Its mending stage stopped on a pin without
-an access point, and the stage's retry routed the whole top again, so
-start 14 has no final database and no sign-off. The top-level rows of the table below name their run, V4
-(start 11) or the previous RTL's T26 and F21.
+utilization is 53.26% against 53% (in `signoff/pending`). The top's
+floorplan leaves every second pair of rows out of a box over the junction
+under the notch corner (record G5), and its detailed route leaves 1
+violation after 32 passes. The change swaps cells in place for setup, slew
+and hold. The mending stage routes the change's new nets; when the router
+stops on a pin without an access point, it reads the design again and
+routes again, and it keeps every wire (record D1). It then swaps the
+clock drivers of registers at ports that are clocked late or early, and
+repeats the hold swaps. On start 16's layout flat timing is clean in both
+modes (func setup 0.0 ps at SS, hold +4.6 ps at FF), and scan shift,
+reset X, SLVT share and channel width pass. The last finished top layout
+is run V4's start 16 (commit `fd2e66c`), and the hand-off set of `make
+handoff` comes from it. The top-level rows of the table below name their
+run.
 
 The flow rebuilds the same design from committed files whatever thread
 count the caller asks for (every stage runs at its level's own count, 4, 4
@@ -75,8 +64,10 @@ another threshold-voltage flavour of the same footprint (SLVT for setup
 and slew drivers, RVT for short hold paths), takes a larger drive or a
 buffer only where a swap is not enough, and routes the nets that it
 changes in a session of its own; a last stage gives guides to nets that
-the change added, moves registers off inner clock nets and swaps the
-drivers of slew misses in place.
+the change added, moves registers off inner clock nets, swaps the
+drivers of slew misses in place, swaps the clock drivers of registers at
+ports that are clocked late or early one flavour faster or slower, and
+repeats the change's hold swaps.
 
 RTL freeze is declared at commit `9d46290`. Later RTL changes need a reason
 from a report, a review or a failing test. These came after it:
@@ -95,10 +86,10 @@ from a report, a review or a failing test. These came after it:
 Figures come from the runs named in
 [runs/README.rst](runs/README.rst). The partitions' figures come from run
 V4, their layouts of the fixed RTL, signed off in V4's start 5 at commit
-`1056948`, and again in start 11. The top's layout figures come from the
-sign-off run of V4's start 11 (commit `5e00cc0`), which is not signed off;
-the sign-off row also names run F21, the last pass of the top on the
-previous RTL (commit `20b4839`), which lacks the fixes. The bench figures
+`1056948`, and again in start 11. The top's sign-off, clock, skew, flat timing, channel and SLVT rows come
+from V4's start 16 (commit `fd2e66c`); rows that name start 11 (commit
+`5e00cc0`) give that layout's figures, which start 16 did not change by
+its route. The bench figures
 are those of the current bench and RTL. Timing is at SS, 0.63 V, 100 C with 5%
 OCV and the uncertainties below, and paths through the SRAMs rest on their
 typical-only views, so they are estimates.
@@ -107,17 +98,17 @@ typical-only views, so they are estimates.
 |---|---|---|---|
 | Sign-off, `rpu_scoreboard` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | V4 |
 | Sign-off, `rpu_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | V4 |
-| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; failed slack, clocks (port skew) and record; SIGNOFF PASS, 29 checks on the previous RTL | V4 start 11; F21, V2 |
-| Clock, function mode | 833 ps at every corner | bank +0.5 ps setup, +6.1 ps hold; scoreboard +1.8 ps, +3.9 ps; top -13.2 ps setup at SS (missed), hold -3.5 ps at FF (missed) | V4; V4 start 11 |
-| Flat timing across levels | clean | every net annotated; func setup -13.2 ps at SS, hold -3.5 ps at FF (missed); shift hold +23.4 ps SS, +2.5 ps FF | V4 start 11 |
+| Sign-off, `rpu_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record renewed with `--record`) | V4 start 16 |
+| Clock, function mode | 833 ps at every corner | bank +0.5 ps setup, +6.1 ps hold; scoreboard +1.8 ps, +3.9 ps; top setup 0 ps at SS (a lockup latch borrows), hold +4.6 ps at FF | V4; V4 start 16 |
+| Flat timing across levels | clean | every net annotated; func setup 0.0 ps at SS, hold +4.6 ps at FF; shift hold +25.3 ps SS, +6.3 ps FF | V4 start 16 |
 | Sustained rate | one sector per 16 cycles | 16.00 cycles with an 800 ns fetch | bench `workload` |
 | Fetch hidden at 64 entries | 850 ns at full rate | 16.77 cycles with an 850 ns fetch (missed) | bench `workload` |
 | Fetch hidden at 48 entries | about 640 ns at full rate | 17.14 cycles with a 640 ns fetch (missed), 16.00 with 586 ns | `scripts/workload_depth.sh 48 640 586` |
 | Parity to P'/Q' latency | at most 8 cycles, equal at every bank | 7 cycles at each of the four banks | bench `latency` |
 | Skewed data streams | full rate | 16.00 cycles with old data 2 or 64 cycles behind the new data of every entry (64-cycle fetch), or 16 cycles ahead (fetch of 650 cycles spread by up to 400), counted at FETCH | bench `skew` |
 | Utilization | bank 53%, scoreboard 52% | bank 53.26% (missed, in `signoff/pending`), scoreboard 51.85% (`scripts/utilization.tcl`) | V4 |
-| Plain channels | at most 12 um | 11.0 um between the partitions, 2.0 um under `u_bank0` and the scoreboard | V4 start 11 |
-| SLVT share | at most 32% of cells | 1.8% of 173,463 cells over all levels | V4 start 11 |
+| Plain channels | at most 12 um | 11.0 um between the partitions, 2.0 um under `u_bank0` and the scoreboard | V4 start 16 |
+| SLVT share | at most 32% of cells | 1.8% of 173,562 cells over all levels | V4 start 16 |
 | Static IR drop | 3% per rail (1% partition, 2% top) | bank 0.35%, scoreboard 0.73%; top 0.92% VDD, 1.11% VSS | V4; V4 start 11 |
 | Clock-pin slew (sign-off) | at most 60 ps at TT | bank 29.5 ps, scoreboard 18.5 ps; top 25.8 ps | V4; V4 start 11 |
 | Cells | 20,000 / 19,000 / 16,000 planned | 24,184 / 19,155 / 57,572 at sign-off | V4; V4 start 11 |
@@ -126,7 +117,7 @@ typical-only views, so they are estimates.
 | Mutants | 26 of 30, 14 of 20 in control | bank 28 and 17, scoreboard 29 and 18, top 30 and 19 (no survivor changes a port of the top but mutant 3, which changes only an order that the specification leaves free; records M1 and V4) | M1 |
 | Power (workload activity) | none set | bank 83.4 mW, scoreboard 9.9 mW; top's own 68.4 mW (412.1 mW in all) | V4; V4 start 11 |
 | Port budgets | 420 / 300 / 300 / 380 ps | in the SDC; `signoff run --early` passes at every level | CI |
-| Port register skew | 5% of the period (41.65 ps) | top 43.3 ps at SS (missed), 31.8 ps at TT, 25.7 ps at FF | V4 start 11 |
+| Port register skew | 5% of the period (41.65 ps) | top 39.5 ps at SS, 28.3 ps at TT, 23.5 ps at FF | V4 start 16 |
 | Outline | at most 143,400 um2 | 463.54 x 309.15 um, 143,302 um2 | V4 start 11 |
 
 The clock-tree slew is not limited in the SDC (no
@@ -168,7 +159,7 @@ package `rumur`.
 |---|---|
 | `make test` | the project's tests: the bank through global placement, the reset X check, the floorplan and scan target check (with pins on power straps), SLVT share, scan shift and the cell growth count, each with its bad input, and the partition view merge on models that differ outside their checks |
 | `bash .ci/run` | every landing check: bench, mutants and coverage at every level, the bank through placement, early sign-off runs, and `make test` (about 15 to 30 minutes on 4 threads; commit `039040f`: 10 passed, 0 failed, about 1,060 s with an empty environment and HOME, beside the top's change stage) |
-| `make finish BLOCK=rpu_bank` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`, `views`), every stage at the level's own thread count (`flow_threads` in `flow/<level>/setup.tcl`: 4, 4 and 10; the top's detailed route 7), whatever `NUM_THREADS` says; the top's `route` repairs in rounds against its global route (`5_1_global_route`) and routes in detail once in a stage of its own (`5_route`), its `eco` makes the change on that (`6_eco_cells`), routes the changed nets in a session of their own (`6_eco_routed`) and gives guides to new nets, moves clock pins off inner tree nets and swaps slew drivers (`6_eco`), and its `finish` starts from that |
+| `make finish BLOCK=rpu_bank` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`, `views`), every stage at the level's own thread count (`flow_threads` in `flow/<level>/setup.tcl`: 4, 4 and 10; the top's detailed route 7), whatever `NUM_THREADS` says; the top's `route` repairs in rounds against its global route (`5_1_global_route`) and routes in detail once in a stage of its own (`5_route`), its `eco` makes the change on that (`6_eco_cells`), routes the changed nets in a session of their own (`6_eco_routed`) and gives guides to new nets, moves clock pins off inner tree nets, swaps slew drivers and the clock drivers of late or early registers at ports, and repeats the hold swaps (`6_eco`), and its `finish` starts from that |
 | `make handoff` | the hand-off set in `build/handoff` from the final databases of every level: the top's GDS and netlists, each partition's LEF, Liberty at three corners, netlists and budgets, SPEF and SDC per mode of every level; it builds no stage |
 | `make signoff` | every level from a clean checkout to GDS (both partitions side by side, then the top while the partitions' sign-off runs beside it), the hand-off set, the sign-off command at each level (the top on the hand-off set), and the project's own checks; each step's start time is printed |
 | `make model` | the Murphi models of the ordering protocol, outside CI (about 5 minutes) |
@@ -184,19 +175,14 @@ The first item has its row in `signoff/pending`; the others are
 limits of the flow and of the project's checks, found by reading the runs.
 
 - `rpu_bank` is at 53.26% utilization on run V4's layout, against 53%.
-- Run V4's top is not signed off. Start 11 fails the sign-off's slack,
-  clocks and record checks (see the status above and record V4). Start
-  14's change mends the slack on its routed database, but its mending
-  stage did not finish: when the detailed router stops on a pin without
-  an access point (`DRT-1231`), the failed attempt leaves the other nets
-  without wires, and the retry that `route_detailed` makes routes the
-  whole top again. The mending stage's port skew swap finds the registers
-  at ports and the mean as the sign-off reports them, but it has not run
-  on a final database, and it does not repair the hold that an earlier
-  clock moves on the paths from those registers. A stop during a stage loses that stage. The detailed
-  route is a stage of its own, so a stop during it keeps the global route
-  and its rounds, but it cannot be resumed halfway, since a second routing
-  session restarts the router's schedule (probe J1).
+- A stop during a stage loses that stage. The
+  detailed route is a stage of its own, so a stop during it keeps the
+  global route and its rounds, but it cannot be resumed halfway, since a
+  second routing session restarts the router's schedule (probe J1).
+- The routing retry's cause is inferred: no probe made the router stop
+  inside its detailed route (record D1). The kept-wire check reads the
+  database, so a loss confined to the router's own copy of the design
+  would pass it; the retry therefore has the router read the design again.
 - The rows over the junction are thinned by a fixed box in the top's
   settings (`junction_box`, `junction_plain`), chosen from the guide fill
   and pin density of records G4 and G5 and not varied further. The scan
