@@ -441,3 +441,13 @@ The project's scripts ran on start 16's final databases:
 - the SLVT share is 1.8% (3,151 of 173,562 cells);
 - channel width passes: 11.0 um, and 2.0 um plain under ``u_bank0``;
 - the bank's utilization stays at 53.26%.
+
+Start 16's sign-off of the top, with ``--record`` (build in the clone of
+start 15, hand-off set of start 16): SIGNOFF PASS with 29 checks. Setup
+is 0 ns, because a lockup latch borrows, and hold is +4.6 ps. The port
+register skew is 39.5 ps at SS, 28.3 ps at TT and 23.5 ps at FF, with 0
+of 6,664 registers over at each corner. The mean arrivals are 437.8,
+329.4 and 269.6 ps. Clock-pin slew is 25.8 ps at TT, and power is
+412.0 mW. The record (``runs/signoff.csv``) holds this run's figures.
+CI trial of commit ``e32f2d9`` with an empty environment and HOME: 10
+passed, 0 failed, 1,271 s.
